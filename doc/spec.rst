@@ -1,0 +1,601 @@
+.. ============================================================================
+..  spec.rst  Canary-COB slice specification
+.. ============================================================================
+
+==========================================
+Canary-COB complex-order book slice
+==========================================
+
+1. Design
+=========
+
+The slice matches complex orders for one range of underlyings. A complex
+order (a strategy) has one to four legs, each an instrument, a ratio and a
+side. Orders and cancels arrive from the sequencer on a 256-bit valid/ready
+link. Each is put in canonical form, mapped by a hashed directory to one of
+256 signatures (books), and matched by price and then time against the
+opposite side of its book. Whatever is left rests in the book. Fills and
+acknowledgements leave on a 128-bit report link, and changes of the best
+level of a book leave on a 64-bit top-of-book link.
+
+The block is the level ``cob_slice``. It is implemented flat in ASAP7 at
+1.175 GHz (period 0.851 ns) and holds 23 SRAM macros. The chip carries 16
+slices, each with its own range of underlyings.
+
+1.1 Parameters
+--------------
+
+The one size parameter is set as follows.
+
+========== ======= ======== =========================================
+Name       Planned Accepted Effect
+========== ======= ======== =========================================
+``LEVELS`` 16      8 or 16  Price levels per side of a book. At 16 a
+                            level macro is 256x128 and holds two
+                            levels of a signature. At 8 it is 256x64
+                            and holds one level.
+========== ======= ======== =========================================
+
+2. Interfaces
+=============
+
+2.1 Ports
+---------
+
+The ports are listed below by interface. The prefix of a port name is its
+interface's.
+
+=============== ===== ====== ======= ======================================
+Port            Dir   Width  Clock   Function
+=============== ===== ====== ======= ======================================
+``clk``         in    1              Core clock, 1.175 GHz
+``rst_n``       in    1              Core reset, low, asynchronous
+``ord_valid``   in    1      clk     Order word valid
+``ord_ready``   out   1      clk     Order word accepted when high
+``ord_data``    in    256    clk     Order or cancel word (section 3.1)
+``rpt_valid``   out   1      clk     Report word valid
+``rpt_ready``   in    1      clk     Receiver takes the report word
+``rpt_data``    out   128    clk     Report word (section 3.3)
+``tob_valid``   out   1      clk     Top-of-book word valid
+``tob_data``    out   64     clk     Top-of-book word (section 3.4)
+``tob_credit``  in    1      clk     One credit returned for each cycle high
+``ctl_clk``     in    1              Control clock, 100 MHz
+``ctl_rst_n``   in    1              Control reset, low, asynchronous
+``ctl_req``     in    1      ctl_clk Request of the four-phase handshake
+``ctl_we``      in    1      ctl_clk Write when high, read when low
+``ctl_addr``    in    12     ctl_clk Byte address (bits 1:0 ignored)
+``ctl_wdata``   in    32     ctl_clk Write data
+``ctl_ack``     out   1      ctl_clk Acknowledge of the handshake
+``ctl_rdata``   out   32     ctl_clk Read data, steady while ``ctl_ack``
+``scan_en``     in    1              Scan shift enable
+``scan_mode``   in    1              Scan mode, bypasses reset synchronizers
+``scan_in``     in    16             Scan chain inputs
+``scan_out``    out   16             Scan chain outputs
+=============== ===== ====== ======= ======================================
+
+2.2 Link protocol
+-----------------
+
+The order and report links transfer a word at each rising edge of ``clk``
+at which valid and ready are both high. A sender that raises valid holds
+the word until it is transferred. The slice drives ``ord_ready``,
+``rpt_valid``, ``rpt_data``, ``tob_valid`` and ``tob_data`` from registers,
+gated only by the synchronized core reset.
+
+``rpt_ready`` is the one input that is used in the cycle that it arrives.
+It enables the load of the report output register and advances the report
+queue in the same cycle, so the slice sends one report word in every cycle
+that ``rpt_ready`` is high and a word is waiting.
+
+The top-of-book link has no ready. The slice holds 8 credits after a core
+reset, spends one for each word that it sends, and gains one for each
+cycle in which ``tob_credit`` is high. It sends only while it holds a
+credit. Credits that arrive while the core is in reset or initializing are
+ignored. The count never exceeds 8, and a credit that would take it past 8
+sets the sticky bit ``STATUS.credit_error``.
+
+2.3 Control port
+----------------
+
+The control port is a four-phase handshake on ``ctl_clk``. The host sets
+``ctl_we``, ``ctl_addr`` and ``ctl_wdata`` and then raises ``ctl_req``, and
+holds all four steady until ``ctl_ack`` rises. The slice performs the
+access once, then raises ``ctl_ack`` with ``ctl_rdata`` steady. The host
+lowers ``ctl_req``, and the slice then lowers ``ctl_ack``. ``ctl_rdata`` is
+zero after a write. Without a reset, ``ctl_ack`` rises within 12 cycles of
+``ctl_clk`` after ``ctl_req`` rises, and falls within 12 after it falls.
+
+All registers are in the core domain (section 5).
+
+3. Words
+========
+
+Bit 0 is the least significant bit. Signed fields are two's complement.
+Fields marked reserved are ignored on input and driven to zero on output.
+
+3.1 Order word
+--------------
+
+The order word on ``ord_data`` carries a new order or a cancel.
+
+============ ===== ==================================================
+Bits         Width Field
+============ ===== ==================================================
+1:0          2     Opcode: 0 new order, 1 cancel, 2 and 3 malformed
+3:2          2     Leg count less one (one to four legs)
+30:4         27    Leg 0
+57:31        27    Leg 1
+84:58        27    Leg 2
+111:85       27    Leg 3
+143:112      32    Net price in ticks, signed
+163:144      20    Quantity (new order only)
+187:164      24    Client tag
+197:188      10    Handle of the order to cancel (cancel only)
+255:198      58    Reserved
+============ ===== ==================================================
+
+Each leg holds the following fields.
+
+========== ===== ==============================================
+Leg bits   Width Field
+========== ===== ==============================================
+19:0       20    Instrument
+25:20      6     Ratio, 1 to 63
+26         1     Side: 0 buy, 1 sell
+========== ===== ==============================================
+
+Legs beyond the leg count are unused and ignored. The order as a whole
+buys the strategy that its legs describe, at the net price, for the
+quantity.
+
+3.2 Canonical form
+------------------
+
+The canonicalizer turns an order into its canonical form in four steps.
+
+1. The used legs are sorted by instrument, lowest first. Unused legs become
+   zero and follow the used ones.
+2. The divisor g is the greatest common divisor of the used legs' ratios,
+   and each ratio is divided by g.
+3. The net price is divided exactly by g. A nonzero remainder rejects the
+   order as off-tick. The quantity is multiplied by g.
+4. If the first sorted leg sells, the side of every used leg is inverted and
+   the price is negated, and the order rests on and trades as the ask side
+   of the book. Otherwise it is on the bid side.
+
+The canonical price must lie in the signed 24-bit range and the canonical
+quantity in 1 to 1,048,575. Prices and quantities in reports and
+top-of-book words are canonical.
+
+The canonical key is 110 bits wide.
+
+=========== ===== =====================================
+Key bits    Width Field
+=========== ===== =====================================
+26:0        27    Canonical leg 0, laid out as in 3.1
+53:27       27    Canonical leg 1
+80:54       27    Canonical leg 2
+107:81      27    Canonical leg 3
+109:108     2     Leg count less one
+=========== ===== =====================================
+
+The directory set is the exclusive OR of the 6-bit fields ``key[6k+5:6k]``
+for k = 0 to 18, with the key zero-extended to 114 bits.
+
+Division method. The divisor has only 63 possible values, so the
+canonicalizer divides by multiplying by a reciprocal from a table of 63
+constants and then corrects the quotient by one remainder test, as the
+reciprocal step of "Newton-Raphson Divider in Verilog with Code" (section
+"Seed selection and normalization") suggests once the table is exact. No
+iteration is needed. A shift-subtract divider, as in the Zip CPU "div.v"
+(its "Steps" header), gives one quotient bit per cycle and would take 32
+cycles, well past the two cycles of the CD stages and the 15-cycle report
+bound. The Goldschmidt divider of "DivGoldschmidt.v" (ft816float) also
+iterates multiplies, which the exact table makes unnecessary.
+
+3.3 Report word
+---------------
+
+The report word on ``rpt_data`` is laid out as follows.
+
+======= ===== ========================================================
+Bits    Width Field
+======= ===== ========================================================
+3:0     4     Kind (table below)
+7:4     4     Reject reason (section 3.5), zero for other kinds
+15:8    8     Order sequence number
+23:16   8     Signature
+24      1     Side of the incoming order: 0 bid, 1 ask
+25      1     Resting order filled completely (fill only)
+49:26   24    Price, signed, canonical
+69:50   20    Quantity, canonical
+79:70   10    Handle
+103:80  24    Client tag of the incoming order or cancel
+127:104 24    Client tag of the resting order (fill only)
+======= ===== ========================================================
+
+The order sequence number counts accepted order words from zero after each
+core reset, modulo 256. The kinds and the fields that each carries are
+listed below. A field that a kind does not carry is zero.
+
+==== ============ ==============================================================
+Kind Name         Fields carried
+==== ============ ==============================================================
+1    FILL         sequence, signature, side, filled flag, level price, fill
+                  quantity, resting handle, both client tags
+2    ACK_REST     sequence, signature, side, price, resting quantity, new
+                  handle, client tag
+3    ACK_DONE     sequence, signature, side, price, total filled quantity,
+                  client tag
+4    ACK_CANCEL   sequence, signature, side, price, cancelled quantity,
+                  handle, client tag
+5    REJECT       sequence, reason, client tag, and by reason as below
+==== ============ ==============================================================
+
+A reject carries more fields as its reason allows. Reasons 1 to 4 carry no
+more. Reason 5 adds side and price. Reasons 6 to 8 add signature, side,
+price and the canonical quantity that was not executed. Reasons 9 and 10
+add signature (zero if the directory missed), side, price and the handle.
+
+Every order word yields its fills, in the order that they happen, followed
+by exactly one acknowledgement or reject. Reports leave in the order in
+which the order words were accepted.
+
+3.4 Top-of-book word
+--------------------
+
+The top-of-book word on ``tob_data`` is laid out as follows.
+
+======= ===== ====================================================
+Bits    Width Field
+======= ===== ====================================================
+7:0     8     Signature
+8       1     Side: 0 bid, 1 ask
+9       1     Side is empty
+33:10   24    Best price, signed (zero when empty)
+53:34   20    Aggregate quantity of the best level (zero when empty)
+61:54   8     Sequence number of this signature and side
+63:62   2     Reserved
+======= ===== ====================================================
+
+After each order word, the best level of each side of its signature is
+compared with the best level before it. For each side whose price,
+aggregate quantity or emptiness changed, the bid side first, one word is
+sent. The sequence number of a signature and side is zero after a core
+reset and is incremented before each word, so the first word carries 1.
+
+3.5 Reject reasons
+------------------
+
+A rejected order word changes no book, except as its reason says. Where
+several reasons apply, the lowest number is given.
+
+====== ======================= ============================================
+Reason Name                    Condition
+====== ======================= ============================================
+1      Malformed               Opcode 2 or 3, a used leg with ratio 0, or
+                               two used legs with the same instrument
+2      Off-tick                The net price is not a multiple of g
+3      Price out of range      The canonical price is outside the signed
+                               24-bit range
+4      Quantity out of range   New order with quantity 0, or a canonical
+                               quantity over 1,048,575
+5      Directory set full      New strategy whose set has four valid ways
+6      Row full                The remainder needs a new level and its side
+                               has ``LEVELS`` levels. Fills stand.
+7      Aggregate overflow      The remainder would take its level's
+                               aggregate over 1,048,575. Fills stand.
+8      Pool full               No free pool entry for the remainder. Fills
+                               stand.
+9      Unknown handle          Cancel whose strategy, level or handle is
+                               not live
+10     Tag mismatch            Cancel whose handle is live with another
+                               client tag
+====== ======================= ============================================
+
+A cancel is checked in this order: malformed, off-tick, price range,
+directory hit, a level at its canonical price on its canonical side, a
+live handle, and the client tag. Its quantity field is ignored.
+
+4. Function
+===========
+
+4.1 Directory
+-------------
+
+The directory has 64 sets of four ways. Way w of set s is signature
+``4s + w``. A lookup compares the key with every valid way of the set. A
+new order that misses takes the lowest-numbered invalid way, which becomes
+valid with the key. A cancel that misses is rejected with reason 9. An
+insert is seen by every later lookup of its set.
+
+Ways are freed only by a directory clear (section 5). The clear holds
+``ord_ready`` low, waits until every accepted order word has completed,
+then invalidates every way whose book has no level on either side, and then
+releases intake. A way with resting orders keeps its signature, so a new
+strategy never inherits another's book.
+
+4.2 Matching
+------------
+
+The bid row of a book holds up to ``LEVELS`` levels with the highest price
+first, and the ask row with the lowest first. Each level holds a price, the
+aggregate quantity of its resting orders, and the handles of the first and
+last of them. Its resting orders form a list in arrival order.
+
+A new order on side S at price p with canonical quantity q matches as
+follows.
+
+1. While q is above zero, the opposite row is not empty, and its best level
+   crosses p (an ask level at or below a bid's p, a bid level at or above an
+   ask's p), the first resting order of that level is filled for the lesser
+   of q and its quantity, at the level's price. One FILL word is sent. The
+   quantities of the resting order, the level and q fall by the fill. A
+   resting order at zero is removed and its entry freed, and a level at zero
+   is removed.
+2. If q is zero, ACK_DONE is sent with the total filled quantity.
+3. Otherwise q rests at price p on side S. If a level at p exists and its
+   aggregate plus q exceeds 1,048,575, reason 7 rejects the remainder. If no
+   level at p exists and the row is full, reason 6 rejects it. If no pool
+   entry is free, reason 8 rejects it. Else the remainder is appended to the
+   level, which is inserted in price order if new, and ACK_REST gives its
+   handle.
+
+A cancel that passes its checks removes the order from its level's list,
+lowers the level's aggregate by the order's quantity, removes the level if
+that leaves zero, frees the entry, and sends ACK_CANCEL with the cancelled
+quantity.
+
+4.3 Order pool and handles
+--------------------------
+
+The pool holds 1,024 entries in four macros of 256. A handle is
+``{macro[1:0], address[7:0]}``. An entry holds quantity (20 bits), client
+tag (24), previous handle (10) and next handle (10). The level's first and
+last handles are authoritative, so the first entry's previous link and the
+last entry's next link are never used. Free entries are kept in a
+1,024-bit register, one bit an entry.
+
+The handle of a resting remainder is chosen as follows, from the pool as
+it stood before the order's own fills.
+
+1. The macros are tried in turn. For an append to a level whose last entry
+   is in macro t, the order is t+1, t+2, t+3 (modulo 4) and then t. For a
+   new level of signature s, it is ``s[1:0]``, then the next three in turn.
+2. In the first macro with a free entry, the free entry with the lowest
+   address is taken.
+
+Reason 8 rejects only when no macro has a free entry.
+
+The client tag must be unique among the live orders of the slice, and a
+cancel must repeat its order's legs and price. The sequencer guarantees
+both. A cancel of a filled order whose handle has been reused by another
+order then fails the tag check and is rejected with reason 10, and a cancel
+of a free handle is rejected with reason 9.
+
+5. Registers
+============
+
+The registers are reached through the control port. Addresses are byte
+addresses. Reads of other addresses return zero, and writes to them and to
+read-only registers are ignored.
+
+========= ============== ====== ======== ====================================
+Address   Name           Access Reset    Function
+========= ============== ====== ======== ====================================
+0x000     ID             RO     434F4201 Identity of the slice
+0x004     ENABLE         RW     1        Bit 0: order intake enabled
+0x008     CONTROL        WO     0        Bit 0: write 1 to clear the
+                                         directory (section 4.1)
+0x00C     STATUS         RO/W1C 1        Bit 0 initializing (RO), bit 1
+                                         directory clear in progress (RO),
+                                         bit 2 credit error (W1C)
+0x010     TOB_CREDITS    RO     8        Bits 3:0: credits held
+0x014     ORDERS         RO     0        Order words accepted
+0x020+4k  REPORTS_k      RO     0        Report words of kind k (1 to 5)
+                                         transferred
+0x040+4r  REJECTS_r      RO     0        Rejects of reason r (1 to 10)
+                                         transferred
+========= ============== ====== ======== ====================================
+
+Counters are 32 bits wide and wrap. All registers belong to the core
+domain and return to their reset values at a core reset.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+The two clocks are asynchronous to each other.
+
+=========== ========== ====================================================
+Clock       Period     Registers
+=========== ========== ====================================================
+``clk``     0.851 ns   All of the slice but the control handshake
+``ctl_clk`` 10 ns      Control handshake and its read data register
+=========== ========== ====================================================
+
+Only the control port crosses between them. ``ctl_req`` crosses into the
+core domain through a two-stage synchronizer, and the core's acknowledge
+crosses back through another. ``ctl_we``, ``ctl_addr`` and ``ctl_wdata``
+are held by the host and are read by the core only once the synchronized
+request is high. The read data is held by the core and is captured in the
+control domain only once the synchronized acknowledge is high.
+
+6.2 Resets
+----------
+
+Each reset input passes a two-stage synchronizer in its own domain, for its
+assertion as well as its release, so every register and port gate that it
+drives changes just after a clock edge. All registers take synchronous
+resets or none, because the ASAP7 scan flop has no asynchronous reset.
+``ord_ready``, ``rpt_valid`` and ``tob_valid`` are low in every cycle in
+which the synchronized core reset is asserted, and ``ctl_ack`` in every
+cycle in which the synchronized control reset is asserted.
+
+A core reset alone does the following.
+
+- Every book is emptied, every directory way invalidated and every pool
+  entry freed. Order words in flight are dropped without reports, and the
+  report and top-of-book queues are emptied.
+- The registers return to their reset values, and the credit count to 8.
+- When the reset is released, an initialization sweep of 256 cycles writes
+  every level, signature and directory row. ``ord_ready`` stays low and
+  ``STATUS.initializing`` high until the sweep ends. Credits returned in
+  reset or during the sweep are ignored.
+- A control request that is pending when the core reset ends is performed
+  then, once. A request that the core had performed before the reset is not
+  performed again unless ``ctl_req`` was still high with no acknowledge
+  delivered. Its write is then repeated into the reset registers.
+
+A control reset alone resets the handshake in the control domain and
+nothing else. ``ctl_ack`` is low from the first ``ctl_clk`` edge of the
+synchronized reset. A request in flight may or may not have been
+performed, never twice, and its acknowledge is not delivered. The host is
+reset with the control port and repeats the request.
+
+The top-of-book receiver must be reset with the slice's core, because the
+words and credits in flight belong to books that the reset empties.
+
+6.3 Modes
+---------
+
+The two modes are set at the scan pins.
+
+======== =========== ============= ==========================================
+Mode     ``scan_en`` ``scan_mode`` Clocks
+======== =========== ============= ==========================================
+func     0           0             ``clk`` at 0.851 ns, ``ctl_clk`` at 10 ns
+shift    1           1             Both at 10 ns
+======== =========== ============= ==========================================
+
+``scan_en`` drives the test enable of every clock gate. ``scan_mode``
+bypasses both reset synchronizers. The 16 scan chains do not mix clock
+domains. Chain 15 holds the control domain and chains 0 to 14 the core,
+balanced by length and stitched by location. In the RTL the scan outputs
+are tied low. The chains are inserted after placement.
+
+7. Pipeline
+===========
+
+7.1 Stages
+----------
+
+The stages below are the plan for an order that meets no stall. Cycle 0 is
+the edge at which the order word is accepted.
+
+====== ======== ==============================================================
+Cycle  Stage    Work
+====== ======== ==============================================================
+0      IN       Order word lands in the two-entry skid buffer
+1      CS       Leg sort and ratio divisor g, in parallel
+2 - 3  CD       Price times reciprocal of g, remainder test, quantity times g
+4      CF       Side flip, canonical key, hash
+5      DR       Directory read of the set (both macros)
+6      DC       Tag compare of four ways, with the pending row forwarded
+7      DA       Hit or allocation, directory write data
+8      LR       Level rows (16 macros) and signature state read
+9      LQ       Rows registered, pending row forwarded, first resting order
+                read from the pool
+10     LU       Row update: fill, remove, insert, one cycle for each fill
+11     LW       Row and signature state write-back, reports queued
+12     RP       Report word in the output register, on ``rpt_data``
+====== ======== ==============================================================
+
+The first report of an order on an idle slice is transferred at cycle 13.
+The bound is 15.
+
+The input stage passes an order to CS only in cycles of one parity, at most
+one every two cycles, so that the reads and writes of each macro fall in
+cycles of opposite parity up to the level engine. Each fill beyond the
+first holds the order in LU for one more cycle. The engine then issues the
+next pool read from the resting order's next link.
+
+7.2 Macro slots
+---------------
+
+Every macro has one port and no write mask, so a field is changed by
+writing its whole row.
+
+============== ================ ===================== ==========================
+Memory         Read             Write                 Forwarding
+============== ================ ===================== ==========================
+Directory      DR               Cycle after DA        Pending row to DC and DA
+Level rows     LR               LW                    New rows to the next LU
+Signature      LR               LW                    New word to the next LU
+Pool           LQ, and each LU  Drained from the      Write buffer and pending
+               cycle of a fill  write buffer in       link patches to every read
+               chain            cycles with no read
+============== ================ ===================== ==========================
+
+7.3 Forwarding and hazards
+--------------------------
+
+Each path below makes a later order see every earlier one, with no stall.
+
+- Directory. The valid bits are registers, so an allocation is seen by the
+  next lookup at once. The pending row of an insert is forwarded to the next
+  lookup of its set, to its tag compare and to the row that a second insert
+  writes.
+- Rows and signature state. The new rows and signature word of the order in
+  LU are registered and forwarded to the next order of the same signature,
+  through a multiplexer in front of the update logic. The update, with its
+  forwarding, takes one cycle.
+- Pool write buffer. A pool write waits in a buffer of its macro, which is
+  forwarded to every read of the same entry and drained in cycles with no
+  read of that macro.
+- Link patches. An append changes the next link of the old last entry, and
+  a middle cancel the links of both neighbours. Each change is held as a
+  patch (entry, field, handle) from the row update on, applied to every
+  read of that entry, and retired once the entry has been read and its
+  rewritten row has entered the write buffer. A patch of an entry that is
+  freed first is dropped.
+- Free register. A complete fill frees its entry in the free register and
+  writes no pool row.
+
+The engine stalls only when the report or top-of-book queue cannot take
+the words of the next update, or a write buffer or the patch queue is full.
+
+7.4 Memories
+------------
+
+The memories and the contents of one row are listed below.
+
+============== ====== ==================== ===================================
+Memory         Macros ASAP7 macro          Row
+============== ====== ==================== ===================================
+Sorted levels  16     ``fakeram_256x128``  Two levels of one signature (eight
+                                           macros a side, levels 2m and 2m+1
+                                           in macro m)
+Order pool     4      ``fakeram_256x64``   One entry (section 4.3)
+Directory      2      ``fakeram7_64x256``  Two ways of one set (ways 0 and 1
+                                           in the first macro)
+Signature      1      ``fakeram_256x64``   Sequence numbers and level counts
+============== ====== ==================== ===================================
+
+A level is 64 bits: price (bits 23:0), aggregate (43:24), first handle
+(53:44), last handle (63:54). A directory way is 128 bits: the key in bits
+109:0 and zero above. A signature word holds the bid sequence number (bits
+7:0), the ask sequence number (15:8), the bid level count (20:16) and the
+ask level count (25:21), with zero above. Levels beyond a row's count hold
+no meaning.
+
+The kit ships no model of ``fakeram7_64x256``, so the project writes one.
+For IR analysis each 256x128 macro draws 5 mW and every other macro 3 mW.
+
+8. Throughput and latency
+=========================
+
+With ``rpt_ready`` high, credits returned at once and ``ENABLE`` set, the
+slice accepts one order word every two cycles, also when every order goes
+to one signature. Each fill beyond the first of an order adds one cycle.
+On an idle slice the first report of an order is transferred at most 15
+cycles after the order word.
+
+The testbench measures both. ``FIGURE cycles_per_order`` is the number of
+core cycles between the first and the last accepted order word, less one
+for each fill beyond the first of each order, over the accepted orders less
+one. The limit is 2.0. ``FIGURE first_report_cycles`` is the largest count
+from an order's acceptance to its first report's transfer, on an idle
+slice. The limit is 15.

@@ -1,0 +1,29 @@
+// ============================================================================
+//  fakeram_256x64.sv  Behavioural model of the fakeram_256x64 macro
+// ============================================================================
+
+module fakeram_256x64 (
+    input  logic           clk,
+    input  logic           ce_in,
+    input  logic           we_in,
+    input  logic [7:0]     addr_in,
+    input  logic [63:0]   wd_in,
+    output logic [63:0]   rd_out
+);
+
+    logic [63:0] mem [256];
+
+    // A write returns the old word, and a cycle without ce leaves the output
+    // unknown, as the kit's own model does.
+    always_ff @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                mem[addr_in] <= wd_in;
+            end
+            rd_out <= mem[addr_in];
+        end else begin
+            rd_out <= 'x;
+        end
+    end
+
+endmodule
