@@ -1,0 +1,98 @@
+.. ============================================================================
+..  design_review.rst  Findings of the plan reviews and their fixes
+.. ============================================================================
+
+==============================
+Design review of the slice
+==============================
+
+1. Scope
+========
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone, by working concrete cases through it. A second review of the plan
+added six cases. Each finding below gives the failing case, its severity,
+the fix that the specification now holds, and the bench run or flow run
+that covers it. Bench runs are named by their ``+test`` argument, and a
+block inside a run by the finding that it covers.
+
+2. First review
+===============
+
+The findings of the first review are listed below.
+
+===== ============================================ ======== ========================================== ============================================
+ID    Failing case                                 Severity Fix                                        Covered by
+===== ============================================ ======== ========================================== ============================================
+R1    A registered ``rpt_ready`` sends one word in Serious  ``rpt_ready`` loads the report output      ``fills`` (three words on three consecutive
+      two cycles, so a three-fill order fills the           register and advances the queue in the     edges), ``workload`` (cycles per order),
+      report queue and throughput falls to about            same cycle. It is the one input not        sign-off port timing of ``rpt_ready``
+      three cycles an order                                 registered first
+R2    Two new strategies of one set two cycles     Serious  The pending directory row is forwarded to  ``directed`` block R2
+      apart. The second writes the row from a               the next lookup of its set, to the compare
+      stale read and erases the first key                   and to the row that a second insert writes
+R3    The signature state is read before the       Serious  The signature word is forwarded with the   ``directed`` block R3, ``workload`` single-
+      previous order of the same signature writes           rows under the same signature match        signature phase
+      it, so a level count or sequence number is
+      lost
+R4    One free list puts the free head and the     Serious  Free entries are a register of one bit an  ``workload`` (cycles per order), ``fills``
+      level's last entry in one pool macro, four            entry, and a new entry comes from a macro
+      accesses of one macro in two cycles                   other than the last entry's where one is
+                                                            free
+R5    Pool reads see stale entries. Two sells two  Serious  Pool writes pass a write buffer of each    ``directed`` block R5
+      cycles apart fill the same resting quantity           macro that is forwarded to every read of
+      twice, and a cancelled order trades                   the entry
+R6    Tombstone cancels are never reclaimed. 1,023 Serious  Levels are doubly linked lists, and a      ``fills`` block R6 (1,100 place-and-cancel
+      place-and-cancel pairs fill the pool, and a           cancel unlinks and frees its entry at once pairs), ``workload`` (cancels of first,
+      later fill walks them one cycle each                                                             middle and last orders)
+R7    The 20-bit level aggregate wraps. Two bids   Serious  A remainder that would carry out of its    ``directed`` block R7
+      of 600,000 at one price leave 151,424                 level's aggregate is rejected with reason
+                                                            7
+R8    Reducing the ratios without scaling the      Serious  The quantity is multiplied by g and        ``directed`` block R8
+      quantity trades half the size of a 2:2 order          rejected when it no longer fits 20 bits
+R9    A core reset alone restores 8 credits while  Serious  The receiver is reset with the core.       ``core_reset`` (credits held through the
+      the publisher still holds 8 words                     Credits in reset and initialization are    reset, then returned)
+                                                            ignored, the count stops at 8, and one
+                                                            more sets a sticky error bit
+R10   A port completes a transfer at the edge at   Serious  Ready and valid outputs are gated after    ``core_reset`` and ``ctl_reset`` (no
+      which its reset clears the logic behind it            their registers by the synchronized reset  handshake at an edge with the reset
+                                                                                                       asserted)
+R11   An outline sized from the scan netlist over  Serious  The outline is fixed at freeze from the    Utilization script on the freeze run and on
+      the die leaves the reduced outline at 60 to           routed cell and tap area over the core     the reduced outline
+      63% after freeze
+R12   A grid sized for the average power reads     Serious  Straps and feed pitch over the level grid  Sign-off ``ir`` with sources at the bump
+      about 3.3% drop over the level grid                   are sized for its own density              positions of the integration notes
+R13   Typical-only macro views are derated by 10%, Minor    Macro paths are budgeted at 240 ps and 55  Sign-off timing at SS and FF, fill-chain and
+      which the budgets ignored                             ps, with hold buffers on the register side directory paths read from the report
+                                                            of address multiplexers
+===== ============================================ ======== ========================================== ============================================
+
+3. Second review
+================
+
+The second review added the cases below. Each held for the plan as it then
+stood, and each is now settled in the specification.
+
+===== ============================================ ======== ========================================== ============================================
+ID    Failing case                                 Severity Fix                                        Covered by
+===== ============================================ ======== ========================================== ============================================
+C1    A late cancel of a filled order whose handle Serious  The sequencer gives every live order a     ``directed`` block C1
+      now belongs to another order with the same            distinct client tag, so a reused handle
+      tag removes that order and corrupts two               fails the tag check (reason 10). A cancel
+      books                                                 of a free entry is rejected with reason 9
+C2    An order follows the old next link of a last Serious  The new link is held as a patch from the   ``directed`` block C2
+      entry before the append has written it, and           row update on and applied to every read of
+      fills an unrelated entry                              the entry until its rewritten row is in
+                                                            the write buffer
+C3    Directory clear frees a way whose book still Serious  The clear drains the pipeline and frees    ``directed`` block C3, ``control``
+      has orders, and a new strategy inherits them          only the ways whose books have no level
+C4    An asynchronously asserted reset changes     Serious  Both reset synchronizers pass assertion as ``core_reset`` and ``ctl_reset``, sign-off
+      ``ord_ready`` at the sequencer's capture              well as release, so the port gates change  timing of the gated outputs as ordinary
+      edge                                                  just after a clock edge                    paths
+C5    Freeing 100 filled orders of one macro needs Serious  Free entries are a register, so a complete ``fills`` block C5
+      100 pool writes that a small write buffer             fill writes no pool row
+      can't hold
+C6    Pool full is reported while the only free    Serious  That macro is the last preference, not     ``directed`` block C6
+      entries are in the macro of the level's last          excluded. Pool full only when no macro has
+      entry                                                 a free entry
+===== ============================================ ======== ========================================== ============================================

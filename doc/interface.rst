@@ -1,0 +1,162 @@
+.. ============================================================================
+..  interface.rst  Behaviour seen at the ports and registers
+.. ============================================================================
+
+====================================
+Canary-COB slice interface behaviour
+====================================
+
+1. Design
+=========
+
+The slice takes order and cancel words on its order link and answers each
+with report words on its report link and, where a book's best level
+changes, with top-of-book words on its top-of-book link. A host reads and
+writes its registers through the control port. The word layouts, the reject
+reasons and the register map are given in the specification (sections 3
+and 5). This document states what a user sees at the ports and registers
+in normal operation, and what happens wherever two requests meet on one
+address or resource.
+
+2. Normal operation
+===================
+
+2.1 Order of effects
+--------------------
+
+Every accepted order word takes effect completely and in the order of
+acceptance, as if it were alone in the slice. Its reports are the fills
+that it makes, in order, and then exactly one acknowledgement or reject.
+The reports of different order words never interleave, and they leave in
+the order in which the words were accepted. A top-of-book word reflects the
+book after the order word that caused it and after every earlier one.
+
+2.2 Rates and latency
+---------------------
+
+The figures below hold with ``rpt_ready`` high, credits returned at once
+and intake enabled.
+
+================================= ===========================================
+Quantity                          Value
+================================= ===========================================
+Order words accepted              One every two cycles, on any signature mix
+Cycles added by fills             One for each fill beyond the first
+Report words transferred          One on every edge while words wait
+First report after acceptance     At most 15 cycles on an idle slice
+``ord_ready`` after a core reset  Low for the reset and the 256-cycle sweep
+``ctl_ack`` after ``ctl_req``     At most 12 ``ctl_clk`` cycles
+================================= ===========================================
+
+``ord_ready`` is driven from a register. It can be high in a cycle in which
+the slice has just taken a word, because a two-entry buffer stands behind
+it, and it falls in the cycle after the buffer fills.
+
+3. Meeting requests
+===================
+
+3.1 Books, directory and pool
+-----------------------------
+
+The cases below are resolved by the order of acceptance alone. None of them
+stalls the link or changes a report other than as listed.
+
+=========================================== ========================================================
+Requests that meet                          Outcome
+=========================================== ========================================================
+Two orders of one signature, two cycles     The second sees the first's levels, aggregates, level
+apart                                       counts and sequence numbers. A fill by the second of an
+                                            order that the first rested is a normal fill
+Two new strategies of one directory set,    The first takes the lowest invalid way and the second
+two cycles apart                            the next. Both keys stay in the directory
+An order of a strategy whose first order    The second hits the way that the first allocated
+is two cycles ahead
+A fifth new strategy of a set with four     Rejected with reason 5. Ways are freed only by a
+valid ways                                  directory clear
+Two orders that fill the same resting       The first fills it first. The second sees the quantity
+order                                       that the first left, and the next order in the list
+                                            once the first filled it completely
+A cancel and a crossing order of the same   Whichever was accepted first acts. A cancel after a
+resting order                               complete fill is rejected with reason 9, or with reason
+                                            10 once the handle belongs to another order. A crossing
+                                            order after the cancel does not trade with it
+An append to a level and a crossing order   The crossing order fills the existing orders and then
+two cycles later                            the appended one, in arrival order
+Cancels of neighbouring orders of one       Each unlinks its own order. The list stays in arrival
+level, two cycles apart                     order with the rest of its orders
+A remainder that would rest in the tail's   It takes another macro's free entry if one exists, else
+pool macro                                  the tail's own. Reason 8 only when no entry is free
+Two remainders that would each create a     The first is inserted. The second is rejected with
+level in a row with one free level          reason 6 unless it joins the first's price
+A remainder that would take a level's       Rejected with reason 7, and the fills before it stand
+aggregate past 1,048,575
+=========================================== ========================================================
+
+3.2 Links
+---------
+
+The cases below involve the links' flow control.
+
+=========================================== ========================================================
+Requests that meet                          Outcome
+=========================================== ========================================================
+``rpt_ready`` low while reports wait        Words wait in the report queue. When it cannot hold the
+                                            next update's words the engine stalls, and
+                                            ``ord_ready`` falls once the pipeline and the input
+                                            buffer are full. No word is lost or reordered
+No top-of-book credit while words wait      Words wait in their queue, and the engine stalls when it
+                                            is full, which also stops reports. Sending resumes one
+                                            word a cycle as credits return
+A credit returned in a cycle in which a     The count is unchanged
+word is sent
+A credit that would take the count past 8   Ignored, and ``STATUS.credit_error`` is set until
+                                            written with 1
+Credits during a core reset or the sweep    Ignored. The count is 8 when the sweep ends
+``ord_valid`` high through a core reset     Not accepted while the synchronized reset is asserted
+                                            or the sweep runs. Accepted in the first cycle in which
+                                            ``ord_ready`` is high again
+=========================================== ========================================================
+
+3.3 Control port and traffic
+----------------------------
+
+The cases below involve the control port while orders flow.
+
+=========================================== ========================================================
+Requests that meet                          Outcome
+=========================================== ========================================================
+A counter read while its count changes      The value is the count at the core cycle in which the
+                                            access is performed. Counters of words transferred match
+                                            the words seen on the link once it is idle
+``ENABLE`` cleared during traffic           ``ord_ready`` falls within three cycles of the access.
+                                            Words already accepted complete and report normally
+Directory clear during traffic              Intake stops, every accepted word completes, the ways of
+                                            empty books are freed, and intake resumes.
+                                            ``STATUS.clear`` is high meanwhile
+Directory clear during the sweep            It starts once the sweep has ended
+A control request across a core reset       Performed once the core reset and its synchronizer have
+                                            released. A write lands in the reset registers
+A control reset during a request            The request may or may not have been performed, never
+                                            twice, and its acknowledge is not delivered. The host
+                                            repeats it after the reset
+A request in the first ``ctl_clk`` cycle    Served normally
+after a control reset
+=========================================== ========================================================
+
+4. Resets seen at the ports
+===========================
+
+The port behaviour of each reset alone is listed below. A synchronized reset
+follows its input by two edges of its clock, on assertion and release.
+
+============= ===================================================================
+Reset         Seen at the ports
+============= ===================================================================
+``rst_n``     ``ord_ready``, ``rpt_valid`` and ``tob_valid`` low from the second
+              ``clk`` edge of the reset. Words in flight are dropped without
+              reports. After release, the sweep takes 256 cycles, then
+              ``ord_ready`` rises. Registers read their reset values, and the
+              order sequence number restarts at zero
+``ctl_rst_n`` ``ctl_ack`` low from the second ``ctl_clk`` edge of the reset. The
+              order, report and top-of-book links are unaffected
+============= ===================================================================
