@@ -599,3 +599,116 @@ for each fill beyond the first of each order, over the accepted orders less
 one. The limit is 2.0. ``FIGURE first_report_cycles`` is the largest count
 from an order's acceptance to its first report's transfer, on an idle
 slice. The limit is 15.
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The outline is a rectangle of about 2:3 with its long edge on the west. The
+base outline is fixed at RTL freeze so that the reduced outline, 8% of the
+width narrower, is at 58% utilization, counted as cells, taps and macros
+over the core. Until a full run has routed, the cell area is taken as 1.24
+times the scan netlist's area, because repair, hold buffers and the clock
+tree add 8 to 24% on this kit. The first derivation is given below.
+
+============================================== ==============
+Quantity                                       Value
+============================================== ==============
+Scan netlist area (estimate)                   13,000 um2
+Routed cell area, 1.24 times                   16,100 um2
+Taps                                           600 um2
+Macros (16 x 1,404.5, 5 x 702.2, 2 x 1,556.1)  29,100 um2
+Reduced core at 58%                            79,000 um2
+Base outline                                   239 x 359 um
+Reduced outline                                220 x 359 um
+East strip                                     19 um
+============================================== ==============
+
+The derivation is repeated with the synthesized and routed areas of the
+runs, and the outline is fixed at freeze from the latest routed run.
+
+9.2 Arrangement
+---------------
+
+The data flow runs from the west edge to the east and back.
+
+- The port registers, the skid buffer and the report and top-of-book output
+  queues stand along the west edge, and the canonicalizer east of them.
+- The sixteen level macros form four columns of four at the east, west of
+  the strip. Each pair of columns faces its pins into a shared channel at
+  least 20 um wide, the bid pair to the west and the ask pair to the east.
+  Levels run in order along a channel, and level 0 of both sides sits at
+  the same end, next to the engine's control between the pairs.
+- The directory and signature macros lie between the canonicalizer and the
+  level grid, and the pool macros beside the queue manager near the level-0
+  end of the grid.
+- No macro lies in the east strip, so every macro keeps its place at the
+  outline change.
+- Every macro is R0 or MY, so that its pin edge faces its logic. A channel
+  beside a macro is at least 14 um wide, so that its rows get taps, or is
+  blocked to cells.
+
+9.3 Pins
+--------
+
+The pins are placed as follows.
+
+======== ==================================================================
+Edge     Pins
+======== ==================================================================
+West     454 pins, north to south: order link, report link, top-of-book
+         link, each with valid and ready or credit first and data bits
+         ascending. The order is recorded at freeze and never changes
+South    ``clk``, ``rst_n`` and the control port
+East     Scan ports
+======== ==================================================================
+
+9.4 Routing and power
+---------------------
+
+Signals route on M1 to M7, and M8 and M9 carry power. The grid has M1 and M2
+rails, straps on M5 to M7 that also cross the macros' M4 supply pins, and a
+mesh on M8 and M9 fed at the chip's bump positions, which the integration
+notes give. The level grid draws 80 of the 101 mW of macro power in about
+0.04 mm2, near 2 W/mm2, so its straps and feed pitch are sized for that
+density, about 35 um of bump pitch. The static drop limit of 3% of the
+supply on each rail is the slice's share, and the chip's grid above it has
+its own.
+
+10. Clocking and timing budget
+==============================
+
+Every path is planned against 0.851 ns less 25 ps of setup uncertainty and
+5% OCV, at SS, 0.63 V and 100 C. Hold is checked at SS and FF with 8 ps of
+uncertainty. The macros have only a typical view, which sign-off derates by
+10%, so their clock-to-output is budgeted at 240 ps and their input setup
+at 55 ps. These macro figures are estimates. Every macro input also has a
+50 ps hold check, and its hold buffers go on the register side of any
+address multiplexer.
+
+The clock enters on the south edge. The tree balances the macros' clock
+pins with the registers that capture their outputs, and the port registers
+with each other. The paths expected to bind are listed below.
+
+=============================== ===============================================
+Path                            Plan
+=============================== ===============================================
+Order input, 340 ps outside     Port to the skid buffer's register, no logic
+Report and top-of-book outputs  Register within about 50 um of the pin
+(380 and 425 ps outside)
+``rpt_ready``, 380 ps outside   Load enable of the report output register and
+                                the queue's read pointer, about 400 ps
+Directory compare               Macro output, 110-bit compare of four ways
+                                and way select into a register
+Row update loop                 New-row register, forwarding multiplexer, 16
+                                price compares, fill, insert or remove shift,
+                                back to the register
+Fill chain                      Pool output's next field to the pool address,
+                                one read per cycle
+Control port, 4 ns outside      Register to port and port to register
+=============================== ===============================================
+
+Synthesis uses LVT and SLVT cells, with SLVT at most 28% of cells. Paths
+with slack are swapped back to LVT.
