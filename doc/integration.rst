@@ -1,0 +1,247 @@
+.. ============================================================================
+..  integration.rst  Integration notes for the chip team
+.. ============================================================================
+
+==================================
+Canary-COB slice integration notes
+==================================
+
+1. Design
+=========
+
+The block ``cob_slice`` matches the complex orders of one range of
+underlyings, and the chip carries 16 of them. It is delivered as one flat
+hard block in ASAP7, clocked at 1.175 GHz on ``clk``. The sequencer sends
+it orders and cancels on the order link and takes fills and
+acknowledgements back on the report link. The top-of-book publisher takes
+changes of each book's best level on the top-of-book link. A host reaches
+the registers through a slow control port on its own clock, and the
+chip's test controller reaches the scan chains through the scan ports.
+
+The word layouts, the register map and the reset behaviour seen at the
+ports are given in the specification (sections 3, 5 and 6). These notes
+give what the chip needs to place, connect, reset and test the block.
+
+2. Ports
+========
+
+2.1 West edge
+-------------
+
+The three wide links stand on the west edge in the sequencer's port
+order. The table below lists them from north to south. Within each link
+the valid comes first, then the ready or the credit, then the data bits
+from bit 0 upward. This order is recorded as the pin order at RTL freeze
+and never changes after it.
+
+=========== ================ ===== ===== =============================================
+Positions   Port             Dir   Width Function
+=========== ================ ===== ===== =============================================
+1           ``ord_valid``    in    1     Order word valid
+2           ``ord_ready``    out   1     Order word accepted when high
+3 to 258    ``ord_data``     in    256   Order or cancel word, bit 0 at position 3
+259         ``rpt_valid``    out   1     Report word valid
+260         ``rpt_ready``    in    1     Receiver takes the report word
+261 to 388  ``rpt_data``     out   128   Report word, bit 0 at position 261
+389         ``tob_valid``    out   1     Top-of-book word valid
+390         ``tob_credit``   in    1     One credit returned for each cycle high
+391 to 454  ``tob_data``     out   64    Top-of-book word, bit 0 at position 391
+=========== ================ ===== ===== =============================================
+
+All three links run on ``clk``. Every output is driven from a register
+that stands near its pin, through at most the reset gate of section 3.
+``ord_valid``, ``ord_data`` and ``tob_credit`` enter a register before any
+logic. The external delays that the constraints assume are those of the
+specification (section 10).
+
+``rpt_ready`` is the exception. It is used in the cycle in which it
+arrives, as the load enable of the report output register and the advance
+of the report queue, so the slice sends one report word on every edge at
+which ``rpt_ready`` is high and a word waits. Its input delay in the
+specification is therefore the whole budget of a path inside the slice,
+and the receiver must hold to it.
+
+The top-of-book link has no ready. The slice holds 8 credits after a core
+reset and sends a word only while it holds one. The publisher returns one
+credit for each word by holding ``tob_credit`` high for one cycle, and
+must be able to hold 8 words.
+
+2.2 South edge
+--------------
+
+The clocks, the core reset and the control port stand on the south edge,
+where the clock tree enters. They are listed below. Their order along the
+edge is set by the floorplan scripts.
+
+================ ===== ===== =========== =======================================
+Port             Dir   Width Clock       Function
+================ ===== ===== =========== =======================================
+``clk``          in    1                 Core clock, 1.175 GHz (0.851 ns)
+``rst_n``        in    1                 Core reset, low, asynchronous
+``ctl_clk``      in    1                 Control clock, 100 MHz
+``ctl_rst_n``    in    1                 Control reset, low, asynchronous
+``ctl_req``      in    1     ``ctl_clk`` Request of the four-phase handshake
+``ctl_we``       in    1     ``ctl_clk`` Write when high, read when low
+``ctl_addr``     in    12    ``ctl_clk`` Byte address, bits 1 and 0 ignored
+``ctl_wdata``    in    32    ``ctl_clk`` Write data
+``ctl_ack``      out   1     ``ctl_clk`` Acknowledge of the handshake
+``ctl_rdata``    out   32    ``ctl_clk`` Read data, steady while ``ctl_ack``
+================ ===== ===== =========== =======================================
+
+2.3 East edge
+-------------
+
+The scan ports stand on the east edge. They are listed below.
+
+================ ===== ===== ============================================
+Port             Dir   Width Function
+================ ===== ===== ============================================
+``scan_en``      in    1     Scan shift enable
+``scan_mode``    in    1     Scan mode, bypasses the reset synchronizers
+``scan_in``      in    16    Scan chain inputs
+``scan_out``     out   16    Scan chain outputs
+================ ===== ===== ============================================
+
+When the east strip is ceded at the outline change, the east pins move
+with the edge. The west and south pins keep their coordinates.
+
+3. Resets
+=========
+
+3.1 Synchronization
+-------------------
+
+Each reset input is asserted low, may change at any time, and passes a
+two-stage synchronizer in its own clock domain for its assertion as well
+as its release. The logic behind it therefore enters and leaves reset
+just after the second edge of its clock that sees the change. A reset
+must be held low for at least two rising edges of its clock, with the
+clock running.
+
+``ord_ready``, ``rpt_valid`` and ``tob_valid`` are gated after their
+registers by the synchronized core reset, and ``ctl_ack`` by the
+synchronized control reset. None of them is high at an edge at which the
+reset of its domain is asserted inside the slice. A transfer at one of
+the two edges between the fall of ``rst_n`` and that assertion completes
+as usual. An order word accepted there is then dropped with the other
+words in flight.
+
+3.2 Core reset
+--------------
+
+A core reset empties every book, frees every directory way and pool
+entry, empties the report and top-of-book queues and returns the
+registers and the credit count to their reset values. Order words in
+flight are dropped without reports, so the sequencer must not wait for
+them, and the order sequence number restarts at zero. After the release,
+an initialization sweep of 256 cycles writes every memory row.
+``ord_ready`` stays low and ``STATUS`` bit 0 stays high until it ends.
+
+The top-of-book receiver must be reset with the slice's core. The words
+that it holds, and the credits that it would return for them, belong to
+books that the reset empties, while the slice starts again with 8
+credits. A receiver that kept them would return credits that the slice
+never spent. The slice ignores credits returned during the reset and the
+sweep, never counts above 8, and sets ``STATUS`` bit 2 for a credit that
+would take it past 8. These guards keep the count right, but they cannot
+make the receiver's stale words valid again.
+
+3.3 Control reset
+-----------------
+
+A control reset alone resets the handshake in the control domain and
+nothing else. The registers, the books and the links are unaffected.
+``ctl_ack`` is low from the first ``ctl_clk`` edge of the synchronized
+reset. A request in flight may or may not have been performed, never
+twice, and its acknowledge is not delivered. The host must be reset with
+the control port, and it repeats the request after the release. A
+request raised in the first cycle after the release is served normally.
+
+4. Control port crossing
+========================
+
+The control port runs on ``ctl_clk`` and all registers live in the core
+domain, so every access crosses twice. The host sets ``ctl_we``,
+``ctl_addr`` and ``ctl_wdata``, raises ``ctl_req`` and holds all four
+steady until ``ctl_ack`` rises. It then lowers ``ctl_req``, and the slice
+lowers ``ctl_ack``. ``ctl_ack`` rises within 12 ``ctl_clk`` cycles of
+``ctl_req`` and falls within 12 cycles of its fall, outside a reset.
+
+The signals that cross between the two domains are listed below.
+
+================================ ================ ================ ==================================
+Signal                           From             To               Crossing
+================================ ================ ================ ==================================
+Request                          ``ctl_clk`` flop ``clk``          Two-stage synchronizer
+Acknowledge                      ``clk`` flop     ``ctl_clk``      Two-stage synchronizer
+``ctl_we``, ``ctl_addr``,        Ports            ``clk`` flops    Taken once the synchronized
+``ctl_wdata``                                                      request is high, no synchronizer
+Read data                        ``clk`` flops    ``ctl_rdata``    Taken once the synchronized
+                                                                   acknowledge is high, no
+                                                                   synchronizer
+================================ ================ ================ ==================================
+
+The qualified paths without a synchronizer are bounded by one core
+period in the constraints, well inside the time that the synchronizer
+which qualifies them takes.
+
+The request is raised from a register of ``ctl_req`` in the control
+domain. The core performs the access once, and sets its read data (zero
+after a write) at the same edge at which it raises its acknowledge, so
+the read data has been steady for at least one control cycle when the
+acknowledge arrives through its synchronizer. The control domain captures
+the read data into ``ctl_rdata``, raises ``ctl_ack`` and withdraws the
+request to the core in the same cycle, while ``ctl_ack`` stays high until
+``ctl_req`` falls. The core therefore learns that the acknowledge was
+delivered, and a core reset cannot make it perform a delivered access
+again. A new request is raised only after the previous acknowledge has
+fallen in the control domain.
+
+The core serves no request during the first 32 cycles of the sweep that
+follows a core reset. An acknowledge that the reset cut short can still
+reach the control domain up to about two control cycles later, and the
+pause lets the withdrawal of its request come back before the core could
+repeat the access or change the read data being captured. A request still
+pending then is performed once, and a write that was not acknowledged
+before the reset is repeated into the reset registers. The registers are
+readable during the rest of the sweep, with ``STATUS`` bit 0 high.
+
+5. Power
+========
+
+The slice has one supply pair, and signals route on M1 to M7. Its grid
+ends in a mesh on M8 and M9, which the chip feeds from its bumps. The
+grid and its feed pitch are sized in the specification (section 9.4),
+closer over the level macros than over the rest of the block. The static
+drop limit of the specification is the slice's own share, so the chip's
+grid above it must keep its own drop within the chip's remaining
+budget.
+
+5.1 Power feed
+--------------
+
+The bump positions at which the M8 and M9 mesh is fed are set by the
+floorplan scripts and given there.
+
+6. Scan
+=======
+
+The slice has full scan on 16 chains and two modes, set at the scan pins
+as listed below.
+
+======== =========== ============= ==========================================
+Mode     ``scan_en`` ``scan_mode`` Clocks
+======== =========== ============= ==========================================
+func     0           0             ``clk`` at 0.851 ns, ``ctl_clk`` at 10 ns
+shift    1           1             Both at 10 ns
+======== =========== ============= ==========================================
+
+``scan_en`` drives the test enable of every clock gate, so every register
+shifts while it is high. ``scan_mode`` bypasses both reset synchronizers,
+so that ``rst_n`` and ``ctl_rst_n`` reach their domains directly under
+the tester's control. The chains never mix clock domains. Chain 15 holds
+the control domain and chains 0 to 14 the core, balanced by length.
+
+The chains are inserted and stitched by location after placement. In the
+RTL, ``scan_in`` is unconnected and ``scan_out`` is tied low, so the
+scan ports carry their chains only in the placed netlist.
