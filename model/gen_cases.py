@@ -6,6 +6,7 @@
 import argparse
 import os
 import random
+from math import gcd
 
 import cob_model as model
 from cob_model import BID, ASK, NEW, CANCEL
@@ -288,6 +289,250 @@ class Run:
             path = os.path.join(directory, "%s.%s" % (self.name, suffix))
             with open(path, "w") as handle:
                 handle.write("\n".join(content) + "\n")
+
+
+# ----------------------------------------------------------------------------
+#  Order flow
+# ----------------------------------------------------------------------------
+
+def random_strategies(rng, count, first_instrument):
+    """Strategies of one to four legs, at most four to a directory set."""
+    strategies = []
+    per_set = {}
+    instrument = first_instrument
+    while len(strategies) < count:
+        leg_count = rng.choice((1, 2, 2, 2, 3, 3, 4))
+        ratios = [rng.choice((1, 1, 1, 2, 3, 4, 5)) for _ in range(leg_count)]
+        divisor = 0
+        for ratio in ratios:
+            divisor = gcd(divisor, ratio)
+        legs = []
+        for i in range(leg_count):
+            instrument += rng.randint(1, 40)
+            legs.append((instrument, ratios[i] // divisor, 0 if i == 0 else rng.randrange(2)))
+        strategy = Strategy(legs)
+        if per_set.get(strategy.set, 0) < 4:
+            per_set[strategy.set] = per_set.get(strategy.set, 0) + 1
+            strategies.append(strategy)
+    return strategies
+
+
+def unused_set(strategies):
+    taken = set(strategy.set for strategy in strategies)
+    return next(index for index in range(model.SETS) if index not in taken)
+
+
+class Market:
+    """Random order flow over a set of strategies, driven by the model's books."""
+
+    def __init__(self, run, rng, strategies, live_limit=600, weights=None,
+                 gaps=(0,), noise=False, orphan=None):
+        self.run        = run
+        self.rng        = rng
+        self.strategies = strategies
+        self.live_limit = live_limit
+        self.gaps       = gaps
+        self.noise      = noise
+        self.orphan     = orphan
+        self.mids       = {id(strategy): rng.randrange(-3000, 3000) for strategy in strategies}
+        self.weights    = dict(rest=30, append=10, cross=14, sweep=5, multi=8,
+                               cancel=22, reject=5)
+        if weights:
+            self.weights.update(weights)
+
+    # ------------------------------------------------------------------------
+    #  Choices
+    # ------------------------------------------------------------------------
+
+    def step(self, strategy=None, action=None):
+        if strategy is None:
+            strategy = self.rng.choice(self.strategies)
+        if action is None:
+            action = self.choose()
+        book = self.run.book(strategy)
+        if not getattr(self, action)(strategy, book):
+            self.rest(strategy, book)
+
+    def choose(self):
+        weights = dict(self.weights)
+        if len(self.run.live) > self.live_limit:
+            weights["rest"] = 0
+            weights["append"] = 0
+        names = sorted(weights)
+        return self.rng.choices(names, [weights[name] for name in names])[0]
+
+    def scale(self, strategy):
+        scales = [k for k in (1, 1, 1, 2, 3) if strategy.largest_ratio * k <= 63]
+        return self.rng.choice(scales)
+
+    def size(self):
+        if self.rng.random() < 0.1:
+            return self.rng.randint(100, 500)
+        return self.rng.randint(1, 40)
+
+    def gap(self):
+        return self.rng.choice(self.gaps)
+
+    def send(self, word, strategy, leg_count=None):
+        if self.noise:
+            word = self.add_noise(word, leg_count or len(strategy.legs))
+        return self.run.order(word, self.gap(), strategy)
+
+    def add_noise(self, word, leg_count):
+        """Random unused legs and reserved bits, which the slice ignores."""
+        rng = self.rng
+        for i in range(leg_count, 4):
+            if rng.random() < 0.5:
+                word |= rng.getrandbits(27) << (4 + 27 * i)
+        if rng.random() < 0.3:
+            word |= rng.getrandbits(58) << 198
+        return word
+
+    def new(self, strategy, side, price, quantity, scale=1):
+        word = strategy.word(side, price, quantity, self.run.tag(), scale, self.rng)
+        return self.send(word, strategy)
+
+    # ------------------------------------------------------------------------
+    #  Actions
+    # ------------------------------------------------------------------------
+
+    def rest(self, strategy, book):
+        side = self.rng.randrange(2)
+        mid = self.mids[id(strategy)]
+        step = 1 if side == BID else -1
+        candidates = [mid - step * d for d in range(6)]
+        own = book.rows[side] if book else []
+        opposite = book.rows[side ^ 1] if book else []
+        if opposite:
+            best = opposite[0].price
+            candidates = [price for price in candidates if not model.crosses(side, price, best)]
+            if not candidates:
+                candidates = [best - step * (1 + d) for d in range(3)]
+        if len(own) >= self.run.levels - 2:
+            candidates = [level.price for level in own]
+        scale = self.scale(strategy)
+        return self.new(strategy, side, self.rng.choice(candidates), self.size(), scale)
+
+    def append(self, strategy, book):
+        if not book:
+            return None
+        sides = [side for side in (BID, ASK) if book.rows[side]]
+        if not sides:
+            return None
+        side = self.rng.choice(sides)
+        level = self.rng.choice(book.rows[side])
+        return self.new(strategy, side, level.price, self.size(), self.scale(strategy))
+
+    def cross(self, strategy, book):
+        if not book:
+            return None
+        sides = [side for side in (BID, ASK) if book.rows[side ^ 1]]
+        if not sides:
+            return None
+        side = self.rng.choice(sides)
+        level = book.rows[side ^ 1][0]
+        quantity = self.rng.randint(1, level.aggregate)
+        return self.new(strategy, side, level.price, quantity)
+
+    def sweep(self, strategy, book):
+        if not book:
+            return None
+        sides = [side for side in (BID, ASK) if len(book.rows[side ^ 1]) >= 2]
+        if not sides:
+            return None
+        side = self.rng.choice(sides)
+        row = book.rows[side ^ 1]
+        count = self.rng.randint(2, min(4, len(row)))
+        quantity = sum(level.aggregate for level in row[:count])
+        if len(book.rows[side]) < self.run.levels - 2 and self.rng.random() < 0.3:
+            quantity += self.rng.randint(1, 20)
+        return self.new(strategy, side, row[count - 1].price, quantity)
+
+    def multi(self, strategy, book):
+        if not book:
+            return None
+        sides = [side for side in (BID, ASK)
+                 if book.rows[side ^ 1] and len(book.rows[side ^ 1][0].handles) >= 2]
+        if not sides:
+            return None
+        side = self.rng.choice(sides)
+        level = book.rows[side ^ 1][0]
+        count = self.rng.randint(2, min(6, len(level.handles)))
+        quantity = sum(self.run.model.pool[handle].quantity for handle in level.handles[:count])
+        if count < len(level.handles) and self.rng.random() < 0.5:
+            quantity += 1
+        return self.new(strategy, side, level.price, quantity)
+
+    def cancel(self, strategy, book):
+        if not book:
+            return None
+        levels = book.rows[BID] + book.rows[ASK]
+        if not levels:
+            return None
+        level = self.rng.choice(levels)
+        position = self.rng.choice(("head", "middle", "tail"))
+        if position == "head" or len(level.handles) == 1:
+            handle = level.handles[0]
+        elif position == "tail":
+            handle = level.handles[-1]
+        else:
+            handle = self.rng.choice(level.handles[1:-1] or level.handles)
+        resting = self.run.live[handle]
+        quantity = self.rng.getrandbits(20) if self.rng.random() < 0.2 else None
+        return self.send(cancel_of(resting.word, handle, quantity), resting.strategy)
+
+    def reject(self, strategy, book):
+        rng = self.rng
+        run = self.run
+        kinds = ["opcode", "ratio", "duplicate", "tick", "price", "quantity", "stale",
+                 "tag", "unknown"]
+        if self.orphan:
+            kinds.append("set")
+        kind = rng.choice(kinds)
+        side = rng.randrange(2)
+        mid = self.mids[id(strategy)]
+        legs = strategy.legs_for(side)
+        leg_count = len(legs)
+        sent_price = mid if side == BID else -mid
+
+        if kind == "opcode":
+            word = model.order_word(rng.choice((2, 3)), legs, sent_price, 1, run.tag())
+        elif kind == "ratio":
+            position = rng.randrange(leg_count)
+            instrument, _, leg_side = legs[position]
+            legs[position] = (instrument, 0, leg_side)
+            word = model.order_word(NEW, legs, sent_price, 1, run.tag())
+        elif kind == "duplicate" and leg_count < 4:
+            legs.append((legs[0][0], rng.randint(1, 63), rng.randrange(2)))
+            rng.shuffle(legs)
+            word = model.order_word(NEW, legs, sent_price, 1, run.tag())
+            leg_count += 1
+        elif kind == "tick" and strategy.largest_ratio <= 31:
+            word = strategy.word(side, mid, 1, run.tag(), 2, rng) ^ (1 << 112)
+        elif kind == "price":
+            price = rng.choice((model.PRICE_MAX + 1 + rng.getrandbits(10),
+                                model.PRICE_MIN - 1 - rng.getrandbits(10)))
+            word = strategy.word(side, price, 1, run.tag(), 1, rng)
+        elif kind == "quantity":
+            scale = self.scale(strategy)
+            quantity = 0 if scale == 1 else model.QUANTITY_MAX // scale + 1
+            word = strategy.word(side, mid, quantity, run.tag(), scale, rng)
+        elif kind == "stale" and run.dead:
+            resting = rng.choice(run.dead[-200:])
+            return self.send(cancel_of(resting.word, resting.handle), resting.strategy)
+        elif kind == "tag" and run.live:
+            resting = run.live[rng.choice(list(run.live))]
+            word = with_tag(cancel_of(resting.word, resting.handle), run.tag())
+            return self.send(word, resting.strategy)
+        elif kind == "unknown":
+            stranger = Strategy([(0xFFF00 + rng.randrange(200), 1, 0)])
+            word = stranger.word(side, mid, 1, run.tag(), opcode=CANCEL,
+                                 handle=rng.getrandbits(10))
+        elif kind == "set":
+            word = self.orphan.word(side, mid, 1, run.tag(), 1, rng)
+        else:
+            return None
+        return self.send(word, strategy, leg_count)
 
 
 # ----------------------------------------------------------------------------
@@ -648,12 +893,398 @@ def run_directed(run):
 
 
 # ----------------------------------------------------------------------------
+#  Workload run
+# ----------------------------------------------------------------------------
+
+def run_workload(run):
+    rng = random.Random(100)
+    strategies = random_strategies(rng, 56, 0x10000)
+    crowded = find_strategies(unused_set(strategies), 5, 0x30000, leg_count=2)
+    strategies += crowded[:4]
+    market = Market(run, rng, strategies, orphan=crowded[4])
+    run.rpt_mode(0)
+    run.set_tob_mode(0)
+
+    # Build-up
+    for strategy in crowded[:4]:
+        market.step(strategy, "rest")
+    market.weights.update(rest=60, cancel=8, reject=2)
+    for _ in range(296):
+        market.step()
+
+    # Mixed flow
+    market.weights.update(rest=30, cancel=22, reject=5)
+    for _ in range(900):
+        market.step()
+
+    # One signature
+    single = strategies[1]
+    for _ in range(300):
+        market.step(single)
+
+    # Appends behind existing tails
+    for _ in range(200):
+        market.step(action="append")
+
+    # Row full and aggregate overflow once each
+    deep = Strategy([(0x31000, 1, 0), (0x31001, 2, 1)])
+    for level in range(run.levels):
+        run.new(deep, BID, 500 - level, 2)
+    run.expect(run.new(deep, BID, 400, 2), model.REJECT, model.ROW_FULL)
+    run.new(deep, ASK, 520, 700000)
+    run.expect(run.new(deep, ASK, 520, 400000), model.REJECT, model.AGGREGATE)
+    run.expect(run.new(deep, BID, 520, 700000), model.ACK_DONE, fills=1)
+    run.expect(run.new(deep, ASK, 500 - run.levels + 1, 2 * run.levels),
+               model.ACK_DONE, fills=run.levels)
+
+    # Mixed flow
+    for _ in range(250):
+        market.step()
+    run.drain()
+
+
+# ----------------------------------------------------------------------------
+#  Fills run
+# ----------------------------------------------------------------------------
+
+def run_fills(run):
+    rng = random.Random(200)
+
+    # Three fills on consecutive edges
+    strategy = Strategy([(0x04000, 1, 0), (0x04001, 1, 1)])
+    run.new(strategy, ASK, 10, 2)
+    run.new(strategy, ASK, 10, 3)
+    run.new(strategy, ASK, 11, 4)
+    run.drain()
+    run.expect(run.new(strategy, BID, 11, 9), model.ACK_DONE, fills=3)
+    run.drain()
+    for _ in range(20):
+        sizes = [rng.randint(1, 30) for _ in range(3)]
+        price = rng.randint(5, 15)
+        for size in sizes:
+            run.new(strategy, ASK, price, size)
+        run.expect(run.new(strategy, BID, price, sum(sizes)), model.ACK_DONE, fills=3)
+    run.drain()
+
+    # Place and cancel behind one resting bid
+    anchor = Strategy([(0x04100, 1, 0)])
+    run.new(anchor, BID, 50, 1)
+    for _ in range(1100):
+        handle = run.expect(run.new(anchor, BID, 50, 1), model.ACK_REST)["handle"]
+        run.cancel(handle)
+    run.drain()
+    assert run.model.free_entries() == model.POOL_ENTRIES - 1
+    for _ in range(model.POOL_ENTRIES - 1):
+        run.expect(run.new(anchor, BID, 50, 1), model.ACK_REST)
+    run.expect(run.new(anchor, BID, 50, 1), model.REJECT, model.POOL_FULL)
+    run.drain()
+
+    # Free pool macros 0 and 1
+    for handle in sorted(run.live):
+        if handle >> 8 < 2:
+            run.cancel(handle)
+    run.drain()
+
+    # A level alternating two macros
+    column = find_strategies(run.signature(anchor) // 4 ^ 9, 1, 0x04200)[0]
+    handles = [run.new(column, ASK, 60, 2)[-1]["handle"] for _ in range(200)]
+    assert [handle >> 8 for handle in handles] == [0, 1] * 100
+    for handle in handles:
+        if handle >> 8 == 0:
+            run.cancel(handle)
+    run.expect(run.new(column, BID, 60, 200), model.ACK_DONE, fills=100)
+    run.drain()
+
+
+# ----------------------------------------------------------------------------
+#  Backpressure run
+# ----------------------------------------------------------------------------
+
+def run_backpressure(run):
+    rng = random.Random(300)
+    market = Market(run, rng, random_strategies(rng, 20, 0x50000), live_limit=300)
+    market.weights.update(multi=16, sweep=8)
+    for _ in range(100):
+        market.step()
+
+    # Random report ready
+    run.rpt_mode(1, probability=96, seed=0x5EED)
+    for _ in range(300):
+        market.step()
+
+    # Long report stall
+    run.rpt_mode(2, cycles=3000)
+    for _ in range(200):
+        market.step()
+    run.rpt_mode(0)
+    run.drain()
+
+    # Credits withheld then released
+    run.set_tob_mode(1)
+    while run.model.tob_backlog == 0:
+        market.step()
+    run.set_tob_mode(2)
+    run.set_tob_mode(0)
+    for _ in range(100):
+        market.step()
+    run.drain()
+
+    # Random report ready with credits withheld
+    run.rpt_mode(1, probability=160, seed=0xC0FFEE)
+    run.set_tob_mode(1)
+    while run.model.tob_backlog == 0:
+        market.step()
+    run.set_tob_mode(2)
+    run.set_tob_mode(0)
+    for _ in range(100):
+        market.step()
+    run.rpt_mode(0)
+    run.drain()
+
+
+# ----------------------------------------------------------------------------
+#  Reset runs
+# ----------------------------------------------------------------------------
+
+def counters(run):
+    for address in (model.ADDRESS_ORDERS, model.ADDRESS_STATUS, model.ADDRESS_TOB_CREDITS):
+        run.ctl_read(address)
+    for kind in range(model.FILL, model.REJECT + 1):
+        run.ctl_read(model.address_reports(kind))
+    for reason in range(model.MALFORMED, model.TAG_MISMATCH + 1):
+        run.ctl_read(model.address_rejects(reason))
+
+
+def run_core_reset(run):
+    rng = random.Random(400)
+    strategies = random_strategies(rng, 16, 0x60000)
+    market = Market(run, rng, strategies, live_limit=200)
+    market.weights.update(multi=14)
+
+    # Reset in traffic, then an order at once
+    for _ in range(150):
+        market.step()
+    run.core_reset(8)
+    run.new(strategies[0], BID, 10, 5)
+    for _ in range(150):
+        market.step()
+    run.core_reset(4)
+    run.new(strategies[0], ASK, 10, 5)
+    for _ in range(100):
+        market.step()
+    run.drain()
+    counters(run)
+
+    # Reset in a long fill chain
+    for _ in range(40):
+        run.new(strategies[1], BID, 20, 1)
+    run.new(strategies[1], ASK, 20, 40)
+    run.core_reset(6)
+    run.ctl_read(model.ADDRESS_ID)
+    counters(run)
+    for _ in range(100):
+        market.step()
+    run.drain()
+
+    # Credits held by the receiver through a reset
+    run.set_tob_mode(1)
+    for i in range(model.CREDITS):
+        run.new(Strategy([(0x61000 + i, 1, 0)]), BID, 30, 1)
+    run.drain()
+    assert run.held == model.CREDITS
+    run.core_reset(8)
+    run.extra_credit(model.CREDITS)
+    run.set_tob_mode(2)
+    run.set_tob_mode(0)
+    run.wait(50)
+    run.ctl_read(model.ADDRESS_TOB_CREDITS)
+    assert run.ctl_read(model.ADDRESS_STATUS) == model.STATUS_CREDIT_ERROR
+    run.ctl_write(model.ADDRESS_STATUS, model.STATUS_CREDIT_ERROR)
+    run.ctl_read(model.ADDRESS_STATUS)
+    for _ in range(100):
+        market.step()
+    run.drain()
+    counters(run)
+
+
+def run_ctl_reset(run):
+    rng = random.Random(500)
+    market = Market(run, rng, random_strategies(rng, 16, 0x70000), live_limit=200)
+
+    # Reset between accesses
+    run.ctl_read(model.ADDRESS_ID)
+    for _ in range(50):
+        market.step()
+    run.ctl_reset(4)
+    run.ctl_read(model.ADDRESS_ID)
+    for _ in range(50):
+        market.step()
+
+    # Reset in the middle of accesses, in traffic
+    run.ctl_read(model.ADDRESS_ORDERS, mask=0)
+    run.ctl_reset(3, in_access=True)
+    run.ctl_write(model.ADDRESS_ENABLE, 1)
+    run.ctl_read(model.ADDRESS_ENABLE)
+    for _ in range(50):
+        market.step()
+    run.ctl_reset(5, in_access=True)
+    run.ctl_read(model.ADDRESS_ID)
+    run.ctl_read(model.ADDRESS_ID)
+    for _ in range(50):
+        market.step()
+    run.drain()
+
+    # Reset in the middle of a directory clear
+    run.ctl_reset(4, in_access=True)
+    run.ctl_write(model.ADDRESS_CONTROL, 1)
+    run.drain()
+    run.ctl_read(model.ADDRESS_STATUS)
+    for _ in range(50):
+        market.step()
+    run.drain()
+
+    # Reset in the middle of a counter read
+    run.ctl_reset(2, in_access=True)
+    run.ctl_read(model.ADDRESS_ORDERS)
+    counters(run)
+    run.ctl_reset(6)
+    run.ctl_write(model.ADDRESS_ENABLE, 1)
+    run.ctl_read(model.ADDRESS_ENABLE)
+
+
+# ----------------------------------------------------------------------------
+#  Control run
+# ----------------------------------------------------------------------------
+
+def run_control(run):
+    rng = random.Random(600)
+
+    # Reset values and unmapped addresses
+    run.ctl_read(model.ADDRESS_ID)
+    run.ctl_read(model.ADDRESS_ID | 3)
+    run.ctl_read(model.ADDRESS_ENABLE)
+    run.ctl_read(model.ADDRESS_CONTROL)
+    counters(run)
+    for address in (0x018, 0x01C, 0x020, 0x038, 0x040, 0x06C, 0x100, 0xFFC):
+        run.ctl_read(address)
+
+    # Writes to read-only and unmapped addresses
+    run.ctl_write(model.ADDRESS_ID, 0x12345678)
+    run.ctl_write(model.ADDRESS_ORDERS, 0x5)
+    run.ctl_write(model.ADDRESS_TOB_CREDITS, 0x3)
+    run.ctl_write(0x018, 0xFFFFFFFF)
+    run.ctl_read(model.ADDRESS_ID)
+    run.ctl_read(model.ADDRESS_ORDERS)
+    run.ctl_read(model.ADDRESS_TOB_CREDITS)
+    run.ctl_read(0x018)
+
+    # Intake off and on
+    run.ctl_write(model.ADDRESS_ENABLE, 0)
+    run.ctl_read(model.ADDRESS_ENABLE)
+    run.ctl_read(model.ADDRESS_STATUS)
+    run.ctl_write(model.ADDRESS_ENABLE, 1)
+    run.ctl_read(model.ADDRESS_ENABLE)
+
+    # Known traffic with accesses in flight
+    strategy = Strategy([(0x08000, 1, 0), (0x08001, 1, 1)])
+    run.new(strategy, BID, 10, 5)
+    run.new(strategy, BID, 10, 5)
+    run.ctl_read(model.ADDRESS_ID)
+    run.ctl_read(model.ADDRESS_ORDERS, mask=0)
+    run.new(strategy, ASK, 9, 7)
+    handle = run.new(strategy, ASK, 12, 4)[-1]["handle"]
+    run.cancel(handle)
+    run.ctl_read(model.address_reports(model.FILL), mask=0)
+    run.order(model.order_word(2, strategy.legs, 10, 1, run.tag()))
+    run.new(strategy, BID, 1 << 23, 1)
+    run.order(cancel_of(strategy.word(BID, 10, 1, run.tag()), 0x3FF))
+    run.drain()
+    counters(run)
+
+    market = Market(run, rng, random_strategies(rng, 12, 0x08100), live_limit=150)
+    market.weights.update(reject=15)
+    for _ in range(200):
+        market.step()
+        if rng.random() < 0.05:
+            run.ctl_read(model.ADDRESS_ENABLE)
+    run.drain()
+    counters(run)
+
+    # Directory clear
+    first, second = find_strategies(40, 2, 0x08200)
+    run.new(first, BID, 5, 1)
+    run.expect(run.new(first, ASK, 5, 1), model.ACK_DONE, fills=1)
+    run.drain()
+    run.ctl_write(model.ADDRESS_CONTROL, 0)
+    run.expect(run.new(second, BID, 5, 1), model.ACK_REST)
+    assert run.signature(second) % 4 == 1
+    run.drain()
+    run.ctl_write(model.ADDRESS_CONTROL, 1)
+    run.drain()
+    run.ctl_read(model.ADDRESS_STATUS)
+    run.expect(run.new(first, BID, 6, 1), model.ACK_REST)
+    assert run.signature(first) % 4 == 0
+    run.drain()
+
+    # Credits
+    run.set_tob_mode(1)
+    for level in range(3):
+        run.new(first, BID, 10 + level, 1)
+    run.drain()
+    run.ctl_read(model.ADDRESS_TOB_CREDITS)
+    run.set_tob_mode(2)
+    run.set_tob_mode(0)
+    run.drain()
+    run.ctl_read(model.ADDRESS_TOB_CREDITS)
+    run.extra_credit(1)
+    run.wait(20)
+    run.ctl_read(model.ADDRESS_STATUS)
+    run.ctl_read(model.ADDRESS_TOB_CREDITS)
+    run.ctl_write(model.ADDRESS_STATUS, 0)
+    run.ctl_read(model.ADDRESS_STATUS)
+    run.ctl_write(model.ADDRESS_STATUS, 0xFFFFFFFF)
+    run.ctl_read(model.ADDRESS_STATUS)
+    counters(run)
+
+
+# ----------------------------------------------------------------------------
+#  Random runs
+# ----------------------------------------------------------------------------
+
+def run_random(run, seed):
+    rng = random.Random(seed)
+    strategies = random_strategies(rng, 24, 0x90000 + 0x1000 * seed)
+    crowded = find_strategies(unused_set(strategies), 5, 0xA0000 + 0x1000 * seed, leg_count=3)
+    strategies += crowded[:4]
+    run.next_tag = rng.getrandbits(16) << 8
+    market = Market(run, rng, strategies, live_limit=400, gaps=(0, 0, 0, 0, 1, 2, 5),
+                    noise=True, orphan=crowded[4])
+    market.weights.update(reject=15, multi=10)
+    run.rpt_mode(1, probability=rng.randint(96, 224), seed=rng.getrandbits(32))
+    for strategy in crowded[:4]:
+        market.step(strategy, "rest")
+    for _ in range(1196):
+        market.step()
+    run.rpt_mode(0)
+    run.drain()
+    counters(run)
+
+
+# ----------------------------------------------------------------------------
 #  Main
 # ----------------------------------------------------------------------------
 
 RUNS = (
-    ("latency",  run_latency),
-    ("directed", run_directed),
+    ("workload",     run_workload),
+    ("latency",      run_latency),
+    ("directed",     run_directed),
+    ("fills",        run_fills),
+    ("backpressure", run_backpressure),
+    ("core_reset",   run_core_reset),
+    ("ctl_reset",    run_ctl_reset),
+    ("control",      run_control),
+    ("random1",      lambda run: run_random(run, 1)),
+    ("random2",      lambda run: run_random(run, 2)),
 )
 
 
