@@ -185,7 +185,6 @@ class Canonical:
 
 
 def directory_set(legs):
-    """Set of a strategy given as canonical legs."""
     word = order_word(NEW, legs, 0, 1)
     return Canonical(word).set
 
@@ -297,7 +296,6 @@ class Book:
 
 
 def better(side, first, second):
-    """True when price first ranks ahead of price second on a side."""
     if side == BID:
         return first > second
     return first < second
@@ -342,7 +340,6 @@ class Slice:
     # ------------------------------------------------------------------------
 
     def order(self, word):
-        """Returns the report words and top-of-book words of one order word."""
         sequence = self.sequence
         self.sequence = (sequence + 1) & 0xFF
         self.orders += 1

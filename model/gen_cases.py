@@ -48,7 +48,7 @@ def command(op, arg=0, data=0):
 # ----------------------------------------------------------------------------
 
 class Strategy:
-    """A strategy in canonical form: legs sorted, ratios reduced, first leg buys."""
+    """A strategy in canonical form, with sorted legs, reduced ratios and a buying first leg."""
 
     def __init__(self, legs):
         self.legs = sorted(legs)
@@ -131,6 +131,7 @@ class Run:
         self.tob_mode  = 0
         self.held      = 0
         self.drained   = True
+        self.isolated  = False
         self.cycles    = 0
 
     # ------------------------------------------------------------------------
@@ -144,6 +145,8 @@ class Run:
 
     def order(self, word, gap=0, strategy=None):
         assert self.model.enable, "order while intake is disabled"
+        if self.isolated:
+            self.drain()
         reports, tobs = self.model.order(word)
         self.stim.append(command(ORDER, gap, word))
         self.reports.extend(reports)
@@ -171,6 +174,9 @@ class Run:
         resting = self.live[handle]
         word = cancel_of(resting.word, handle, quantity)
         return self.order(word, gap, resting.strategy)
+
+    def live_handles(self, strategy):
+        return [handle for handle, resting in self.live.items() if resting.strategy is strategy]
 
     def expect(self, reports, kind, reason=0, fills=None):
         """Checks that a directed case does what it was built for."""
@@ -543,34 +549,39 @@ def run_latency(run):
     simple = Strategy([(0x01010, 1, 0)])
     spread = Strategy([(0x01020, 1, 0), (0x01021, 2, 1)])
 
-    def single(build):
-        run.drain()
-        return build()
+    run.isolated = True
 
     # Rests, fills and multi-fills
-    single(lambda: run.new(simple, BID, 100, 10))
-    single(lambda: run.new(simple, BID, 100, 5))
-    run.expect(single(lambda: run.new(simple, ASK, 100, 4)), model.ACK_DONE, fills=1)
-    run.expect(single(lambda: run.new(simple, ASK, 99, 11)), model.ACK_DONE, fills=2)
-    single(lambda: run.new(simple, ASK, 101, 3))
-    run.expect(single(lambda: run.new(simple, BID, 102, 10)), model.ACK_REST, fills=1)
-    single(lambda: run.new(spread, BID, -40, 6, scale=2))
-    run.expect(single(lambda: run.new(spread, ASK, -40, 12)), model.ACK_DONE, fills=1)
+    run.new(simple, BID, 100, 10)
+    run.new(simple, BID, 100, 5)
+    run.expect(run.new(simple, ASK, 100, 4), model.ACK_DONE, fills=1)
+    run.expect(run.new(simple, ASK, 99, 11), model.ACK_DONE, fills=2)
+    run.new(simple, ASK, 101, 3)
+    run.expect(run.new(simple, BID, 102, 10), model.ACK_REST, fills=1)
+    run.new(spread, BID, -40, 6, scale=2)
+    run.expect(run.new(spread, ASK, -40, 12), model.ACK_DONE, fills=1)
 
     # Cancels of head, middle and tail
     handles = []
     for quantity in (3, 4, 5):
-        report = single(lambda: run.new(simple, BID, 97, quantity))[-1]
+        report = run.new(simple, BID, 97, quantity)[-1]
         handles.append(report["handle"])
-    run.expect(single(lambda: run.cancel(handles[1])), model.ACK_CANCEL)
-    run.expect(single(lambda: run.cancel(handles[2])), model.ACK_CANCEL)
-    run.expect(single(lambda: run.cancel(handles[0])), model.ACK_CANCEL)
+    run.expect(run.cancel(handles[1]), model.ACK_CANCEL)
+    run.expect(run.cancel(handles[2]), model.ACK_CANCEL)
+    run.expect(run.cancel(handles[0]), model.ACK_CANCEL)
 
     # Multi-fill across two levels
-    single(lambda: run.new(simple, ASK, 103, 2))
-    single(lambda: run.new(simple, ASK, 103, 1))
-    single(lambda: run.new(simple, ASK, 104, 2))
-    run.expect(single(lambda: run.new(simple, BID, 104, 5)), model.ACK_DONE, fills=3)
+    run.new(simple, ASK, 103, 2)
+    run.new(simple, ASK, 103, 1)
+    run.new(simple, ASK, 104, 2)
+    run.expect(run.new(simple, BID, 104, 5), model.ACK_DONE, fills=3)
+
+    # Four legs
+    quad = Strategy([(0x01050, 1, 0), (0x01052, 3, 1), (0x01054, 2, 0), (0x01056, 5, 1)])
+    run.expect(run.new(quad, ASK, 7, 4, rng=random.Random(1)), model.ACK_REST)
+    run.expect(run.new(quad, BID, 8, 3, rng=random.Random(2)), model.ACK_DONE, fills=1)
+    handle = run.live_handles(quad)[0]
+    run.expect(run.cancel(handle), model.ACK_CANCEL)
 
     # Early rejects
     legs = simple.legs_for(BID)
@@ -581,33 +592,30 @@ def run_latency(run):
         model.order_word(NEW, [(0x01031, 1, 0), (0x01031, 2, 1)], 100, 1, run.tag()),
     ]
     for word in malformed:
-        run.expect(single(lambda: run.order(word)), model.REJECT, model.MALFORMED)
-    run.expect(single(lambda: run.order(spread.word(BID, 0, 1, run.tag(), 2)
-                                        + (1 << 112))), model.REJECT, model.OFF_TICK)
-    run.expect(single(lambda: run.new(simple, BID, 1 << 23, 1)),
-               model.REJECT, model.PRICE_RANGE)
-    run.expect(single(lambda: run.new(simple, BID, 100, 0)),
-               model.REJECT, model.QUANTITY_RANGE)
-    run.expect(single(lambda: run.new(spread, BID, 100, 1 << 19, scale=2)),
+        run.expect(run.order(word), model.REJECT, model.MALFORMED)
+    off_tick = spread.word(BID, 0, 1, run.tag(), 2) + (1 << 112)
+    run.expect(run.order(off_tick), model.REJECT, model.OFF_TICK)
+    run.expect(run.new(simple, BID, 1 << 23, 1), model.REJECT, model.PRICE_RANGE)
+    run.expect(run.new(simple, BID, 100, 0), model.REJECT, model.QUANTITY_RANGE)
+    run.expect(run.new(spread, BID, 100, 1 << 19, scale=2),
                model.REJECT, model.QUANTITY_RANGE)
 
     crowded = find_strategies(7, 5, 0x01100)
     for strategy in crowded[:4]:
-        single(lambda: run.new(strategy, BID, 50, 1))
-    run.expect(single(lambda: run.new(crowded[4], BID, 50, 1)), model.REJECT, model.SET_FULL)
+        run.new(strategy, BID, 50, 1)
+    run.expect(run.new(crowded[4], BID, 50, 1), model.REJECT, model.SET_FULL)
 
     # Later rejects
-    single(lambda: run.new(simple, BID, 90, 600000))
-    run.expect(single(lambda: run.new(simple, BID, 90, 600000)), model.REJECT, model.AGGREGATE)
+    run.new(simple, BID, 90, 600000)
+    run.expect(run.new(simple, BID, 90, 600000), model.REJECT, model.AGGREGATE)
     stale = run.dead[0]
-    run.expect(single(lambda: run.order(cancel_of(stale.word, stale.handle))),
+    run.expect(run.order(cancel_of(stale.word, stale.handle)),
                model.REJECT, model.UNKNOWN_HANDLE)
     resting = next(iter(run.live.values()))
-    run.expect(single(lambda: run.order(with_tag(cancel_of(resting.word, resting.handle),
-                                                 run.tag()))),
-               model.REJECT, model.TAG_MISMATCH)
+    wrong_tag = with_tag(cancel_of(resting.word, resting.handle), run.tag())
+    run.expect(run.order(wrong_tag), model.REJECT, model.TAG_MISMATCH)
     unknown = Strategy([(0x01040, 1, 0)])
-    run.expect(single(lambda: run.order(unknown.word(BID, 5, 1, run.tag(), opcode=CANCEL))),
+    run.expect(run.order(unknown.word(BID, 5, 1, run.tag(), opcode=CANCEL)),
                model.REJECT, model.UNKNOWN_HANDLE)
     run.drain()
 
@@ -616,8 +624,8 @@ def run_latency(run):
 #  Directed run
 # ----------------------------------------------------------------------------
 
+# Two new strategies of one set, two cycles apart
 def block_r2(run):
-    """Two new strategies of one set, two cycles apart."""
     first, second = find_strategies(11, 2, 0x02000, leg_count=2)
     run.new(first, BID, 200, 10)
     run.new(second, BID, 300, 10)
@@ -637,8 +645,8 @@ def block_r2(run):
     run.drain()
 
 
+# Same-signature pairs at full rate
 def block_r3(run):
-    """Same-signature pairs at full rate."""
     strategy = Strategy([(0x02200, 1, 0), (0x02210, 1, 1)])
     run.new(strategy, BID, 50, 10)
     run.new(strategy, ASK, 60, 10)
@@ -653,8 +661,8 @@ def block_r3(run):
     run.drain()
 
 
+# Pool reads after writes of the previous order
 def block_r5(run):
-    """Pool reads after writes of the previous order."""
     strategy = Strategy([(0x02300, 1, 0)])
     run.new(strategy, BID, 70, 10)
     run.new(strategy, BID, 70, 5)
@@ -672,8 +680,8 @@ def block_r5(run):
     run.drain()
 
 
+# Level aggregate at the quantity limit
 def block_r7(run):
-    """Level aggregate at the quantity limit."""
     strategy = Strategy([(0x02400, 1, 0), (0x02401, 3, 0)])
     run.new(strategy, BID, 80, 600000)
     run.expect(run.new(strategy, BID, 80, 600000), model.REJECT, model.AGGREGATE)
@@ -684,8 +692,8 @@ def block_r7(run):
     run.drain()
 
 
+# Quantity scaled by the ratio divisor
 def block_r8(run):
-    """Quantity scaled by the ratio divisor."""
     strategy = Strategy([(0x02500, 1, 0), (0x02501, 1, 1)])
     run.new(strategy, ASK, 15, 20)
     reports = run.new(strategy, BID, 15, 10, scale=2)
@@ -699,8 +707,8 @@ def block_r8(run):
     run.drain()
 
 
+# Late cancels of reused and free handles
 def block_c1(run):
-    """Late cancels of reused and free handles."""
     strategy = Strategy([(0x02600, 1, 0)])
     first = run.new(strategy, ASK, 90, 4)[-1]
     run.new(strategy, ASK, 90, 6)
@@ -718,8 +726,8 @@ def block_c1(run):
     run.drain()
 
 
+# Append followed at once by an order that takes both
 def block_c2(run):
-    """Append followed at once by an order that takes both."""
     strategy = Strategy([(0x02700, 2, 0), (0x02710, 1, 1)])
     run.new(strategy, ASK, 40, 3)
     run.drain()
@@ -729,8 +737,8 @@ def block_c2(run):
     run.drain()
 
 
+# Directory clear keeps ways with resting orders
 def block_c3(run):
-    """Directory clear keeps ways with resting orders."""
     first, second, third = find_strategies(21, 3, 0x02800)
     asks = [run.new(first, ASK, 30 + i, 2)[-1]["handle"] for i in range(3)]
     assert run.signature(first) % 4 == 0
@@ -753,8 +761,8 @@ def block_c3(run):
     run.drain()
 
 
+# Price range edges, ratio 63 and malformed legs
 def block_edges(run):
-    """Price range edges, ratio 63 and malformed legs."""
     edge = [Strategy([(0x02900 + i, 1, 0)]) for i in range(4)]
     run.expect(run.new(edge[0], BID, model.PRICE_MAX, 1), model.ACK_REST)
     run.expect(run.new(edge[1], BID, model.PRICE_MIN, 1), model.ACK_REST)
@@ -805,8 +813,8 @@ def block_edges(run):
     run.drain()
 
 
+# Cancel checks in their order
 def block_cancels(run):
-    """Cancel checks in their order."""
     strategy = Strategy([(0x02A00, 1, 0), (0x02A01, 1, 1)])
     handles = [run.new(strategy, BID, 60, 5 + i)[-1]["handle"] for i in range(5)]
     run.expect(run.cancel(handles[2], quantity=0), model.ACK_CANCEL)
@@ -826,8 +834,8 @@ def block_cancels(run):
     run.drain()
 
 
+# A fifth strategy of one set
 def block_set_full(run):
-    """A fifth strategy of one set."""
     crowded = find_strategies(33, 5, 0x02B00, leg_count=2)
     for strategy in crowded[:4]:
         run.new(strategy, BID, 5, 1)
@@ -838,8 +846,8 @@ def block_set_full(run):
     run.drain()
 
 
+# Every level of one side taken
 def block_row_full(run):
-    """Every level of one side taken."""
     strategy = Strategy([(0x02C00, 1, 0), (0x02C01, 1, 0)])
     for level in range(run.levels):
         run.new(strategy, ASK, 100 + 2 * level, 1)
@@ -853,8 +861,8 @@ def block_row_full(run):
     run.drain()
 
 
+# The last free entry lies in the tail's macro
 def block_c6(run):
-    """The last free entry lies in the tail's macro."""
     strategy = Strategy([(0x02D00, 1, 0)])
     price = 20
     while run.model.free_entries():
