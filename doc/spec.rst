@@ -373,6 +373,33 @@ both. A cancel of a filled order whose handle has been reused by another
 order then fails the tag check and is rejected with reason 10, and a cancel
 of a free handle is rejected with reason 9.
 
+4.4 Details
+-----------
+
+The following details complete sections 3 and 4.
+
+- Entries freed by an order's own fills are not used for its remainder. If
+  the pool was full when the order reached the engine, its remainder is
+  rejected with reason 8.
+- A directory clear changes only valid bits. The top-of-book sequence
+  numbers of a freed signature continue with the next strategy that takes
+  its way.
+- Orders rejected with reasons 1 to 4 allocate no way. A new strategy whose
+  first order is rejected with reason 8 keeps the way that it took.
+- ACK_DONE, ACK_CANCEL and rejects 5 to 10 carry the incoming word's
+  canonical price. The top-of-book words of fills that came before a reject
+  6 to 8 are still sent.
+- A cancel's handle is live when its pool entry is allocated.
+- The price range is checked on the exact canonical value. A first leg that
+  sells with a price of -2^23 times g gives +2^23, which is out of range.
+  The off-tick test is an exact remainder test on the signed price.
+- A cancel that misses the directory is rejected with reason 9, signature 0,
+  and its canonical side and price.
+- ``ENABLE`` holds bit 0 only. A write to ``STATUS`` acts on bit 2 only.
+- Unused legs, the handle field of a new order and the reserved bits are
+  ignored.
+- Top-of-book sequence numbers wrap from 255 to 0.
+
 5. Registers
 ============
 
