@@ -213,10 +213,10 @@ module cob_report_stage (
     //  Queue bounds
     // ========================================================================
 
-    rpt_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    rpt_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         !(rpt_push && rpt_free == 4'd0 && !rpt_pop));
 
-    tob_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    tob_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         !(tob_push && tob_free == 4'd0 && !tob_send));
 
 endmodule
