@@ -1,0 +1,328 @@
+// ============================================================================
+//  cob_pool_manager.sv  Order pool macros, write buffers and link patches
+// ============================================================================
+
+module cob_pool_manager (
+    input  logic            clk,
+    input  logic            rst_n,
+    input  logic            init_active,
+    input  logic            hold_prefetch,
+    input  logic            read_valid,
+    input  logic [9:0]      read_handle,
+    output logic [63:0]     read_data,
+    input  logic            write_valid,
+    input  logic [9:0]      write_handle,
+    input  logic [63:0]     write_data,
+    input  logic            free_valid,
+    input  logic [9:0]      free_handle,
+    input  logic            alloc_valid,
+    input  logic [9:0]      alloc_handle,
+    input  logic            next_patch_valid,
+    input  logic [9:0]      next_patch_handle,
+    input  logic [9:0]      next_patch_value,
+    input  logic            previous_patch_valid,
+    input  logic [9:0]      previous_patch_handle,
+    input  logic [9:0]      previous_patch_value,
+    input  logic [9:0]      live_handle,
+    output logic            live,
+    output logic [3:0]      free_found,
+    output logic [3:0][7:0] free_address,
+    output logic            ready
+);
+
+    localparam int BUFFER_DEPTH = 4;
+    localparam int PATCH_DEPTH  = 8;
+    localparam int SLOTS        = 4 * BUFFER_DEPTH;
+
+    // ========================================================================
+    //  Free register
+    // ========================================================================
+
+    cob_pool_free u_free (
+        .clk          (clk),
+        .init_active  (init_active),
+        .hold         (hold_prefetch),
+        .free_valid   (free_valid),
+        .free_handle  (free_handle),
+        .alloc_valid  (alloc_valid),
+        .alloc_handle (alloc_handle),
+        .live_handle  (live_handle),
+        .live         (live),
+        .found        (free_found),
+        .address      (free_address)
+    );
+
+    // ========================================================================
+    //  Patch table
+    // ========================================================================
+
+    logic [PATCH_DEPTH-1:0]      patch_valid;
+    logic [PATCH_DEPTH-1:0][9:0] patch_handle;
+    logic [PATCH_DEPTH-1:0]      patch_next_set;
+    logic [PATCH_DEPTH-1:0][9:0] patch_next_link;
+    logic [PATCH_DEPTH-1:0]      patch_previous_set;
+    logic [PATCH_DEPTH-1:0][9:0] patch_previous_link;
+    logic [PATCH_DEPTH-1:0]      patch_retire;
+    logic                        patch_room;
+
+    cob_pool_patch #(
+        .DEPTH (PATCH_DEPTH)
+    ) u_patch (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .clear           (init_active),
+        .next_valid      (next_patch_valid),
+        .next_handle     (next_patch_handle),
+        .next_value      (next_patch_value),
+        .previous_valid  (previous_patch_valid),
+        .previous_handle (previous_patch_handle),
+        .previous_value  (previous_patch_value),
+        .drop_valid      (free_valid),
+        .drop_handle     (free_handle),
+        .retire          (patch_retire),
+        .valid           (patch_valid),
+        .handle          (patch_handle),
+        .next_set        (patch_next_set),
+        .next_link       (patch_next_link),
+        .previous_set    (patch_previous_set),
+        .previous_link   (patch_previous_link),
+        .room            (patch_room)
+    );
+
+    // Patches applied to a row read from the macro or a buffer
+    function automatic logic [63:0] patched(input logic [9:0] handle, input logic [63:0] row);
+        logic [63:0] result;
+        result = row;
+        for (int entry = 0; entry < PATCH_DEPTH; entry++) begin
+            if (patch_valid[entry] && (patch_handle[entry] == handle)) begin
+                if (patch_next_set[entry]) begin
+                    result[63:54] = patch_next_link[entry];
+                end
+                if (patch_previous_set[entry]) begin
+                    result[53:44] = patch_previous_link[entry];
+                end
+            end
+        end
+        return result;
+    endfunction
+
+    // ========================================================================
+    //  Write buffers
+    // ========================================================================
+
+    logic [SLOTS-1:0]       slot_valid;
+    logic [SLOTS-1:0][9:0]  slot_handle;
+    logic [SLOTS-1:0][63:0] slot_data;
+    logic [SLOTS-1:0]       slot_pending;
+    logic [SLOTS-1:0]       slot_next_set;
+    logic [SLOTS-1:0][9:0]  slot_next_link;
+    logic [SLOTS-1:0]       slot_previous_set;
+    logic [SLOTS-1:0][9:0]  slot_previous_link;
+    logic [PATCH_DEPTH-1:0] patch_buffered;
+
+    logic [3:0]             drain_valid;
+    logic [3:0][7:0]        drain_address;
+    logic [3:0][63:0]       drain_data;
+    logic [3:0]             drain_grant;
+    logic [3:0][2:0]        buffer_count;
+    logic [3:0]             refill_valid;
+
+    // Patch table against every buffered entry
+    always_comb begin
+        patch_buffered = '0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+            slot_pending[slot]       = 1'b0;
+            slot_next_set[slot]      = 1'b0;
+            slot_next_link[slot]     = '0;
+            slot_previous_set[slot]  = 1'b0;
+            slot_previous_link[slot] = '0;
+            for (int entry = 0; entry < PATCH_DEPTH; entry++) begin
+                if (slot_valid[slot] && patch_valid[entry] && (patch_handle[entry] == slot_handle[slot])) begin
+                    patch_buffered[entry] = 1'b1;
+                    slot_pending[slot]    = 1'b1;
+                    if (patch_next_set[entry]) begin
+                        slot_next_set[slot]  = 1'b1;
+                        slot_next_link[slot] = patch_next_link[entry];
+                    end
+                    if (patch_previous_set[entry]) begin
+                        slot_previous_set[slot]  = 1'b1;
+                        slot_previous_link[slot] = patch_previous_link[entry];
+                    end
+                end
+            end
+        end
+    end
+
+    logic        refill_pending;
+    logic [9:0]  refill_handle;
+    logic [63:0] refill_row;
+
+    for (genvar macro = 0; macro < 4; macro++) begin : g_buffer
+        localparam int BASE = macro * BUFFER_DEPTH;
+
+        logic [BUFFER_DEPTH-1:0]       valid;
+        logic [BUFFER_DEPTH-1:0][7:0]  address;
+        logic [BUFFER_DEPTH-1:0][63:0] data;
+
+        cob_pool_buffer #(
+            .DEPTH (BUFFER_DEPTH)
+        ) u_buffer (
+            .clk                 (clk),
+            .rst_n               (rst_n),
+            .clear               (init_active),
+            .write_valid         (write_valid && (write_handle[9:8] == 2'(macro))),
+            .write_address       (write_handle[7:0]),
+            .write_data          (write_data),
+            .refill_valid        (refill_valid[macro]),
+            .refill_address      (refill_handle[7:0]),
+            .refill_data         (refill_row),
+            .drop_valid          (free_valid && (free_handle[9:8] == 2'(macro))),
+            .drop_address        (free_handle[7:0]),
+            .drain_grant         (drain_grant[macro]),
+            .patch_pending       (slot_pending[BASE +: BUFFER_DEPTH]),
+            .patch_next_set      (slot_next_set[BASE +: BUFFER_DEPTH]),
+            .patch_next_link     (slot_next_link[BASE +: BUFFER_DEPTH]),
+            .patch_previous_set  (slot_previous_set[BASE +: BUFFER_DEPTH]),
+            .patch_previous_link (slot_previous_link[BASE +: BUFFER_DEPTH]),
+            .valid               (valid),
+            .address             (address),
+            .data                (data),
+            .drain_valid         (drain_valid[macro]),
+            .drain_address       (drain_address[macro]),
+            .drain_data          (drain_data[macro]),
+            .count               (buffer_count[macro])
+        );
+
+        for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : g_slot
+            assign slot_valid[BASE + entry]  = valid[entry];
+            assign slot_handle[BASE + entry] = {2'(macro), address[entry]};
+            assign slot_data[BASE + entry]   = data[entry];
+        end
+    end
+
+    // Newest row of an entry, from its buffer or the macro
+    function automatic logic [63:0] current(input logic [9:0] handle, input logic [63:0] row);
+        logic [63:0] result;
+        result = row;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+            if (slot_valid[slot] && (slot_handle[slot] == handle)) begin
+                result = slot_data[slot];
+            end
+        end
+        return patched(handle, result);
+    endfunction
+
+    // ========================================================================
+    //  Macro arbitration
+    // ========================================================================
+
+    // An order read takes its macro in any cycle. A patch read, which
+    // refreshes one entry with its pending links, comes next, and a buffer
+    // drain takes a macro that neither uses.
+    logic [3:0]             order_read;
+    logic [PATCH_DEPTH-1:0] refill_eligible;
+    logic                   refill_candidate;
+    logic [9:0]             refill_candidate_handle;
+    logic                   refill_issue;
+    logic [3:0]             refill_read;
+    logic [3:0]             buffer_space;
+    logic [3:0]             buffer_reserve;
+    logic [3:0][63:0]       ram_rdata;
+
+    for (genvar macro = 0; macro < 4; macro++) begin : g_space
+        logic [2:0] claimed;
+
+        assign order_read[macro]     = read_valid && (read_handle[9:8] == 2'(macro));
+        assign claimed               = buffer_count[macro] + 3'(refill_pending && (refill_handle[9:8] == 2'(macro)));
+        assign buffer_space[macro]   = claimed <= 3'(BUFFER_DEPTH - 2);
+        assign buffer_reserve[macro] = claimed <= 3'(BUFFER_DEPTH - 1);
+    end
+
+    for (genvar entry = 0; entry < PATCH_DEPTH; entry++) begin : g_refill
+        assign refill_eligible[entry] = patch_valid[entry] && !patch_buffered[entry] && !(refill_pending && (refill_handle == patch_handle[entry])) && buffer_space[patch_handle[entry][9:8]];
+    end
+
+    always_comb begin
+        refill_candidate        = 1'b0;
+        refill_candidate_handle = '0;
+        for (int entry = PATCH_DEPTH - 1; entry >= 0; entry--) begin
+            if (refill_eligible[entry]) begin
+                refill_candidate        = 1'b1;
+                refill_candidate_handle = patch_handle[entry];
+            end
+        end
+    end
+
+    assign refill_issue = refill_candidate && !order_read[refill_candidate_handle[9:8]];
+
+    for (genvar macro = 0; macro < 4; macro++) begin : g_ram
+        logic        enable;
+        logic        write;
+        logic [7:0]  ram_address;
+
+        assign refill_read[macro] = refill_issue && (refill_candidate_handle[9:8] == 2'(macro));
+        assign drain_grant[macro] = drain_valid[macro] && !order_read[macro] && !refill_read[macro];
+        assign enable             = order_read[macro] || refill_read[macro] || drain_grant[macro];
+        assign write              = drain_grant[macro];
+
+        always_comb begin
+            if (order_read[macro]) begin
+                ram_address = read_handle[7:0];
+            end else if (refill_read[macro]) begin
+                ram_address = refill_candidate_handle[7:0];
+            end else begin
+                ram_address = drain_address[macro];
+            end
+        end
+
+        cob_pool_ram u_ram (
+            .clk   (clk),
+            .ce    (enable),
+            .we    (write),
+            .addr  (ram_address),
+            .wdata (drain_data[macro]),
+            .rdata (ram_rdata[macro])
+        );
+    end
+
+    // ========================================================================
+    //  Read returns
+    // ========================================================================
+
+    logic [9:0]  read_pending_handle;
+    logic [63:0] read_raw;
+    logic [63:0] refill_raw;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || init_active) begin
+            refill_pending <= 1'b0;
+        end else begin
+            refill_pending <= refill_issue;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        read_pending_handle <= read_handle;
+        refill_handle       <= refill_candidate_handle;
+    end
+
+    assign read_raw   = ram_rdata[read_pending_handle[9:8]];
+    assign refill_raw = ram_rdata[refill_handle[9:8]];
+
+    assign read_data  = current(read_pending_handle, read_raw);
+    assign refill_row = current(refill_handle, refill_raw);
+
+    // A refill is discarded when its entry is freed in the same cycle.
+    for (genvar macro = 0; macro < 4; macro++) begin : g_return
+        assign refill_valid[macro] = refill_pending && (refill_handle[9:8] == 2'(macro)) && !(free_valid && (free_handle == refill_handle));
+    end
+
+    // Retirement
+    for (genvar entry = 0; entry < PATCH_DEPTH; entry++) begin : g_retire
+        assign patch_retire[entry] = patch_buffered[entry] || (refill_pending && (patch_handle[entry] == refill_handle));
+    end
+
+    // Room for one order's write in every buffer and its two patches
+    assign ready = (&buffer_reserve) && patch_room;
+
+endmodule

@@ -1,0 +1,65 @@
+// ============================================================================
+//  cob_row_update.sv  Modify, insert or remove one level of a row
+// ============================================================================
+
+module cob_row_update #(
+    parameter int LEVELS = 16
+) (
+    input  logic [LEVELS*64-1:0] row,
+    input  logic [4:0]           count,
+    input  logic [LEVELS-1:0]    at,
+    input  logic [LEVELS-1:0]    from,
+    input  logic                 modify,
+    input  logic                 insert,
+    input  logic                 remove,
+    input  logic [63:0]          level,
+    output logic [LEVELS*64-1:0] row_next,
+    output logic [4:0]           count_next
+);
+
+    // The position arrives as a one-hot vector (at) and a thermometer of the
+    // levels at or following it (from), both settled early in the cycle, so the
+    // late operation selects only pick among candidates that are ready.
+    for (genvar index = 0; index < LEVELS; index++) begin : g_level
+        logic [63:0] current;
+        logic [63:0] following;
+        logic [63:0] preceding;
+        logic [63:0] removed;
+        logic [63:0] inserted;
+        logic [63:0] modified;
+
+        assign current = row[index*64 +: 64];
+
+        if (index == LEVELS - 1) begin : g_last
+            assign following = 64'd0;
+        end else begin : g_inner
+            assign following = row[(index+1)*64 +: 64];
+        end
+
+        if (index == 0) begin : g_first
+            assign preceding = 64'd0;
+        end else begin : g_rest
+            assign preceding = row[(index-1)*64 +: 64];
+        end
+
+        assign removed  = from[index] ? following : current;
+        assign inserted = at[index] ? level : (from[index] ? preceding : current);
+        assign modified = at[index] ? level : current;
+
+        always_comb begin
+            if (remove) begin
+                row_next[index*64 +: 64] = removed;
+            end else if (insert) begin
+                row_next[index*64 +: 64] = inserted;
+            end else if (modify) begin
+                row_next[index*64 +: 64] = modified;
+            end else begin
+                row_next[index*64 +: 64] = current;
+            end
+        end
+    end
+
+    // Count
+    assign count_next = count + 5'(insert) - 5'(remove);
+
+endmodule
