@@ -97,8 +97,22 @@ module cob_report_stage (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (rpt_pop) begin
+    // rpt_ready reaches the 128 data flops through one clock gate rather
+    // than a load enable on each, which keeps its fan-out at one. The gate
+    // also opens in reset, so the port is cleared and never unknown.
+    logic rpt_data_clk;
+
+    cob_clock_gate u_rpt_data_gate (
+        .clk         (clk),
+        .enable      (rpt_pop || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (rpt_data_clk)
+    );
+
+    always_ff @(posedge rpt_data_clk) begin
+        if (!rst_n) begin
+            rpt_data <= 128'd0;
+        end else begin
             rpt_data <= rpt_entry[rpt_read_ptr];
         end
     end
@@ -162,8 +176,19 @@ module cob_report_stage (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (tob_send) begin
+    logic tob_data_clk;
+
+    cob_clock_gate u_tob_data_gate (
+        .clk         (clk),
+        .enable      (tob_send || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (tob_data_clk)
+    );
+
+    always_ff @(posedge tob_data_clk) begin
+        if (!rst_n) begin
+            tob_data <= 64'd0;
+        end else begin
             tob_data <= tob_entry[tob_read_ptr];
         end
     end
