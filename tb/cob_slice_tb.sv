@@ -132,6 +132,7 @@ module cob_slice_tb;
 
     logic control_released;
     logic core_started = 1'b0;
+    bit   run_finished = 1'b0;
     int   control_errors;
 
     cob_tb_control_monitor u_control_monitor (
@@ -172,7 +173,6 @@ module cob_slice_tb;
     int  cycle              = 0;
     int  error_count        = 0;
     bit  run_complete       = 1'b0;
-    bit  run_finished       = 1'b0;
 
     // core reset
     int  reset_low_edges    = 0;
