@@ -40,6 +40,7 @@ module cob_directory
     logic [5:0]   ram_address;
     logic [255:0] ram_read_data [2];
 
+    // Macro port
     assign lookup     = in_valid & (in_order.reason == REASON_NONE);
     assign init_write = init_active & (init_addr[7:6] == 2'd0);
     assign ram_write  = init_write | pending_valid;
