@@ -1,5 +1,5 @@
 // ============================================================================
-//  cob_engine_queue.sv  Four-entry input queue of the level engine
+//  cob_engine_queue.sv  Input queue and held order of the engine
 // ============================================================================
 
 module cob_engine_queue
@@ -9,41 +9,80 @@ module cob_engine_queue
     input  logic   rst_n,
     input  logic   push_valid,
     input  order_t push_order,
-    input  logic   pop,
+    input  logic   take,
     output logic   head_valid,
-    output order_t head_order
+    output order_t head_order,
+    output logic   credit
 );
 
     order_t     entries [4];
     logic [1:0] read_pointer;
     logic [1:0] write_pointer;
     logic [2:0] count;
+    logic       queue_valid;
+    logic       hold_valid;
+    order_t     hold_order;
+    logic       hold_free;
+    logic       bypass;
+    logic       pop;
+    logic       push_to_hold;
+    logic       push_to_queue;
 
-    // Pointers
+    // The held order sits behind the queue and returns its credit on
+    // arrival. An order that meets the engine in a write cycle thus waits
+    // here and not in the queue, which keeps the input stage's credit loop
+    // at its eight cycles whatever the engine's phase. The queue is never
+    // occupied while the hold register is empty, so the port is the only
+    // other source of the next order.
+    assign queue_valid   = count != 3'd0;
+    assign head_valid    = hold_valid || push_valid;
+    assign head_order    = hold_valid ? hold_order : push_order;
+    assign bypass        = take && !hold_valid;
+    assign hold_free     = !hold_valid || take;
+    assign pop           = hold_free && queue_valid;
+    assign push_to_hold  = push_valid && !bypass && hold_free && !queue_valid;
+    assign push_to_queue = push_valid && !bypass && !push_to_hold;
+    assign credit        = pop || bypass || push_to_hold;
+
+    // Hold register
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            hold_valid <= 1'b0;
+        end else if (hold_free) begin
+            hold_valid <= queue_valid || push_to_hold;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (pop) begin
+            hold_order <= entries[read_pointer];
+        end else if (push_to_hold) begin
+            hold_order <= push_order;
+        end
+    end
+
+    // Queue pointers
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             read_pointer  <= 2'd0;
             write_pointer <= 2'd0;
             count         <= 3'd0;
         end else begin
-            if (push_valid) begin
+            if (push_to_queue) begin
                 write_pointer <= write_pointer + 2'd1;
             end
             if (pop) begin
                 read_pointer <= read_pointer + 2'd1;
             end
-            count <= count + 3'(push_valid) - 3'(pop);
+            count <= count + 3'(push_to_queue) - 3'(pop);
         end
     end
 
-    // Storage
+    // Queue storage
     always_ff @(posedge clk) begin
-        if (push_valid) begin
+        if (push_to_queue) begin
             entries[write_pointer] <= push_order;
         end
     end
-
-    assign head_valid = (count != 3'd0);
-    assign head_order = entries[read_pointer];
 
 endmodule

@@ -83,13 +83,10 @@ module cob_level_engine
     //  Input queue and row read (LR)
     // ========================================================================
 
-    logic   queue_valid;
-    order_t queue_order;
-    logic   queue_push;
-    logic   queue_pop;
+    logic   lr_valid;
+    order_t lr_order;
     logic   lr_go;
     logic   lr_read;
-    order_t lr_order;
 
     logic   lq_valid;
     logic   lw_active;
@@ -97,20 +94,17 @@ module cob_level_engine
     cob_engine_queue u_queue (
         .clk        (clk),
         .rst_n      (rst_n),
-        .push_valid (queue_push),
+        .push_valid (order_valid),
         .push_order (order),
-        .pop        (queue_pop),
-        .head_valid (queue_valid),
-        .head_order (queue_order)
+        .take       (lr_go),
+        .head_valid (lr_valid),
+        .head_order (lr_order),
+        .credit     (order_credit)
     );
 
     // Level macros are written only in LW, so a read is never issued then.
-    assign lr_go        = (queue_valid || order_valid) && !lq_valid && !lw_active && !init_active;
-    assign lr_order     = queue_valid ? queue_order : order;
-    assign lr_read      = lr_go && (lr_order.reason == REASON_NONE);
-    assign queue_pop    = lr_go && queue_valid;
-    assign queue_push   = order_valid && (queue_valid || !lr_go);
-    assign order_credit = lr_go;
+    assign lr_go   = lr_valid && !lq_valid && !lw_active && !init_active;
+    assign lr_read = lr_go && (lr_order.reason == REASON_NONE);
 
     // ========================================================================
     //  Level and signature state macros
@@ -696,12 +690,58 @@ module cob_level_engine
     //  Write-back (LW)
     // ========================================================================
 
+    logic [3:0]  outcome_kind;
+    logic [3:0]  outcome_reason;
+    logic [19:0] outcome_quantity;
+    logic [9:0]  outcome_handle;
     logic [3:0]  lw_kind;
     logic [3:0]  lw_reason;
     logic [19:0] lw_quantity;
     logic [9:0]  lw_handle;
+    logic        lw_ack_pending;
     logic        lw_bid_changed;
     logic        lw_ask_changed;
+    logic        ack_now;
+
+    // Outcome of the order
+    always_comb begin
+        outcome_quantity = '0;
+        outcome_handle   = '0;
+        if (lu_upstream) begin
+            outcome_kind   = KIND_REJECT;
+            outcome_reason = lu_order.reason;
+            if (lu_order.reason >= REASON_UNKNOWN) begin
+                outcome_handle = lu_order.handle;
+            end
+        end else if (lu_order.cancel) begin
+            outcome_handle = lu_order.handle;
+            if (found && tag_match) begin
+                outcome_kind     = KIND_ACK_CANCEL;
+                outcome_reason   = REASON_NONE;
+                outcome_quantity = resting.quantity;
+            end else begin
+                outcome_kind   = KIND_REJECT;
+                outcome_reason = found ? REASON_TAG_MISMATCH : REASON_UNKNOWN;
+            end
+        end else if (!rest_now) begin
+            outcome_kind     = KIND_ACK_DONE;
+            outcome_reason   = REASON_NONE;
+            outcome_quantity = lu_order.qty;
+        end else if (rest_ok) begin
+            outcome_kind     = KIND_ACK_REST;
+            outcome_reason   = REASON_NONE;
+            outcome_quantity = leftover;
+            outcome_handle   = new_handle;
+        end else begin
+            outcome_kind     = KIND_REJECT;
+            outcome_reason   = overflow ? REASON_AGG_OVERFLOW : (no_level_room ? REASON_ROW_FULL : REASON_POOL_FULL);
+            outcome_quantity = leftover;
+        end
+    end
+
+    // An order whose last update has no fill sends its acknowledgement at
+    // once. After a fill it follows one cycle later, from LW.
+    assign ack_now = finish && !fill_now;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -711,68 +751,44 @@ module cob_level_engine
         end
     end
 
-    // Outcome of the order
     always_ff @(posedge clk) begin
         if (finish) begin
             lw_bid_dirty   <= lu_order.side ? opposite_changed : (rest_ok || cancel_ok);
             lw_ask_dirty   <= lu_order.side ? (rest_ok || cancel_ok) : opposite_changed;
             lw_bid_changed <= bid_changed;
             lw_ask_changed <= ask_changed;
-            lw_quantity    <= '0;
-            lw_handle      <= '0;
-            if (lu_upstream) begin
-                lw_kind   <= KIND_REJECT;
-                lw_reason <= lu_order.reason;
-                if (lu_order.reason >= REASON_UNKNOWN) begin
-                    lw_handle <= lu_order.handle;
-                end
-            end else if (lu_order.cancel) begin
-                lw_handle <= lu_order.handle;
-                if (cancel_ok) begin
-                    lw_kind     <= KIND_ACK_CANCEL;
-                    lw_reason   <= REASON_NONE;
-                    lw_quantity <= resting.quantity;
-                end else begin
-                    lw_kind   <= KIND_REJECT;
-                    lw_reason <= found ? REASON_TAG_MISMATCH : REASON_UNKNOWN;
-                end
-            end else if (!rest_now) begin
-                lw_kind     <= KIND_ACK_DONE;
-                lw_reason   <= REASON_NONE;
-                lw_quantity <= lu_order.qty;
-            end else if (rest_ok) begin
-                lw_kind     <= KIND_ACK_REST;
-                lw_reason   <= REASON_NONE;
-                lw_quantity <= leftover;
-                lw_handle   <= new_handle;
-            end else begin
-                lw_kind     <= KIND_REJECT;
-                lw_reason   <= overflow ? REASON_AGG_OVERFLOW : (no_level_room ? REASON_ROW_FULL : REASON_POOL_FULL);
-                lw_quantity <= leftover;
-            end
+            lw_ack_pending <= fill_now;
+            lw_kind        <= outcome_kind;
+            lw_reason      <= outcome_reason;
+            lw_quantity    <= outcome_quantity;
+            lw_handle      <= outcome_handle;
         end
     end
 
     // Acknowledgement or reject word
-    report_t ack;
-    logic    ack_reject;
+    report_t     ack;
+    logic        ack_reject;
+    logic [3:0]  ack_kind;
+    logic [3:0]  ack_reason;
 
-    assign ack_reject = lw_kind == KIND_REJECT;
+    assign ack_kind   = lw_active ? lw_kind : outcome_kind;
+    assign ack_reason = lw_active ? lw_reason : outcome_reason;
+    assign ack_reject = ack_kind == KIND_REJECT;
 
     always_comb begin
-        ack             = '0;
-        ack.kind        = lw_kind;
-        ack.reason      = lw_reason;
-        ack.seq         = lu_order.seq;
-        ack.tag         = lu_order.tag;
-        ack.quantity    = lw_quantity;
-        ack.handle      = lw_handle;
-        if (!ack_reject || (lw_reason >= REASON_SET_FULL)) begin
+        ack          = '0;
+        ack.kind     = ack_kind;
+        ack.reason   = ack_reason;
+        ack.seq      = lu_order.seq;
+        ack.tag      = lu_order.tag;
+        ack.quantity = lw_active ? lw_quantity : outcome_quantity;
+        ack.handle   = lw_active ? lw_handle : outcome_handle;
+        if (!ack_reject || (ack_reason >= REASON_SET_FULL)) begin
             ack.side  = lu_order.side;
             ack.price = lu_order.price;
         end
         // An upstream reason 9 is a directory miss, which has no signature.
-        if (!ack_reject || ((lw_reason >= REASON_ROW_FULL) && !lu_upstream)) begin
+        if (!ack_reject || ((ack_reason >= REASON_ROW_FULL) && !lu_upstream)) begin
             ack.sig = lu_order.sig;
         end
     end
@@ -819,16 +835,16 @@ module cob_level_engine
             rpt_push      <= 1'b0;
             rpt_push_last <= 1'b0;
         end else begin
-            rpt_push      <= fill_now || lw_active;
+            rpt_push      <= fill_now || ack_now || (lw_active && lw_ack_pending);
             rpt_push_last <= rpt_push;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (lw_active) begin
-            rpt_word <= ack;
-        end else if (fill_now) begin
+        if (fill_now) begin
             rpt_word <= fill;
+        end else if (ack_now || (lw_active && lw_ack_pending)) begin
+            rpt_word <= ack;
         end
     end
 
@@ -897,7 +913,7 @@ module cob_level_engine
 
     assign report_promised    = 4'(rpt_push_last) + 4'(rpt_push);
     assign book_promised      = 4'(tob_push_last) + 4'(tob_push) + 4'(tob_hold_valid) + (lw_active ? 4'(lw_bid_changed) + 4'(lw_ask_changed) : 4'd0);
-    assign report_room_start  = rpt_free >= report_promised + 4'(lw_active) + 4'd2;
+    assign report_room_start  = rpt_free >= report_promised + 4'(lw_active && lw_ack_pending) + 4'd2;
     assign report_room_chain  = rpt_free >= report_promised + 4'd3;
     assign report_room_resume = rpt_free >= report_promised + 4'd2;
     assign book_room_start    = tob_free >= book_promised + 4'd2;
@@ -906,6 +922,6 @@ module cob_level_engine
     //  Status
     // ========================================================================
 
-    assign idle = !queue_valid && !lq_valid && !lu_active && !lw_active && !rpt_push && !tob_push && !tob_hold_valid;
+    assign idle = !lr_valid && !lq_valid && !lu_active && !lw_active && !rpt_push && !tob_push && !tob_hold_valid;
 
 endmodule
