@@ -72,7 +72,7 @@ module cob_directory
     end
 
     opposite_parity : assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (rst_n !== 1'b1)
         !(lookup && pending_valid)
     );
 
@@ -273,7 +273,7 @@ module cob_directory
     end
 
     clear_when_empty : assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (rst_n !== 1'b1)
         !(clear_apply && (in_valid || dr_valid || dc_valid || pending_valid))
     );
 

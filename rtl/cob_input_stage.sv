@@ -125,7 +125,7 @@ module cob_input_stage (
     end
 
     credit_limit : assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (rst_n !== 1'b1)
         !(order_credit && !pop && credits == CREDITS)
     );
 
