@@ -114,6 +114,7 @@ module cob_level_engine
     logic [ROW_BITS-1:0] work_ask;
     state_t              work_state;
     logic [7:0]          work_sig;
+    logic                work_valid;
     logic                lw_bid_dirty;
     logic                lw_ask_dirty;
 
@@ -168,6 +169,7 @@ module cob_level_engine
     // ========================================================================
 
     logic                lq_fresh;
+    logic                lq_forward;
     order_t              lq_order;
     logic [ROW_BITS-1:0] lq_bid;
     logic [ROW_BITS-1:0] lq_ask;
@@ -186,9 +188,12 @@ module cob_level_engine
         end
     end
 
+    // The working rows belong to the last order that started, which is
+    // settled before this order's read and stands until it starts.
     always_ff @(posedge clk) begin
         if (lr_go) begin
-            lq_order <= lr_order;
+            lq_order   <= lr_order;
+            lq_forward <= work_valid && (work_sig == lr_order.sig);
         end
     end
 
@@ -213,9 +218,7 @@ module cob_level_engine
     //  Start: forwarding, row search and head read
     // ========================================================================
 
-    logic                work_valid;
     logic                lu_active;
-    logic                forward;
     logic                lq_upstream;
     logic [ROW_BITS-1:0] source_bid;
     logic [ROW_BITS-1:0] source_ask;
@@ -236,7 +239,6 @@ module cob_level_engine
     level_t              start_level;
     logic                start_exists;
     logic [4:0]          start_own_count;
-    logic [1:0]          start_alloc_base;
     logic                start_read;
     logic [9:0]          start_read_handle;
     logic                pool_live;
@@ -246,11 +248,10 @@ module cob_level_engine
 
     // The previous order's rows are newer than any macro read of the same
     // signature, and equal to the macro once written, so they always win.
-    assign forward      = work_valid && (work_sig == lq_order.sig);
     assign lq_upstream  = lq_order.reason != REASON_NONE;
-    assign source_bid   = forward ? work_bid : (lq_fresh ? level_rdata[0] : lq_bid);
-    assign source_ask   = forward ? work_ask : (lq_fresh ? level_rdata[1] : lq_ask);
-    assign source_state = forward ? work_state : (lq_fresh ? state_t'(state_rdata[25:0]) : lq_state);
+    assign source_bid   = lq_forward ? work_bid : (lq_fresh ? level_rdata[0] : lq_bid);
+    assign source_ask   = lq_forward ? work_ask : (lq_fresh ? level_rdata[1] : lq_ask);
+    assign source_state = lq_forward ? work_state : (lq_fresh ? state_t'(state_rdata[25:0]) : lq_state);
 
     assign source_bid_levels = source_bid;
     assign source_ask_levels = source_ask;
@@ -310,7 +311,6 @@ module cob_level_engine
 
     assign start_exists      = |start_equal;
     assign start_own_count   = lq_order.side ? source_state.ask_count : source_state.bid_count;
-    assign start_alloc_base  = start_exists ? start_level.tail[9:8] + 2'd1 : lq_order.sig[1:0];
 
     assign start_go          = lq_valid && !lu_active && !init_active && report_room_start && book_room_start && pool_ready;
     assign start_read        = start_go && !lq_upstream && (lq_order.cancel || start_crossing[0]);
@@ -331,7 +331,6 @@ module cob_level_engine
     level_t            level_at_price;
     logic              row_full;
     logic              live;
-    logic [1:0]        alloc_base;
     logic              fill_seen;
     logic [9:0]        read_handle;
     logic [9:0]        resume_handle;
@@ -361,7 +360,6 @@ module cob_level_engine
             level_at_price <= start_level;
             row_full       <= start_own_count == 5'(LEVELS);
             live           <= pool_live;
-            alloc_base     <= start_alloc_base;
         end else if (step) begin
             remaining <= remaining_next;
             if (level_gone) begin
@@ -417,7 +415,7 @@ module cob_level_engine
     logic                rest_now;
     logic [19:0]         leftover;
     logic [20:0]         merged_base;
-    logic [20:0]         merged;
+    logic [19:0]         merged;
     logic                overflow;
     logic                no_level_room;
     logic                pool_full;
@@ -457,13 +455,17 @@ module cob_level_engine
     assign rest_now      = step && order_new && (!crossing[0] || (outlasts && at_tail && !crossing[1]));
     assign leftover      = crossing[0] ? remaining - resting.quantity : remaining;
     assign merged_base   = {1'b0, level_at_price.aggregate} + {1'b0, remaining};
-    assign merged        = crossing[0] ? merged_base - {1'b0, resting.quantity} : merged_base;
-    assign overflow      = exists && merged[20];
+    assign merged        = crossing[0] ? merged_base[19:0] - resting.quantity : merged_base[19:0];
+    assign overflow      = exists && merged_base[20] && (!crossing[0] || (resting.quantity <= merged_base[19:0]));
     assign no_level_room = !exists && row_full;
     assign pool_full     = !(|pool_found);
     assign rest_ok       = rest_now && !overflow && !no_level_room && !pool_full;
 
     // Handle of the remainder, by macro preference
+    logic [1:0] alloc_base;
+
+    assign alloc_base = exists ? level_at_price.tail[9:8] + 2'd1 : lu_order.sig[1:0];
+
     always_comb begin
         new_handle = '0;
         for (int turn = 3; turn >= 0; turn--) begin
@@ -502,7 +504,7 @@ module cob_level_engine
         end else if (exists) begin
             own_level.tail      = new_handle;
             own_level.head      = level_at_price.head;
-            own_level.aggregate = merged[19:0];
+            own_level.aggregate = merged;
         end else begin
             own_level.tail      = new_handle;
             own_level.head      = new_handle;
@@ -572,12 +574,18 @@ module cob_level_engine
     assign bid_changed      = lu_order.side ? opposite_changed : own_changed;
     assign ask_changed      = lu_order.side ? own_changed : opposite_changed;
 
+    logic [7:0] bid_sequence_next;
+    logic [7:0] ask_sequence_next;
+
+    assign bid_sequence_next = work_state.bid_sequence + 8'd1;
+    assign ask_sequence_next = work_state.ask_sequence + 8'd1;
+
     always_comb begin
         state_next              = work_state;
         state_next.bid_count    = bid_count_next;
         state_next.ask_count    = ask_count_next;
-        state_next.bid_sequence = work_state.bid_sequence + 8'(finish && bid_changed);
-        state_next.ask_sequence = work_state.ask_sequence + 8'(finish && ask_changed);
+        state_next.bid_sequence = (finish && bid_changed) ? bid_sequence_next : work_state.bid_sequence;
+        state_next.ask_sequence = (finish && ask_changed) ? ask_sequence_next : work_state.ask_sequence;
     end
 
     // ========================================================================
@@ -637,7 +645,7 @@ module cob_level_engine
     assign resume_go = lu_active && lu_paused && report_room_resume;
 
     assign pool_read_valid  = start_read || chain_go || resume_go;
-    assign pool_read_handle = start_read ? start_read_handle : (chain_go ? chain_handle : resume_handle);
+    assign pool_read_handle = start_read ? start_read_handle : (lu_paused ? resume_handle : chain_handle);
 
     // A complete fill frees its entry and writes no row.
     assign pool_write_valid  = (fill_now && !complete) || rest_ok;

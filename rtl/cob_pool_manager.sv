@@ -89,22 +89,37 @@ module cob_pool_manager (
         .room            (patch_room)
     );
 
-    // Patches applied to a row read from the macro or a buffer
-    function automatic logic [63:0] patched(input logic [9:0] handle, input logic [63:0] row);
-        logic [63:0] result;
-        result = row;
-        for (int entry = 0; entry < PATCH_DEPTH; entry++) begin
-            if (patch_valid[entry] && (patch_handle[entry] == handle)) begin
-                if (patch_next_set[entry]) begin
-                    result[63:54] = patch_next_link[entry];
-                end
-                if (patch_previous_set[entry]) begin
-                    result[53:44] = patch_previous_link[entry];
-                end
-            end
+    // ========================================================================
+    //  Pending order write
+    // ========================================================================
+
+    // The order's write waits here for one cycle, which keeps the late fill
+    // decision away from the buffers' slot selects. No order read is issued
+    // in the cycle of an order write, so the data still stands in the cycle
+    // after its insertion, when a read of the same entry returns.
+    logic        write_pending;
+    logic [9:0]  write_pending_handle;
+    logic [63:0] write_pending_data;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || init_active) begin
+            write_pending <= 1'b0;
+        end else begin
+            write_pending <= write_valid;
         end
-        return result;
-    endfunction
+    end
+
+    always_ff @(posedge clk) begin
+        if (write_valid) begin
+            write_pending_handle <= write_handle;
+            write_pending_data   <= write_data;
+        end
+    end
+
+    read_apart_from_write : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        !(read_valid && write_valid)
+    );
 
     // ========================================================================
     //  Write buffers
@@ -170,9 +185,9 @@ module cob_pool_manager (
             .clk                 (clk),
             .rst_n               (rst_n),
             .clear               (init_active),
-            .write_valid         (write_valid && (write_handle[9:8] == 2'(macro))),
-            .write_address       (write_handle[7:0]),
-            .write_data          (write_data),
+            .write_valid         (write_pending && (write_pending_handle[9:8] == 2'(macro))),
+            .write_address       (write_pending_handle[7:0]),
+            .write_data          (write_pending_data),
             .refill_valid        (refill_valid[macro]),
             .refill_address      (refill_handle[7:0]),
             .refill_data         (refill_row),
@@ -200,18 +215,6 @@ module cob_pool_manager (
         end
     end
 
-    // Newest row of an entry, from its buffer or the macro
-    function automatic logic [63:0] current(input logic [9:0] handle, input logic [63:0] row);
-        logic [63:0] result;
-        result = row;
-        for (int slot = 0; slot < SLOTS; slot++) begin
-            if (slot_valid[slot] && (slot_handle[slot] == handle)) begin
-                result = slot_data[slot];
-            end
-        end
-        return patched(handle, result);
-    endfunction
-
     // ========================================================================
     //  Macro arbitration
     // ========================================================================
@@ -233,7 +236,7 @@ module cob_pool_manager (
         logic [2:0] claimed;
 
         assign order_read[macro]     = read_valid && (read_handle[9:8] == 2'(macro));
-        assign claimed               = buffer_count[macro] + 3'(refill_pending && (refill_handle[9:8] == 2'(macro)));
+        assign claimed               = buffer_count[macro] + 3'(refill_pending && (refill_handle[9:8] == 2'(macro))) + 3'(write_pending && (write_pending_handle[9:8] == 2'(macro)));
         assign buffer_space[macro]   = claimed <= 3'(BUFFER_DEPTH - 2);
         assign buffer_reserve[macro] = claimed <= 3'(BUFFER_DEPTH - 1);
     end
@@ -289,9 +292,28 @@ module cob_pool_manager (
     //  Read returns
     // ========================================================================
 
-    logic [9:0]  read_pending_handle;
-    logic [63:0] read_raw;
-    logic [63:0] refill_raw;
+    logic [9:0]       read_pending_handle;
+    logic [3:0]       read_macro;
+    logic [SLOTS-1:0] read_slot_match;
+    logic [SLOTS-1:0] read_slot_hit;
+    logic             read_buffer_hit;
+    logic             read_write_hit;
+    logic             refill_collision;
+    logic [63:0]      read_raw;
+    logic [63:0]      read_buffered;
+    logic [63:0]      read_newest;
+    logic [63:0]      refill_raw;
+    logic [63:0]      refill_newest;
+
+    // The buffer slot of an order read is found in the cycle of the read, so
+    // that only a multiplexer follows the macro output. A refill of the same
+    // entry that lands in that cycle keeps its patches pending for the read
+    // to apply.
+    assign refill_collision = refill_pending && read_valid && (read_handle == refill_handle);
+
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_read_match
+        assign read_slot_match[slot] = slot_handle[slot] == read_handle;
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n || init_active) begin
@@ -304,13 +326,71 @@ module cob_pool_manager (
     always_ff @(posedge clk) begin
         read_pending_handle <= read_handle;
         refill_handle       <= refill_candidate_handle;
+        for (int macro = 0; macro < 4; macro++) begin
+            read_macro[macro] <= read_handle[9:8] == 2'(macro);
+        end
+        read_slot_hit   <= slot_valid & read_slot_match;
+        read_buffer_hit <= |(slot_valid & read_slot_match);
+        read_write_hit  <= write_pending && (write_pending_handle == read_handle);
     end
 
-    assign read_raw   = ram_rdata[read_pending_handle[9:8]];
+    always_comb begin
+        read_raw = '0;
+        for (int macro = 0; macro < 4; macro++) begin
+            if (read_macro[macro]) begin
+                read_raw = read_raw | ram_rdata[macro];
+            end
+        end
+    end
+
     assign refill_raw = ram_rdata[refill_handle[9:8]];
 
-    assign read_data  = current(read_pending_handle, read_raw);
-    assign refill_row = current(refill_handle, refill_raw);
+    always_comb begin
+        read_buffered = '0;
+        refill_newest = refill_raw;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+            if (read_slot_hit[slot]) begin
+                read_buffered = read_buffered | slot_data[slot];
+            end
+            if (slot_valid[slot] && (slot_handle[slot] == refill_handle)) begin
+                refill_newest = slot_data[slot];
+            end
+        end
+    end
+
+    always_comb begin
+        if (read_write_hit) begin
+            read_newest = write_pending_data;
+        end else if (read_buffer_hit) begin
+            read_newest = read_buffered;
+        end else begin
+            read_newest = read_raw;
+        end
+    end
+
+    // Pending links
+    always_comb begin
+        read_data  = read_newest;
+        refill_row = refill_newest;
+        for (int entry = 0; entry < PATCH_DEPTH; entry++) begin
+            if (patch_valid[entry] && (patch_handle[entry] == read_pending_handle)) begin
+                if (patch_next_set[entry]) begin
+                    read_data[63:54] = patch_next_link[entry];
+                end
+                if (patch_previous_set[entry]) begin
+                    read_data[53:44] = patch_previous_link[entry];
+                end
+            end
+            if (patch_valid[entry] && (patch_handle[entry] == refill_handle)) begin
+                if (patch_next_set[entry]) begin
+                    refill_row[63:54] = patch_next_link[entry];
+                end
+                if (patch_previous_set[entry]) begin
+                    refill_row[53:44] = patch_previous_link[entry];
+                end
+            end
+        end
+    end
 
     // A refill is discarded when its entry is freed in the same cycle.
     for (genvar macro = 0; macro < 4; macro++) begin : g_return
@@ -319,7 +399,7 @@ module cob_pool_manager (
 
     // Retirement
     for (genvar entry = 0; entry < PATCH_DEPTH; entry++) begin : g_retire
-        assign patch_retire[entry] = patch_buffered[entry] || (refill_pending && (patch_handle[entry] == refill_handle));
+        assign patch_retire[entry] = patch_buffered[entry] || (refill_pending && !refill_collision && (patch_handle[entry] == refill_handle));
     end
 
     // Room for one order's write in every buffer and its two patches

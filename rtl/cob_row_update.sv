@@ -60,6 +60,11 @@ module cob_row_update #(
     end
 
     // Count
-    assign count_next = count + 5'(insert) - 5'(remove);
+    logic [4:0] count_up;
+    logic [4:0] count_down;
+
+    assign count_up   = count + 5'd1;
+    assign count_down = count - 5'd1;
+    assign count_next = remove ? count_down : (insert ? count_up : count);
 
 endmodule
