@@ -28,12 +28,10 @@ module cob_engine_queue
     logic       push_to_hold;
     logic       push_to_queue;
 
-    // The held order sits behind the queue and returns its credit on
-    // arrival. An order that meets the engine in a write cycle thus waits
-    // here and not in the queue, which keeps the input stage's credit loop
-    // at its eight cycles whatever the engine's phase. The queue is never
-    // occupied while the hold register is empty, so the port is the only
-    // other source of the next order.
+    // An order that meets the engine in a write cycle waits in the hold
+    // register, which returns its credit on arrival, so that the wait does
+    // not lengthen the input stage's credit loop. The queue fills only while
+    // the hold register is full, so the port is the only other source.
     assign queue_valid   = count != 3'd0;
     assign head_valid    = hold_valid || push_valid;
     assign head_order    = hold_valid ? hold_order : push_order;

@@ -197,8 +197,8 @@ module cob_level_engine
         end
     end
 
-    // Rows land here only when the order cannot start in the cycle that
-    // they arrive, which is rare, so the bank is clock gated.
+    // Rows land here only when the order cannot start in the cycle of their
+    // arrival, which is rare, so the bank is clock gated.
     assign lq_capture = lq_fresh && !start_go;
 
     cob_clock_gate u_lq_gate (
@@ -281,18 +281,18 @@ module cob_level_engine
             bid_used[index] = source_state.bid_count > 5'(index);
             ask_used[index] = source_state.ask_count > 5'(index);
             if (lq_order.side) begin
-                start_crossing[index]  = bid_used[index] && !bid_below[index];
-                start_better[index] = ask_used[index] && ask_below[index];
-                start_equal[index]  = ask_used[index] && ask_equal[index];
+                start_crossing[index] = bid_used[index] && !bid_below[index];
+                start_better[index]   = ask_used[index] && ask_below[index];
+                start_equal[index]    = ask_used[index] && ask_equal[index];
             end else begin
-                start_crossing[index]  = ask_used[index] && (ask_below[index] || ask_equal[index]);
-                start_better[index] = bid_used[index] && !bid_below[index] && !bid_equal[index];
-                start_equal[index]  = bid_used[index] && bid_equal[index];
+                start_crossing[index] = ask_used[index] && (ask_below[index] || ask_equal[index]);
+                start_better[index]   = bid_used[index] && !bid_below[index] && !bid_equal[index];
+                start_equal[index]    = bid_used[index] && bid_equal[index];
             end
         end
     end
 
-    // Position of the order's price in its own row
+    // Position in the own row
     always_comb begin
         start_at[0] = !start_better[0];
         for (int index = 1; index < LEVELS; index++) begin
@@ -353,7 +353,7 @@ module cob_level_engine
             lu_order       <= lq_order;
             lu_upstream    <= lq_upstream;
             remaining      <= lq_order.qty;
-            crossing          <= start_crossing;
+            crossing       <= start_crossing;
             at             <= start_at;
             from           <= ~start_better;
             exists         <= start_exists;
@@ -384,11 +384,6 @@ module cob_level_engine
         end
         if (chain && !chain_go) begin
             resume_handle <= chain_handle;
-        end
-        if (start_go) begin
-            fill_seen <= 1'b0;
-        end else if (step && crossing[0] && !lu_upstream && !lu_order.cancel) begin
-            fill_seen <= 1'b1;
         end
     end
 
@@ -438,7 +433,7 @@ module cob_level_engine
     assign opposite_first  = lu_order.side ? work_bid_levels[0] : work_ask_levels[0];
     assign opposite_second = lu_order.side ? work_bid_levels[1] : work_ask_levels[1];
 
-    // Fill of the first order of the best opposite level
+    // Fill at the best level
     assign fill_now      = step && order_new && crossing[0];
     assign at_tail       = read_handle == opposite_first.tail;
     assign complete      = resting.quantity <= remaining;
@@ -451,6 +446,14 @@ module cob_level_engine
     assign remaining_next = remaining - resting.quantity;
     assign chain_handle   = at_tail ? opposite_second.head : resting.next;
 
+    always_ff @(posedge clk) begin
+        if (start_go) begin
+            fill_seen <= 1'b0;
+        end else if (fill_now) begin
+            fill_seen <= 1'b1;
+        end
+    end
+
     // Remainder
     assign rest_now      = step && order_new && (!crossing[0] || (outlasts && at_tail && !crossing[1]));
     assign leftover      = crossing[0] ? remaining - resting.quantity : remaining;
@@ -461,7 +464,7 @@ module cob_level_engine
     assign pool_full     = !(|pool_found);
     assign rest_ok       = rest_now && !overflow && !no_level_room && !pool_full;
 
-    // Handle of the remainder, by macro preference
+    // Remainder handle
     logic [1:0] alloc_base;
 
     assign alloc_base = exists ? level_at_price.tail[9:8] + 2'd1 : lu_order.sig[1:0];
@@ -482,7 +485,7 @@ module cob_level_engine
     assign cancel_head = lu_order.handle == level_at_price.head;
     assign cancel_tail = lu_order.handle == level_at_price.tail;
 
-    // Operations on the order's own row and on the opposite row
+    // Own and opposite row operations
     logic   own_modify;
     logic   own_insert;
     logic   own_remove;
@@ -562,7 +565,7 @@ module cob_level_engine
         .count_next (ask_count_next)
     );
 
-    // Best levels that changed, for sequence numbers and top-of-book words
+    // Changed best levels
     logic   opposite_changed;
     logic   own_changed;
     logic   bid_changed;
@@ -818,7 +821,7 @@ module cob_level_engine
         fill.resting_tag = resting.tag;
     end
 
-    // Signatures with a level on either side
+    // Live signatures
     always_ff @(posedge clk) begin
         if (!rst_n || init_active) begin
             sig_live <= '0;
@@ -882,8 +885,7 @@ module cob_level_engine
         end
     end
 
-    // The bid word goes first, and an ask word of the same order waits one
-    // cycle in the hold register.
+    // Bid word first, ask word held
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             tob_push       <= 1'b0;
@@ -902,11 +904,13 @@ module cob_level_engine
     end
 
     always_ff @(posedge clk) begin
-        if (lw_active) begin
+        if (lw_active && (lw_bid_changed || lw_ask_changed)) begin
             tob_word <= lw_bid_changed ? bid_book : ask_book;
-            tob_hold <= ask_book;
         end else if (tob_hold_valid) begin
             tob_word <= tob_hold;
+        end
+        if (lw_active && lw_bid_changed && lw_ask_changed) begin
+            tob_hold <= ask_book;
         end
     end
 

@@ -18,7 +18,7 @@ module cob_pool_free (
 
     logic [1023:0] free_bits;
 
-    // Lowest set bit of 16, then of 16 groups
+    // Lowest set bit
     function automatic logic [4:0] lowest_of_16(input logic [15:0] bits);
         logic [4:0] result;
         result = 5'd0;

@@ -142,7 +142,7 @@ module cob_pool_manager (
     logic [3:0][2:0]        buffer_count;
     logic [3:0]             refill_valid;
 
-    // Patch table against every buffered entry
+    // Patches of buffered entries
     always_comb begin
         patch_buffered = '0;
         for (int slot = 0; slot < SLOTS; slot++) begin
@@ -402,7 +402,7 @@ module cob_pool_manager (
         assign patch_retire[entry] = patch_buffered[entry] || (refill_pending && !refill_collision && (patch_handle[entry] == refill_handle));
     end
 
-    // Room for one order's write in every buffer and its two patches
+    // Room for one more order
     assign ready = (&buffer_reserve) && patch_room;
 
 endmodule

@@ -40,7 +40,7 @@ module cob_pool_patch #(
     assign valid  = next_set | previous_set;
     assign vacant = ~valid;
 
-    // Merge into an entry of the same handle
+    // Merge by handle
     for (genvar entry = 0; entry < DEPTH; entry++) begin : g_match
         assign next_hit[entry]     = next_valid && valid[entry] && (handle[entry] == next_handle);
         assign previous_hit[entry] = previous_valid && valid[entry] && (handle[entry] == previous_handle);
@@ -96,7 +96,7 @@ module cob_pool_patch #(
         end
     end
 
-    // Two vacant entries cover the patches of one order
+    // Room for one order's patches
     assign room = |(vacant & ~first_vacant);
 
 endmodule

@@ -11,7 +11,7 @@ module cob_row_search #(
     output logic [LEVELS-1:0]    equal
 );
 
-    // Level prices sit in bits 23:0 of each 64-bit level.
+    // Level price field
     for (genvar index = 0; index < LEVELS; index++) begin : g_level
         logic signed [23:0] level_price;
 
