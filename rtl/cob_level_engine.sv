@@ -607,8 +607,10 @@ module cob_level_engine
         .gated_clk   (work_clk)
     );
 
+    // The clock gate takes the late start decision, so the data select
+    // needs only the registered LU state.
     always_ff @(posedge work_clk) begin
-        if (start_go) begin
+        if (!lu_active) begin
             work_bid   <= source_bid;
             work_ask   <= source_ask;
             work_state <= source_state;

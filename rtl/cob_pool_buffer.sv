@@ -37,10 +37,9 @@ module cob_pool_buffer #(
     logic [DEPTH-1:0] refill_new;
     logic [DEPTH-1:0] drop;
     logic [DEPTH-1:0] drain;
-    logic [DEPTH-1:0] drainable;
     logic [DEPTH-1:0] first_vacant;
     logic [DEPTH-1:0] second_vacant;
-    logic [DEPTH-1:0] first_drainable;
+    logic [DEPTH-1:0] first_valid;
     logic             write_allocates;
     logic             refill_allocates;
     logic             refill_accepted;
@@ -53,41 +52,41 @@ module cob_pool_buffer #(
         assign write_hit[entry]  = write_valid && valid[entry] && (address[entry] == write_address);
         assign refill_hit[entry] = refill_accepted && valid[entry] && (address[entry] == refill_address);
         assign drop[entry]       = drop_valid && valid[entry] && (address[entry] == drop_address);
-        assign drainable[entry]  = valid[entry] && !patch_pending[entry];
     end
 
     assign write_allocates  = write_valid && !(|write_hit);
     assign refill_allocates = refill_accepted && !(|refill_hit);
 
-    // Vacant and drainable entries
+    // Vacant entries and the next to drain
     always_comb begin
-        first_vacant    = '0;
-        second_vacant   = '0;
-        first_drainable = '0;
+        first_vacant  = '0;
+        second_vacant = '0;
+        first_valid   = '0;
         for (int entry = DEPTH - 1; entry >= 0; entry--) begin
             if (!valid[entry]) begin
                 second_vacant = first_vacant;
                 first_vacant  = '0;
                 first_vacant[entry] = 1'b1;
-            end
-            if (drainable[entry]) begin
-                first_drainable = '0;
-                first_drainable[entry] = 1'b1;
+            end else begin
+                first_valid = '0;
+                first_valid[entry] = 1'b1;
             end
         end
     end
 
     assign write_new  = write_allocates ? first_vacant : '0;
     assign refill_new = refill_allocates ? (write_allocates ? second_vacant : first_vacant) : '0;
-    assign drain      = drain_grant ? first_drainable : '0;
+    assign drain      = drain_grant ? first_valid : '0;
 
-    // Drain candidate
+    // The first valid slot is chosen from the valid bits alone, so the macro's
+    // data comes through an early select. A slot whose patch is applied in
+    // this cycle waits, and drains in the next.
     always_comb begin
-        drain_valid   = |drainable;
+        drain_valid   = |(first_valid & ~patch_pending);
         drain_address = '0;
         drain_data    = '0;
         for (int entry = 0; entry < DEPTH; entry++) begin
-            if (first_drainable[entry]) begin
+            if (first_valid[entry]) begin
                 drain_address = address[entry];
                 drain_data    = data[entry];
             end

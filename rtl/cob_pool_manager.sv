@@ -65,18 +65,46 @@ module cob_pool_manager (
     logic [PATCH_DEPTH-1:0]      patch_retire;
     logic                        patch_room;
 
+    // New patches wait one cycle before they enter the table, which keeps
+    // the pool output away from its handle compares. The data of the next
+    // read that can need them returns a cycle later still.
+    logic       next_pending;
+    logic [9:0] next_pending_handle;
+    logic [9:0] next_pending_value;
+    logic       previous_pending;
+    logic [9:0] previous_pending_handle;
+    logic [9:0] previous_pending_value;
+    logic [3:0] patch_vacant;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || init_active) begin
+            next_pending     <= 1'b0;
+            previous_pending <= 1'b0;
+        end else begin
+            next_pending     <= next_patch_valid;
+            previous_pending <= previous_patch_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        next_pending_handle     <= next_patch_handle;
+        next_pending_value      <= next_patch_value;
+        previous_pending_handle <= previous_patch_handle;
+        previous_pending_value  <= previous_patch_value;
+    end
+
     cob_pool_patch #(
         .DEPTH (PATCH_DEPTH)
     ) u_patch (
         .clk             (clk),
         .rst_n           (rst_n),
         .clear           (init_active),
-        .next_valid      (next_patch_valid),
-        .next_handle     (next_patch_handle),
-        .next_value      (next_patch_value),
-        .previous_valid  (previous_patch_valid),
-        .previous_handle (previous_patch_handle),
-        .previous_value  (previous_patch_value),
+        .next_valid      (next_pending),
+        .next_handle     (next_pending_handle),
+        .next_value      (next_pending_value),
+        .previous_valid  (previous_pending),
+        .previous_handle (previous_pending_handle),
+        .previous_value  (previous_pending_value),
         .drop_valid      (free_valid),
         .drop_handle     (free_handle),
         .retire          (patch_retire),
@@ -86,8 +114,10 @@ module cob_pool_manager (
         .next_link       (patch_next_link),
         .previous_set    (patch_previous_set),
         .previous_link   (patch_previous_link),
-        .room            (patch_room)
+        .vacant_count    (patch_vacant)
     );
+
+    assign patch_room = patch_vacant >= 4'd2 + 4'(next_pending) + 4'(previous_pending);
 
     // ========================================================================
     //  Pending order write
@@ -242,7 +272,7 @@ module cob_pool_manager (
     end
 
     for (genvar entry = 0; entry < PATCH_DEPTH; entry++) begin : g_refill
-        assign refill_eligible[entry] = patch_valid[entry] && !patch_buffered[entry] && !(refill_pending && (refill_handle == patch_handle[entry])) && buffer_space[patch_handle[entry][9:8]];
+        assign refill_eligible[entry] = patch_valid[entry] && !patch_buffered[entry] && !(refill_pending && (refill_handle == patch_handle[entry])) && !(write_pending && (write_pending_handle == patch_handle[entry])) && buffer_space[patch_handle[entry][9:8]];
     end
 
     always_comb begin
@@ -303,12 +333,12 @@ module cob_pool_manager (
     logic [63:0]      read_buffered;
     logic [63:0]      read_newest;
     logic [63:0]      refill_raw;
-    logic [63:0]      refill_newest;
 
     // The buffer slot of an order read is found in the cycle of the read, so
     // that only a multiplexer follows the macro output. A refill of the same
     // entry that lands in that cycle keeps its patches pending for the read
-    // to apply.
+    // to apply. A refill itself reads only an entry that is neither buffered
+    // nor pending, and none can enter a buffer before it returns.
     assign refill_collision = refill_pending && read_valid && (read_handle == refill_handle);
 
     for (genvar slot = 0; slot < SLOTS; slot++) begin : g_read_match
@@ -347,13 +377,9 @@ module cob_pool_manager (
 
     always_comb begin
         read_buffered = '0;
-        refill_newest = refill_raw;
         for (int slot = 0; slot < SLOTS; slot++) begin
             if (read_slot_hit[slot]) begin
                 read_buffered = read_buffered | slot_data[slot];
-            end
-            if (slot_valid[slot] && (slot_handle[slot] == refill_handle)) begin
-                refill_newest = slot_data[slot];
             end
         end
     end
@@ -371,7 +397,7 @@ module cob_pool_manager (
     // Pending links
     always_comb begin
         read_data  = read_newest;
-        refill_row = refill_newest;
+        refill_row = refill_raw;
         for (int entry = 0; entry < PATCH_DEPTH; entry++) begin
             if (patch_valid[entry] && (patch_handle[entry] == read_pending_handle)) begin
                 if (patch_next_set[entry]) begin

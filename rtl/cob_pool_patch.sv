@@ -23,7 +23,7 @@ module cob_pool_patch #(
     output logic [DEPTH-1:0][9:0] next_link,
     output logic [DEPTH-1:0]      previous_set,
     output logic [DEPTH-1:0][9:0] previous_link,
-    output logic                  room
+    output logic [3:0]            vacant_count
 );
 
     logic [DEPTH-1:0] next_hit;
@@ -96,7 +96,12 @@ module cob_pool_patch #(
         end
     end
 
-    // Room for one order's patches
-    assign room = |(vacant & ~first_vacant);
+    // Vacant entries
+    always_comb begin
+        vacant_count = '0;
+        for (int entry = 0; entry < DEPTH; entry++) begin
+            vacant_count = vacant_count + 4'(vacant[entry]);
+        end
+    end
 
 endmodule
