@@ -602,7 +602,9 @@ Signature      1      ``fakeram_256x64``   Sequence numbers and level counts
 ============== ====== ==================== ===================================
 
 A level is 64 bits: price (bits 23:0), aggregate (43:24), first handle
-(53:44), last handle (63:54). A directory way is 128 bits: the key in bits
+(53:44), last handle (63:54). A pool entry is 64 bits: quantity (19:0),
+client tag (43:20), previous handle (53:44), next handle (63:54). A
+directory way is 128 bits: the key in bits
 109:0 and zero above. A signature word holds the bid sequence number (bits
 7:0), the ask sequence number (15:8), the bid level count (20:16) and the
 ask level count (25:21), with zero above. Levels beyond a row's count hold
