@@ -1,0 +1,86 @@
+# ============================================================================
+#  flow.mk  Layout stages of cob_slice from netlist to placement
+# ============================================================================
+
+PNR_DIR     := $(BUILD)/pnr/base
+FUNC_SDC    := constraints/cob_slice.func.sdc
+SDC_FILES   := $(FUNC_SDC) constraints/cob_slice.common.sdc
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
+
+.PHONY: floorplan scan place picture early FORCE
+
+# $(call content_stamp,FILE,INPUTS,WORDS): FILE holds the hashes of the
+# inputs' contents and the words, and is rewritten only when they change,
+# so a stage is redone when its inputs' content changes, not their dates.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ echo "$(3)"; sha256sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# $(call stage,NAME,SCRIPT): runs one stage script into its own folder
+define stage
+	@mkdir -p $(PNR_DIR)/$(1)
+	FLOW_OUT=$(PNR_DIR)/$(1) $(PNR_RUN) $(2) > $(PNR_DIR)/$(1)/$(1).log 2>&1 \
+	    || (tail -20 $(PNR_DIR)/$(1)/$(1).log; exit 1)
+endef
+
+# ============================================================================
+#  Stages
+# ============================================================================
+
+floorplan: $(PNR_DIR)/1_floorplan/floorplan.odb
+scan:      $(PNR_DIR)/2_scan/scan.odb
+place:     $(PNR_DIR)/3_place/place.odb
+
+# Floorplan
+FLOORPLAN_INPUTS := $(FLOW_COMMON) $(SDC_FILES) $(SYNTH_DIR)/cob_slice.v \
+                    flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl
+
+$(PNR_DIR)/1_floorplan/floorplan.odb: $(PNR_DIR)/1_floorplan/inputs.sha256
+	$(call stage,1_floorplan,flow/floorplan.tcl)
+
+$(PNR_DIR)/1_floorplan/inputs.sha256: $(SYNTH_DIR)/cob_slice.v FORCE
+	$(call content_stamp,$@,$(FLOORPLAN_INPUTS),$(TOOL_VERSIONS))
+
+# Scan flops
+SCAN_INPUTS := $(FLOW_COMMON) flow/scan_swap.tcl $(PNR_DIR)/1_floorplan/floorplan.odb
+
+$(PNR_DIR)/2_scan/scan.odb: $(PNR_DIR)/2_scan/inputs.sha256
+	$(call stage,2_scan,flow/scan_swap.tcl)
+
+$(PNR_DIR)/2_scan/inputs.sha256: $(PNR_DIR)/1_floorplan/floorplan.odb FORCE
+	$(call content_stamp,$@,$(SCAN_INPUTS),$(TOOL_VERSIONS))
+
+# Placement
+PLACE_INPUTS := $(FLOW_COMMON) $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl \
+                $(PNR_DIR)/2_scan/scan.odb
+
+$(PNR_DIR)/3_place/place.odb: $(PNR_DIR)/3_place/inputs.sha256
+	$(call stage,3_place,flow/place.tcl)
+
+$(PNR_DIR)/3_place/inputs.sha256: $(PNR_DIR)/2_scan/scan.odb FORCE
+	$(call content_stamp,$@,$(PLACE_INPUTS),$(TOOL_VERSIONS))
+
+# Stage inputs
+$(PNR_DIR)/1_floorplan/floorplan.odb: export FLOW_NETLIST = $(SYNTH_DIR)/cob_slice.v
+$(PNR_DIR)/1_floorplan/floorplan.odb: export FLOW_SDC     = $(FUNC_SDC)
+$(PNR_DIR)/2_scan/scan.odb:           export FLOW_IN      = $(PNR_DIR)/1_floorplan/floorplan.odb
+$(PNR_DIR)/3_place/place.odb:         export FLOW_IN      = $(PNR_DIR)/2_scan/scan.odb
+$(PNR_DIR)/3_place/place.odb:         export FLOW_SDC     = $(FUNC_SDC)
+
+# ============================================================================
+#  Checks and pictures
+# ============================================================================
+
+# Picture of the placed layout
+picture: $(PNR_DIR)/3_place/place.png
+
+$(PNR_DIR)/3_place/place.png: $(PNR_DIR)/3_place/place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/3_place/place.def PICTURE_PNG=$@ \
+	    openroad -no_splash -exit flow/picture.tcl > $(PNR_DIR)/3_place/picture.log 2>&1
+
+# Constraints and taps before routing
+early: $(PNR_DIR)/3_place/place.odb
+	signoff run signoff/cob_slice.toml --early $(PNR_DIR)/3_place/place.def \
+	    --out $(BUILD)/signoff/early

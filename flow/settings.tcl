@@ -1,0 +1,42 @@
+# ============================================================================
+#  settings.tcl  Flow settings of cob_slice by stage
+# ============================================================================
+
+# ============================================================================
+#  Floorplan
+# ============================================================================
+
+# Base outline, long edge west, and the east strip that the outline change
+# takes; the strip is 8% of the base width, snapped to the site.
+set ::die_width     239.112
+set ::die_height    359.100
+set ::core_margin   1.080
+set ::strip_width   19.116
+
+set ::site          asap7sc7p5t
+set ::tap_cell      TAPCELL_ASAP7_75t_L
+set ::tap_distance  25
+
+# Signal routing stays below the power mesh on M8 and M9. M1 carries the
+# cells' pins and rails, so routing starts on M2.
+set ::MIN_ROUTING_LAYER M2
+set ::MAX_ROUTING_LAYER M7
+
+# ============================================================================
+#  Placement
+# ============================================================================
+
+set ::place_density 0.60
+set ::dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG*}
+
+# ============================================================================
+#  Saving
+# ============================================================================
+
+# Each stage writes its database for the next stage and a DEF for the
+# open tools and sign-off, which can't read the database.
+proc save_stage {name} {
+    set folder $::env(FLOW_OUT)
+    write_db  $folder/$name.odb
+    write_def $folder/$name.def
+}
