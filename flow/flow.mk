@@ -7,7 +7,7 @@ FUNC_SDC    := constraints/cob_slice.func.sdc
 SDC_FILES   := $(FUNC_SDC) constraints/cob_slice.common.sdc
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
 
-.PHONY: floorplan scan place picture early FORCE
+.PHONY: floorplan scan place picture check-floorplan early FORCE
 
 # $(call content_stamp,FILE,INPUTS,WORDS): FILE holds the hashes of the
 # inputs' contents and the words, and is rewritten only when they change,
@@ -79,6 +79,10 @@ picture: $(PNR_DIR)/3_place/place.png
 $(PNR_DIR)/3_place/place.png: $(PNR_DIR)/3_place/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/3_place/place.def PICTURE_PNG=$@ \
 	    openroad -no_splash -exit flow/picture.tcl > $(PNR_DIR)/3_place/picture.log 2>&1
+
+# Floorplan and scan targets on the placed layout
+check-floorplan: $(PNR_DIR)/3_place/place.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/3_place/place.def --settings flow/settings.tcl
 
 # Constraints and taps before routing
 early: $(PNR_DIR)/3_place/place.odb
