@@ -58,18 +58,26 @@ set stack_gap  1.08
 
 # Four columns of four, west of the east strip. Each side's pair of columns
 # faces its pins into a shared channel (west column MY, east column R0),
-# bid west and ask east, with the engine's control between the pairs.
-# Macro m holds levels 2m and 2m+1; macros alternate across the channel
-# from the south, so level 0 of both sides lies at the south end.
+# bid west and ask east. Macro m holds levels 2m and 2m+1; macros alternate
+# across the channel from the south, so level 0 of both sides lies at the
+# south end.
 lassign [macro_size [lindex $bid_levels 0]] level_width level_height
+lassign [macro_size [lindex $pool 0]] pool_width pool_height
 set level_channel 22.0
-set pair_gap      24.0
+set pool_channel  20.0
 set grid_bottom   [expr {$core_margin + 8.64}]
+
+# The engine's spine between the pairs holds the pool, the signature state
+# and the directory. Every fill reads the pool and the level-0 rows and
+# updates both rows in one cycle, so the engine lies midway between the
+# sides. With the pool two by two west of the grid instead, the placed
+# worst slack was 71 ps worse.
+set spine_width [expr {4 * $macro_halo + 2 * $pool_width + $pool_channel}]
 
 set reduced_core_right [expr {$die_width - $strip_width - $core_margin}]
 set ask_east_x [expr {$reduced_core_right - $macro_halo - $level_width}]
 set ask_west_x [expr {$ask_east_x - $level_channel - $level_width}]
-set bid_east_x [expr {$ask_west_x - $pair_gap - $level_width}]
+set bid_east_x [expr {$ask_west_x - $spine_width - $level_width}]
 set bid_west_x [expr {$bid_east_x - $level_channel - $level_width}]
 
 foreach side {bid ask} {
@@ -86,32 +94,19 @@ foreach side {bid ask} {
 }
 
 # ============================================================================
-#  Directory, signature state and pool
+#  Spine
 # ============================================================================
 
-# These stand against the level grid's west side. The gap to the grid is
-# inside both halos, so it holds no row.
-set west_edge [expr {$bid_west_x - 2 * $macro_halo}]
-
-# Directory, between the canonicalizer and the grid, pins west
-lassign [macro_size [lindex $directory 0]] directory_width directory_height
-set directory_bottom 196.02
-foreach name $directory k {0 1} {
-    set y [expr {$directory_bottom + $k * ($directory_height + $stack_gap)}]
-    place_memory $name [expr {$west_edge - $directory_width}] $y R0
-}
-
-# Signature state, below the directory, pins west
-lassign [macro_size $signature] signature_width signature_height
-place_memory $signature [expr {$west_edge - $signature_width}] 140.04 R0
+# The spine's memories stand one halo pair off the level columns' backs,
+# so those gaps hold no row.
+set spine_west [expr {$bid_east_x + $level_width + 2 * $macro_halo}]
+set spine_east [expr {$ask_west_x - 2 * $macro_halo}]
 
 # Pool, two by two at the level-0 end, facing the queue manager in a shared
 # channel. A single column was tried and lost 150 ps: the pool's buffers
 # and links serve all four macros and need them close together.
-lassign [macro_size [lindex $pool 0]] pool_width pool_height
-set pool_channel 20.0
-set pool_east_x  [expr {$west_edge - $pool_width}]
-set pool_west_x  [expr {$pool_east_x - $pool_channel - $pool_width}]
+set pool_west_x [expr {$spine_west}]
+set pool_east_x [expr {$spine_east - $pool_width}]
 foreach name $pool m {0 1 2 3} {
     set y [expr {$grid_bottom + ($m / 2) * ($pool_height + $stack_gap)}]
     if {$m % 2 == 0} {
@@ -119,4 +114,17 @@ foreach name $pool m {0 1 2 3} {
     } else {
         place_memory $name $pool_east_x $y R0
     }
+}
+
+# Signature state, above the pool, pins west to the engine's control
+set signature_y [expr {$grid_bottom + 2 * ($pool_height + $stack_gap)}]
+place_memory $signature $pool_east_x $signature_y R0
+
+# Directory, at the north end toward the canonicalizer, pins west to its
+# tag compare
+lassign [macro_size [lindex $directory 0]] directory_width directory_height
+set directory_bottom 250.02
+foreach name $directory k {0 1} {
+    set y [expr {$directory_bottom + $k * ($directory_height + $stack_gap)}]
+    place_memory $name [expr {$spine_east - $directory_width}] $y R0
 }
