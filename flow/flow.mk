@@ -77,8 +77,9 @@ $(PNR_DIR)/3_place/place.odb:         export FLOW_SDC     = $(FUNC_SDC)
 picture: $(PNR_DIR)/3_place/place.png
 
 $(PNR_DIR)/3_place/place.png: $(PNR_DIR)/3_place/place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/3_place/place.def PICTURE_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/3_place/place.def PICTURE_PNG=$(@:.png=_full.png) \
 	    openroad -no_splash -exit flow/picture.tcl > $(PNR_DIR)/3_place/picture.log 2>&1
+	magick $(@:.png=_full.png) -resize 560x -colors 32 $@
 
 # Floorplan and scan targets on the placed layout
 check-floorplan: $(PNR_DIR)/3_place/place.odb

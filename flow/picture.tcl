@@ -12,8 +12,10 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_64x256} {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, memories and pins; the supply grid and rails would hide them
-save_image -width 520 \
+# Cells, memories and pins; the supply grid and rails would hide them.
+# Cells are drawn only at a large width, so the make target scales down.
+save_image -width 1400 \
+    -display_option {Instances/StdCells/Sequential true} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Layers/M1 false} \

@@ -38,7 +38,7 @@ estimate_parasitics -placement
 
 report_worst_slack -max -digits 1 > $reports/setup.rpt
 report_tns -digits 1             >> $reports/setup.rpt
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $reports/paths.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $reports/paths.rpt
 report_failing_paths -format tsv -file $reports/failing.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 

@@ -18,4 +18,7 @@ column.
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================
 Run  Commit  Stage        WNS      TNS      Hold     Overflow DRC   Area     Record
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================
+001  567c8c0 Synthesis    -        -        -        -        -     9200     001-levels.rst
+002  5e07650 Placement    -225.5   -243408  -        -        -     11413    003-spine.rst
+003  38c28be Placement    -154.4   -226540  -        -        -     11446    003-spine.rst
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================
