@@ -1,5 +1,5 @@
 # ============================================================================
-#  flow.mk  Layout stages of cob_slice from netlist to placement
+#  flow.mk  Layout stages of cob_slice from netlist to clock tree
 # ============================================================================
 
 PNR_DIR     := $(BUILD)/pnr/base
@@ -7,7 +7,7 @@ FUNC_SDC    := constraints/cob_slice.func.sdc
 SDC_FILES   := $(FUNC_SDC) constraints/cob_slice.common.sdc
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
 
-.PHONY: floorplan scan place picture check-floorplan bumps early FORCE
+.PHONY: floorplan scan place cts picture check-floorplan bumps early FORCE
 
 # $(call content_stamp,FILE,INPUTS,WORDS): FILE holds the hashes of the
 # inputs' contents and the words, and is rewritten only when they change,
@@ -32,6 +32,7 @@ endef
 floorplan: $(PNR_DIR)/1_floorplan/floorplan.odb
 scan:      $(PNR_DIR)/2_scan/scan.odb
 place:     $(PNR_DIR)/3_place/place.odb
+cts:       $(PNR_DIR)/4_cts/cts.odb
 
 # Floorplan
 FLOORPLAN_INPUTS := $(FLOW_COMMON) $(SDC_FILES) $(SYNTH_DIR)/cob_slice.v \
@@ -62,12 +63,23 @@ $(PNR_DIR)/3_place/place.odb: $(PNR_DIR)/3_place/inputs.sha256
 $(PNR_DIR)/3_place/inputs.sha256: $(PNR_DIR)/2_scan/scan.odb FORCE
 	$(call content_stamp,$@,$(PLACE_INPUTS),$(TOOL_VERSIONS))
 
+# Clock trees and timing repair
+CTS_INPUTS := $(FLOW_COMMON) $(SDC_FILES) flow/cts.tcl $(PNR_DIR)/3_place/place.odb
+
+$(PNR_DIR)/4_cts/cts.odb: $(PNR_DIR)/4_cts/inputs.sha256
+	$(call stage,4_cts,flow/cts.tcl)
+
+$(PNR_DIR)/4_cts/inputs.sha256: $(PNR_DIR)/3_place/place.odb FORCE
+	$(call content_stamp,$@,$(CTS_INPUTS),$(TOOL_VERSIONS))
+
 # Stage inputs
 $(PNR_DIR)/1_floorplan/floorplan.odb: export FLOW_NETLIST = $(SYNTH_DIR)/cob_slice.v
 $(PNR_DIR)/1_floorplan/floorplan.odb: export FLOW_SDC     = $(FUNC_SDC)
 $(PNR_DIR)/2_scan/scan.odb:           export FLOW_IN      = $(PNR_DIR)/1_floorplan/floorplan.odb
 $(PNR_DIR)/3_place/place.odb:         export FLOW_IN      = $(PNR_DIR)/2_scan/scan.odb
 $(PNR_DIR)/3_place/place.odb:         export FLOW_SDC     = $(FUNC_SDC)
+$(PNR_DIR)/4_cts/cts.odb:             export FLOW_IN      = $(PNR_DIR)/3_place/place.odb
+$(PNR_DIR)/4_cts/cts.odb:             export FLOW_SDC     = $(FUNC_SDC)
 
 # ============================================================================
 #  Checks and pictures

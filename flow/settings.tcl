@@ -30,6 +30,15 @@ set ::place_density 0.60
 set ::dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG*}
 
 # ============================================================================
+#  Clock tree and timing repair
+# ============================================================================
+
+# Registers at the ports must sit within 30 ps of the clock's mean arrival.
+set ::clock_skew      30
+set ::MIN_CLOCK_LAYER M4
+set ::hold_margin     10
+
+# ============================================================================
 #  Saving
 # ============================================================================
 

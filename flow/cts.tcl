@@ -1,0 +1,52 @@
+# ============================================================================
+#  cts.tcl  Clock trees, constraints behind them, timing repair
+# ============================================================================
+
+set flow_dir [file dirname [info script]]
+set timing_corners {slow fast}
+source $flow_dir/settings.tcl
+source $flow_dir/libraries.tcl
+
+read_db $::env(FLOW_IN)
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_LAYER-$MAX_ROUTING_LAYER
+
+# The platform prices clock wires at 51 ohm/um; the tree routes on M5 and
+# above, at 19.
+set_wire_rc -clock -layer M5
+
+# Clock trees
+clock_tree_synthesis -max_skew $clock_skew
+
+# Port budgets now count from the tree's mean arrival, so the constraints
+# are read again with the tree built.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+# Timing repair
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# ============================================================================
+#  Reports
+# ============================================================================
+
+set reports $::env(FLOW_OUT)
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1 >  $reports/timing.rpt
+report_tns -max -digits 1         >> $reports/timing.rpt
+report_worst_slack -min -digits 1 >> $reports/timing.rpt
+report_tns -min -digits 1         >> $reports/timing.rpt
+report_clock_skew -digits 1       >> $reports/timing.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $reports/paths.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $reports/hold_paths.rpt
+report_failing_paths -format tsv -file $reports/failing.tsv
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+
+save_stage cts
