@@ -1,5 +1,5 @@
 # ============================================================================
-#  flow.mk  Layout stages of cob_slice from netlist to clock tree
+#  flow.mk  Layout stages of cob_slice from netlist to routing
 # ============================================================================
 
 PNR_DIR     := $(BUILD)/pnr/base
@@ -7,7 +7,7 @@ FUNC_SDC    := constraints/cob_slice.func.sdc
 SDC_FILES   := $(FUNC_SDC) constraints/cob_slice.common.sdc
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
 
-.PHONY: floorplan scan place cts picture check-floorplan bumps early FORCE
+.PHONY: floorplan scan place cts route picture check-floorplan bumps early FORCE
 
 # $(call content_stamp,FILE,INPUTS,WORDS): FILE holds the hashes of the
 # inputs' contents and the words, and is rewritten only when they change,
@@ -33,6 +33,7 @@ floorplan: $(PNR_DIR)/1_floorplan/floorplan.odb
 scan:      $(PNR_DIR)/2_scan/scan.odb
 place:     $(PNR_DIR)/3_place/place.odb
 cts:       $(PNR_DIR)/4_cts/cts.odb
+route:     $(PNR_DIR)/5_route/route.odb
 
 # Floorplan
 FLOORPLAN_INPUTS := $(FLOW_COMMON) $(SDC_FILES) $(SYNTH_DIR)/cob_slice.v \
@@ -72,6 +73,15 @@ $(PNR_DIR)/4_cts/cts.odb: $(PNR_DIR)/4_cts/inputs.sha256
 $(PNR_DIR)/4_cts/inputs.sha256: $(PNR_DIR)/3_place/place.odb FORCE
 	$(call content_stamp,$@,$(CTS_INPUTS),$(TOOL_VERSIONS))
 
+# Routing and fill
+ROUTE_INPUTS := $(FLOW_COMMON) $(SDC_FILES) flow/route.tcl $(PNR_DIR)/4_cts/cts.odb
+
+$(PNR_DIR)/5_route/route.odb: $(PNR_DIR)/5_route/inputs.sha256
+	$(call stage,5_route,flow/route.tcl)
+
+$(PNR_DIR)/5_route/inputs.sha256: $(PNR_DIR)/4_cts/cts.odb FORCE
+	$(call content_stamp,$@,$(ROUTE_INPUTS),$(TOOL_VERSIONS))
+
 # Stage inputs
 $(PNR_DIR)/1_floorplan/floorplan.odb: export FLOW_NETLIST = $(SYNTH_DIR)/cob_slice.v
 $(PNR_DIR)/1_floorplan/floorplan.odb: export FLOW_SDC     = $(FUNC_SDC)
@@ -80,6 +90,8 @@ $(PNR_DIR)/3_place/place.odb:         export FLOW_IN      = $(PNR_DIR)/2_scan/sc
 $(PNR_DIR)/3_place/place.odb:         export FLOW_SDC     = $(FUNC_SDC)
 $(PNR_DIR)/4_cts/cts.odb:             export FLOW_IN      = $(PNR_DIR)/3_place/place.odb
 $(PNR_DIR)/4_cts/cts.odb:             export FLOW_SDC     = $(FUNC_SDC)
+$(PNR_DIR)/5_route/route.odb:         export FLOW_IN      = $(PNR_DIR)/4_cts/cts.odb
+$(PNR_DIR)/5_route/route.odb:         export FLOW_SDC     = $(FUNC_SDC)
 
 # ============================================================================
 #  Checks and pictures

@@ -44,7 +44,7 @@ proc macro_size {name} {
 proc place_memory {name x y orientation} {
     set x [expr {round($x / 0.054) * 0.054}]
     set y [expr {round($y / 0.270) * 0.270}]
-    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
 }
 
 # Every memory keeps this much room to rows, and stacked memories this

@@ -39,6 +39,18 @@ set ::MIN_CLOCK_LAYER M4
 set ::hold_margin     10
 
 # ============================================================================
+#  Routing
+# ============================================================================
+
+# Each threshold's implant needs fill of its own kind beside it.
+set ::fill_cells {}
+foreach vt {L SL} {
+    foreach cell {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend ::fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+
+# ============================================================================
 #  Saving
 # ============================================================================
 

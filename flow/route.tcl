@@ -1,0 +1,56 @@
+# ============================================================================
+#  route.tcl  Global and detailed routing, fill and extraction
+# ============================================================================
+
+set flow_dir [file dirname [info script]]
+set timing_corners {slow fast}
+source $flow_dir/settings.tcl
+source $flow_dir/libraries.tcl
+
+read_db $::env(FLOW_IN)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_LAYER-$MAX_ROUTING_LAYER
+
+set reports $::env(FLOW_OUT)
+
+# Global routing
+global_route -congestion_report_file $reports/congestion.rpt
+
+# Timing repair on the global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# Detailed routing
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64
+
+# Fill
+filler_placement $fill_cells
+global_connect
+check_placement
+
+save_stage route
+
+# ============================================================================
+#  Reports
+# ============================================================================
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+report_worst_slack -max -digits 1 >  $reports/timing.rpt
+report_tns -max -digits 1         >> $reports/timing.rpt
+report_worst_slack -min -digits 1 >> $reports/timing.rpt
+report_tns -min -digits 1         >> $reports/timing.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $reports/paths.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $reports/hold_paths.rpt
+report_failing_paths -format tsv -file $reports/failing.tsv
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+check_antennas -report_file $reports/antenna.rpt
