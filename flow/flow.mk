@@ -1,5 +1,5 @@
 # ============================================================================
-#  flow.mk  Layout stages of cob_slice from netlist to routing
+#  flow.mk  Layout stages of cob_slice from netlist to GDS
 # ============================================================================
 
 PNR_DIR     := $(BUILD)/pnr/base
@@ -7,7 +7,7 @@ FUNC_SDC    := constraints/cob_slice.func.sdc
 SDC_FILES   := $(FUNC_SDC) constraints/cob_slice.common.sdc
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
 
-.PHONY: floorplan scan place cts route picture check-floorplan bumps early FORCE
+.PHONY: floorplan scan place cts route final picture check-floorplan bumps early FORCE
 
 # $(call content_stamp,FILE,INPUTS,WORDS): FILE holds the hashes of the
 # inputs' contents and the words, and is rewritten only when they change,
@@ -34,6 +34,7 @@ scan:      $(PNR_DIR)/2_scan/scan.odb
 place:     $(PNR_DIR)/3_place/place.odb
 cts:       $(PNR_DIR)/4_cts/cts.odb
 route:     $(PNR_DIR)/5_route/route.odb
+final:     $(PNR_DIR)/final.gds
 
 # Floorplan
 FLOORPLAN_INPUTS := $(FLOW_COMMON) $(SDC_FILES) $(SYNTH_DIR)/cob_slice.v \
@@ -81,6 +82,13 @@ $(PNR_DIR)/5_route/route.odb: $(PNR_DIR)/5_route/inputs.sha256
 
 $(PNR_DIR)/5_route/inputs.sha256: $(PNR_DIR)/4_cts/cts.odb FORCE
 	$(call content_stamp,$@,$(ROUTE_INPUTS),$(TOOL_VERSIONS))
+
+# Hand-off layout: the routed DEF and its GDS with the kit's cells merged in
+$(PNR_DIR)/final.def: $(PNR_DIR)/5_route/route.odb
+	cp $(PNR_DIR)/5_route/route.def $@
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py
+	$(PYTHON) flow/gds.py $(PNR_DIR)/final.def $@
 
 # Stage inputs
 $(PNR_DIR)/1_floorplan/floorplan.odb: export FLOW_NETLIST = $(SYNTH_DIR)/cob_slice.v

@@ -38,6 +38,7 @@ global_connect
 check_placement
 
 save_stage route
+write_verilog $::env(FLOW_OUT)/route.v
 
 # ============================================================================
 #  Reports
