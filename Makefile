@@ -14,6 +14,7 @@ JOBS        ?= 8
 all: test
 
 include tools/tools.mk
+include tools/sim.mk
 include flow/flow.mk
 
 # ----------------------------------------------------------------------------
