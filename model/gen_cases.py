@@ -884,7 +884,122 @@ def block_c6(run):
     run.drain()
 
 
+# Every way of every set, cleared with every book live and then empty
+def block_directory_full(run):
+    by_set = [[] for _ in range(model.SETS)]
+    instrument = 0x03000
+    while min(len(strategies) for strategies in by_set) < model.WAYS + 1:
+        strategy = Strategy([(instrument, 1, 0)])
+        if len(by_set[strategy.set]) < model.WAYS + 1:
+            by_set[strategy.set].append(strategy)
+        instrument += 1
+    members = [strategy for strategies in by_set for strategy in strategies[:model.WAYS]]
+    newcomers = [strategies[model.WAYS] for strategies in by_set]
+
+    # Aliased rows show as misses, and live books keep their ways
+    for strategy in members:
+        run.expect(run.new(strategy, BID, 10, 1), model.ACK_REST)
+    run.drain()
+    run.ctl_write(model.ADDRESS_CONTROL, 1)
+    run.drain()
+    for strategy in newcomers:
+        run.expect(run.new(strategy, BID, 10, 1), model.REJECT, model.SET_FULL)
+    for strategy in members:
+        run.expect(run.new(strategy, ASK, 10, 1), model.ACK_DONE, fills=1)
+    run.drain()
+
+    # Empty books give their ways up
+    run.ctl_write(model.ADDRESS_CONTROL, 1)
+    run.drain()
+    for strategy in newcomers:
+        run.expect(run.new(strategy, BID, 20, 1), model.ACK_REST)
+        assert run.signature(strategy) % model.WAYS == 0
+    for strategy in reversed(newcomers):
+        run.expect(run.new(strategy, ASK, 20, 1), model.ACK_DONE, fills=1)
+    run.drain()
+    run.ctl_write(model.ADDRESS_CONTROL, 1)
+    run.drain()
+
+
+# Canonical prices at the range edges and far beyond, for every divisor
+def block_price_range(run):
+    rng = random.Random(701)
+    limit = 1 << 31
+    for divisor in range(1, 64):
+        quotients = {model.PRICE_MAX, model.PRICE_MAX + 1, model.PRICE_MAX + 2,
+                     (limit - 1) // divisor, limit // divisor}
+        for power in range(24, 32):
+            base = 1 << power
+            quotients.update((base - 1, base, base + 1, base + rng.randrange(base)))
+        instrument = 0x02F00 + divisor
+        for quotient in sorted(quotients):
+            magnitude = quotient * divisor
+            cases = [(magnitude, 0), (magnitude, 1)]
+            if divisor > 1:
+                cases.append((magnitude + rng.randrange(1, divisor), rng.randrange(2)))
+
+            # The canonical sign is the sent sign flipped by a selling leg
+            for sent, negative in cases:
+                if sent > limit:
+                    continue
+                sign = 1 if sent == limit else rng.randrange(2)
+                legs = [(instrument, divisor, sign ^ negative)]
+                price = -sent if sign else sent
+                reports = run.order(model.order_word(NEW, legs, price, 1, run.tag()))
+                if reports[-1]["kind"] == model.ACK_REST:
+                    run.cancel(reports[-1]["handle"])
+    run.drain()
+    run.ctl_write(model.ADDRESS_CONTROL, 1)
+    run.drain()
+
+
+# Rows of every depth, inserts at every position and sweeps to each depth
+def block_deep_rows(run):
+    rng = random.Random(702)
+    levels = run.levels
+    for side in (BID, ASK):
+        strategy = Strategy([(0x02E00 + side, 1, 0), (0x02E10 + side, 3, 1)])
+        opposite = side ^ 1
+        direction = -1 if side == BID else 1
+        grid = [1000 + direction * 2 * step for step in range(3 * levels)]
+
+        def fill_row():
+            book = run.book(strategy)
+            taken = set(level.price for level in book.rows[side]) if book else set()
+            prices = [price for price in grid if price not in taken]
+            rng.shuffle(prices)
+            for price in prices[:levels - len(taken)]:
+                run.expect(run.new(strategy, side, price, rng.randint(1, 5)), model.ACK_REST)
+            return run.book(strategy).rows[side]
+
+        for depth in list(range(1, levels + 1)) * 2:
+            row = fill_row()
+            for level in rng.sample(row, 4):
+                run.new(strategy, side, level.price, rng.randint(1, 5))
+
+            # Levels removed at depth
+            for level in rng.sample(row[levels // 2:], rng.randint(1, 3)):
+                for handle in list(level.handles):
+                    run.cancel(handle)
+            row = fill_row()
+
+            # Sweep to the depth
+            target = row[depth - 1]
+            quantity = sum(level.aggregate for level in row[:depth])
+            shape = rng.randrange(3)
+            if shape == 1 and target.aggregate > 1:
+                quantity -= rng.randint(1, target.aggregate - 1)
+            elif shape == 2:
+                quantity += rng.randint(1, 5)
+            reports = run.new(strategy, opposite, target.price, quantity)
+            if reports[-1]["kind"] == model.ACK_REST:
+                run.cancel(reports[-1]["handle"])
+    run.drain()
+
+
 def run_directed(run):
+    block_directory_full(run)
+    block_price_range(run)
     block_r2(run)
     block_r3(run)
     block_r5(run)
@@ -897,6 +1012,7 @@ def run_directed(run):
     block_cancels(run)
     block_set_full(run)
     block_row_full(run)
+    block_deep_rows(run)
     block_c6(run)
 
 
@@ -955,6 +1071,156 @@ def run_workload(run):
 #  Fills run
 # ----------------------------------------------------------------------------
 
+# Every entry of a full pool freed and taken again, then one chain through all
+def block_every_entry(run, rng):
+    strategy = Strategy([(0x04400, 1, 0)])
+    while run.model.free_entries():
+        run.expect(run.new(strategy, BID, 70, 1), model.ACK_REST)
+    handles = run.live_handles(strategy)
+    rng.shuffle(handles)
+    for handle in handles:
+        run.cancel(handle)
+        ack = run.expect(run.new(strategy, BID, 70, 1), model.ACK_REST)
+        assert ack["handle"] == handle
+    run.expect(run.new(strategy, ASK, 70, model.POOL_ENTRIES), model.ACK_DONE,
+               fills=model.POOL_ENTRIES)
+    run.drain()
+
+
+class Storm:
+    """Back-to-back appends, fills and cancels on the four levels of eight books."""
+
+    def __init__(self, run, rng, strategies):
+        self.run    = run
+        self.rng    = rng
+        self.levels = [(strategy, side, price) for strategy in strategies
+                       for side, prices in ((BID, (99, 98)), (ASK, (101, 102)))
+                       for price in prices]
+
+    def step(self, weights):
+        run = self.run
+        rng = self.rng
+        strategy, side, price = rng.choice(self.levels)
+        book = run.book(strategy)
+        level = book.level(side, price) if book else None
+        if level is None or len(level.handles) < 4:
+            action = "append"
+        elif run.model.free_entries() < 60:
+            action = "fill"
+        else:
+            names = sorted(weights)
+            action = rng.choices(names, [weights[name] for name in names])[0]
+
+        if action == "append":
+            run.new(strategy, side, price, rng.randint(1, 4))
+        elif action == "wedge":
+            first = run.new(strategy, side, price, rng.randint(1, 4))[-1]["handle"]
+            run.new(strategy, side, price, rng.randint(1, 4))
+            run.cancel(first)
+        elif action == "blink":
+            run.cancel(run.new(strategy, side, price, rng.randint(1, 4))[-1]["handle"])
+        elif action == "cancel":
+            run.cancel(rng.choice(level.handles[1:-1]))
+        else:
+            self.fill(strategy, side)
+
+    def fill(self, strategy, side):
+        """One to four fills of the best level of a side, the last one often partial."""
+        level = self.run.book(strategy).rows[side][0]
+        quantities = [self.run.model.pool[handle].quantity for handle in level.handles]
+        count = self.rng.randint(1, min(4, len(quantities)))
+        quantity = sum(quantities[:count])
+        if quantities[count - 1] > 1 and self.rng.random() < 0.6:
+            quantity -= self.rng.randint(1, quantities[count - 1] - 1)
+        self.run.new(strategy, side ^ 1, level.price, quantity)
+
+
+def leave_free(run, filler, macros):
+    """Rests filler orders until the pool is full, then frees the given macros."""
+    while run.model.free_entries():
+        run.new(filler, BID, 10, 1)
+    for handle in run.live_handles(filler):
+        if handle >> 8 in macros:
+            run.cancel(handle)
+
+
+# Appends and middle cancels over many levels, all in one pool macro
+def block_patch_pileup(run, rng, filler, strategies):
+    levels = [(strategy, side, price) for strategy in strategies
+              for side, prices in ((BID, (99, 98)), (ASK, (101, 102))) for price in prices]
+    for macro in range(model.POOL_MACROS):
+        leave_free(run, filler, (macro,))
+        for _ in range(2):
+            for strategy, side, price in levels:
+                run.new(strategy, side, price, rng.randint(1, 4))
+        for _ in range(3):
+            rng.shuffle(levels)
+            for strategy, side, price in levels:
+                run.new(strategy, side, price, rng.randint(1, 4))
+            for strategy, side, price in levels:
+                first = run.new(strategy, side, price, rng.randint(1, 4))[-1]["handle"]
+                run.new(strategy, side, price, rng.randint(1, 4))
+                run.cancel(first)
+            for strategy, side, price in levels:
+                handles = run.book(strategy).level(side, price).handles
+                run.cancel(rng.choice(handles[1:-1]))
+            for strategy, side, price in levels:
+                level = run.book(strategy).level(side, price)
+                head = run.model.pool[level.handles[0]].quantity
+                if head > 1 and level is run.book(strategy).rows[side][0]:
+                    run.new(strategy, side ^ 1, price, rng.randint(1, head - 1))
+
+        # Tails cancelled back along the previous links, appends, then sweeps
+        for strategy, side, price in levels:
+            handles = run.book(strategy).level(side, price).handles
+            for handle in reversed(handles[len(handles) // 2:]):
+                run.cancel(handle)
+            for _ in range(2):
+                run.new(strategy, side, price, rng.randint(1, 4))
+        for strategy in strategies:
+            for side in (BID, ASK):
+                row = run.book(strategy).rows[side]
+                quantity = sum(level.aggregate for level in row)
+                run.expect(run.new(strategy, side ^ 1, row[-1].price, quantity), model.ACK_DONE)
+
+
+# Dense traffic whose link patches meet reads in the write buffers
+def block_pool_storm(run, rng):
+    strategies = [Strategy([(0x04700 + index, 1, 0)]) for index in range(8)]
+    filler = Strategy([(0x04600, 1, 0)])
+    storm = Storm(run, rng, strategies)
+    even = dict(append=3, wedge=2, blink=1, cancel=2, fill=2)
+    crowded = dict(append=1, wedge=4, cancel=3, fill=1)
+
+    # Every macro free
+    for weights, probability in ((even, 0), (even, 128), (crowded, 0)):
+        if probability:
+            run.rpt_mode(1, probability=probability, seed=0x2A2A)
+        for _ in range(1500):
+            storm.step(weights)
+        run.rpt_mode(0)
+
+    # One macro free
+    for macro in range(model.POOL_MACROS):
+        leave_free(run, filler, (macro,))
+        if macro % 2:
+            run.rpt_mode(1, probability=96, seed=0x5151 + macro)
+        for _ in range(600):
+            storm.step(crowded)
+        run.rpt_mode(0)
+    run.drain()
+
+    # Every level emptied, then one macro free at a time
+    for strategy in strategies:
+        for side in (BID, ASK):
+            row = run.book(strategy).rows[side]
+            if row:
+                quantity = sum(level.aggregate for level in row)
+                run.expect(run.new(strategy, side ^ 1, row[-1].price, quantity), model.ACK_DONE)
+    block_patch_pileup(run, rng, filler, strategies)
+    run.drain()
+
+
 def run_fills(run):
     rng = random.Random(200)
 
@@ -1002,6 +1268,11 @@ def run_fills(run):
             run.cancel(handle)
     run.expect(run.new(column, BID, 60, 200), model.ACK_DONE, fills=100)
     run.drain()
+
+    # Every entry, then dense traffic on few levels
+    run.core_reset(8)
+    block_every_entry(run, rng)
+    block_pool_storm(run, rng)
 
 
 # ----------------------------------------------------------------------------
@@ -1113,6 +1384,19 @@ def run_core_reset(run):
         market.step()
     run.drain()
     counters(run)
+
+    # A reject first after a reset, then the book that the engine held
+    run.core_reset(8)
+    held = Strategy([(0x62000, 1, 0)])
+    run.new(held, BID, 100, 5)
+    run.new(held, BID, 99, 5)
+    run.drain()
+    run.core_reset(8)
+    run.order(model.order_word(2, held.legs, 100, 1, run.tag()))
+    run.expect(run.new(held, BID, 90, 5), model.ACK_REST)
+    run.expect(run.new(held, ASK, 95, 5), model.ACK_REST)
+    run.expect(run.new(held, ASK, 90, 10), model.ACK_REST, fills=1)
+    run.drain()
 
 
 def run_ctl_reset(run):
