@@ -11,6 +11,11 @@ create_clock -name ctl_clk -period 10000 [get_ports ctl_clk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# The tester holds both resets inactive while it shifts. Through the bypass
+# they would otherwise reach the link and control outputs' gates directly.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports ctl_rst_n]
+
 source [file join [file dirname [info script]] cob_slice.common.sdc]
 
 # Port budgets count from the mean clock arrival at the registers.
