@@ -17,9 +17,22 @@ global_placement -timing_driven -density $place_density
 
 source $flow_dir/scan_stitch.tcl
 
-# Port buffers. Those of the scan controls, which case analysis holds, go
-# with the repair below.
+# Port buffers. The tool leaves out inputs that case analysis holds or no
+# input delay times (scan controls, resets), so these get theirs here.
 buffer_ports
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] eq "CLOCK" || $net eq "NULL"} continue
+    if {[$bterm getName] in {clk ctl_clk}} continue
+    set unbuffered 0
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set unbuffered 1 }
+    }
+    if {$unbuffered} {
+        insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L \
+            -buffer_name input_[$bterm getName] -net_name [$bterm getName]_buffered
+    }
+}
 
 # Electrical repair, scan enable tree included
 estimate_parasitics -placement
