@@ -17,21 +17,20 @@ global_placement -timing_driven -density $place_density
 
 source $flow_dir/scan_stitch.tcl
 
-# Port buffers. The tool leaves out inputs that case analysis holds or no
-# input delay times (scan controls, resets), so these get theirs here.
+# Port buffers. The resets, which no input delay times, may be left out or
+# keep only a repair buffer that later repair takes away, so each gets its
+# own, held from repair. The scan controls switch in no mode and need none.
 buffer_ports
-foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] eq "CLOCK" || $net eq "NULL"} continue
-    if {[$bterm getName] in {clk ctl_clk}} continue
-    set unbuffered 0
-    foreach iterm [$net getITerms] {
-        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set unbuffered 1 }
+foreach port {rst_n ctl_rst_n} {
+    set net   [[[ord::get_db_block] findBTerm $port] getNet]
+    set loads [lmap iterm [$net getITerms] {[$iterm getInst] getName}]
+    if {[llength $loads] == 1 && [string match input* [lindex $loads 0]]} {
+        set buffer [get_cells [lindex $loads 0]]
+    } else {
+        set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L \
+            -buffer_name input_$port -net_name ${port}_buffered]
     }
-    if {$unbuffered} {
-        insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L \
-            -buffer_name input_[$bterm getName] -net_name [$bterm getName]_buffered
-    }
+    set_dont_touch $buffer
 }
 
 # Electrical repair, scan enable tree included
