@@ -232,6 +232,18 @@ class Run:
         self.drained = True
         self.cycles += CYCLES_RESET
 
+    def core_reset_held_write(self, address, data, cycles=8):
+        # The write is acknowledged before the reset while the host holds
+        # its request through it, so the reset leaves no trace of the write.
+        assert cycles >= 4 and self.drained
+        self.stim.append(command(CORE_RESET, cycles, 1))
+        self.stim.append(command(CTL_WRITE, address, data))
+        self.model.ctl_write(address, data)
+        self.model.reset()
+        self.live.clear()
+        self.dead.clear()
+        self.cycles += CYCLES_RESET + CYCLES_CONTROL
+
     def ctl_reset(self, cycles=4, in_access=False):
         self.stim.append(command(CTL_RESET, cycles, int(in_access)))
         self.cycles += cycles * 12
@@ -1384,6 +1396,12 @@ def run_core_reset(run):
         market.step()
     run.drain()
     counters(run)
+
+    # A write acknowledged before a reset, its request held through it
+    run.core_reset_held_write(model.ADDRESS_ENABLE, 0)
+    run.ctl_read(model.ADDRESS_ENABLE)
+    run.expect(run.new(strategies[2], BID, 40, 3), model.ACK_REST)
+    run.drain()
 
     # A reject first after a reset, then the book that the engine held
     run.core_reset(8)

@@ -679,6 +679,8 @@ module cob_slice_tb;
         @(negedge clk);
     endtask
 
+    int control_accesses = 0;
+
     task automatic control_access(input  logic        write,
                                   input  logic [11:0] address,
                                   input  logic [31:0] write_data,
@@ -702,6 +704,15 @@ module cob_slice_tb;
         end
         read_data = ctl_rdata;
 
+        // host release after zero to three cycles, so that a request held
+        // past its acknowledge is seen too
+        control_accesses++;
+        repeat (control_accesses % 4) begin
+            control_step();
+            if (ctl_ack !== 1'b1 || ctl_rdata !== read_data) begin
+                report_error("ctl_ack or ctl_rdata changed while ctl_req was still high");
+            end
+        end
         ctl_req <= 1'b0;
         waited = 0;
         do begin
@@ -818,9 +829,35 @@ module cob_slice_tb;
         end
     endtask
 
-    task automatic run_core_reset(input int hold);
+    // With a held write, the write that follows is taken up to its
+    // acknowledge, and its request is held through the reset and the sweep.
+    // The slice must not perform it again once the reset ends.
+    task automatic run_core_reset(input int hold, input logic held_write);
+        logic [287:0] entry;
+        int           waited;
+
         if (hold < 4) begin
             report_fatal($sformatf("CORE_RESET of %0d cycles, the case format asks at least 4", hold));
+        end
+        if (held_write) begin
+            if (next_op() != OP_CTL_WRITE) begin
+                report_fatal("CORE_RESET with a held write is not followed by a control write");
+            end
+            command++;
+            entry      = stim[command];
+            ctl_we    <= 1'b1;
+            ctl_addr  <= entry[267:256];
+            ctl_wdata <= entry[31:0];
+            control_step();
+            ctl_req <= 1'b1;
+            waited = 0;
+            do begin
+                control_step();
+                waited++;
+            end while (ctl_ack !== 1'b1 && waited < CONTROL_TIMEOUT);
+            if (ctl_ack !== 1'b1) begin
+                report_fatal("no ctl_ack for the write held through a core reset");
+            end
         end
         rst_n <= 1'b0;
         repeat (2) begin
@@ -832,6 +869,20 @@ module cob_slice_tb;
         end
         rst_n <= 1'b1;
         await_intake();
+        if (held_write) begin
+            repeat (4) begin
+                control_step();
+            end
+            ctl_req <= 1'b0;
+            waited = 0;
+            do begin
+                control_step();
+                waited++;
+            end while (ctl_ack !== 1'b0 && waited < CONTROL_TIMEOUT);
+            if (ctl_ack !== 1'b0) begin
+                report_fatal("ctl_ack still high after the held request fell");
+            end
+        end
     endtask
 
     // A reset with an access in flight raises the next access's request and
@@ -877,7 +928,7 @@ module cob_slice_tb;
             OP_DRAIN:      run_drain();
             OP_CTL_WRITE:  control_write(entry[267:256], entry[31:0]);
             OP_CTL_READ:   control_read(entry[267:256], entry[31:0], entry[63:32]);
-            OP_CORE_RESET: run_core_reset(argument);
+            OP_CORE_RESET: run_core_reset(argument, entry[0]);
             OP_CTL_RESET:  run_control_reset(argument, entry[0]);
             OP_RPT_MODE: begin
                 rpt_mode_next = argument;
