@@ -5,12 +5,17 @@
 BUILD         ?= build
 PYTHON        ?= python3
 FLOW_THREADS  ?= 8
+SYNTH_DIR     ?= $(BUILD)/synth
+PNR_DIR       ?= $(BUILD)/pnr/base
 
 # Tools
 SYNTH_TOOL    := gatesyn
 PNR_TOOL      := laypnr
 SIM_TOOL      := poppy
 EQUIV_TOOL    := eqcheck
+
+comma := ,
+space := $(subst ,, )
 
 # The layout runs repeat exactly at a fixed thread count.
 PNR_RUN       := $(PNR_TOOL) -exit -no_splash -threads $(FLOW_THREADS)
@@ -25,7 +30,6 @@ TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version; $(PNR_TOOL) --version)
 LEVELS        ?= 16
 
 RTL_FILES     := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SYNTH_DIR     := $(BUILD)/synth
 SYNTH_INPUTS  := tools/synth.tcl $(RTL_FILES) \
                  constraints/cob_slice.func.sdc constraints/cob_slice.common.sdc
 
@@ -40,3 +44,34 @@ $(SYNTH_DIR)/cob_slice.v: $(SYNTH_DIR)/inputs.sha256
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$@,$(SYNTH_INPUTS),LEVELS=$(LEVELS) $(TOOL_VERSIONS))
+
+# ============================================================================
+#  Equivalence
+# ============================================================================
+
+# The routed netlist against the RTL, scan held off and the scan outputs
+# left out of both, since the RTL ties them low. The checker refuses paths
+# through links and inputs in its own folder, so it runs in the build
+# folder's real path with its inputs one folder below.
+EQUIV_DIR  := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equiv
+LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS := $(foreach vt,LVT SLVT,\
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+              $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(LIB_DIR)/$(macro).lib)
+
+.PHONY: equiv
+
+equiv: $(PNR_DIR)/5_route/route.odb tools/equiv_job.yaml tools/remove_port.py
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_TOOL) ref --top cob_slice $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	    -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
+	$(PYTHON) tools/remove_port.py scan_out $(PNR_DIR)/5_route/route.v $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	{ cat tools/equiv_job.yaml; echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; } \
+	    > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml
