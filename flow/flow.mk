@@ -2,7 +2,10 @@
 #  flow.mk  Layout stages of cob_slice from netlist to GDS
 # ============================================================================
 
-PNR_DIR     := $(BUILD)/pnr/base
+BUILD       ?= build
+PYTHON      ?= python3
+SYNTH_DIR   ?= $(BUILD)/synth
+PNR_DIR     ?= $(BUILD)/pnr/base
 FUNC_SDC    := constraints/cob_slice.func.sdc
 SDC_FILES   := $(FUNC_SDC) constraints/cob_slice.common.sdc
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
