@@ -21,4 +21,6 @@ Run  Commit  Stage        WNS      TNS      Hold     Overflow DRC   Area     Rec
 001  567c8c0 Synthesis    -        -        -        -        -     9200     001-levels.rst
 002  5e07650 Placement    -225.5   -243408  -        -        -     11413    003-spine.rst
 003  38c28be Placement    -154.4   -226540  -        -        -     11446    003-spine.rst
+004  1d36f5d Clock tree   -62.8    -46915   2.4      -        -     12383    004-routed.rst
+005  1d36f5d Route        -33.7    -4921    4.7      0        0     12784    004-routed.rst
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================
