@@ -20,6 +20,9 @@ set_wire_rc -clock -layer M5
 # Clock trees
 clock_tree_synthesis -max_skew $clock_skew
 
+# The chains are stitched again, neighbours now on one leaf of the tree
+source $flow_dir/scan_stitch.tcl
+
 # Port budgets now count from the tree's mean arrival, so the constraints
 # are read again with the tree built.
 set ::clock_tree_built 1

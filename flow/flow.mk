@@ -69,7 +69,7 @@ $(PNR_DIR)/3_place/inputs.sha256: $(PNR_DIR)/2_scan/scan.odb FORCE
 	$(call content_stamp,$@,$(PLACE_INPUTS),$(TOOL_VERSIONS))
 
 # Clock trees and timing repair
-CTS_INPUTS := $(FLOW_COMMON) $(SDC_FILES) flow/cts.tcl $(PNR_DIR)/3_place/place.odb
+CTS_INPUTS := $(FLOW_COMMON) $(SDC_FILES) flow/cts.tcl flow/scan_stitch.tcl $(PNR_DIR)/3_place/place.odb
 
 $(PNR_DIR)/4_cts/cts.odb: $(PNR_DIR)/4_cts/inputs.sha256
 	$(call stage,4_cts,flow/cts.tcl)
