@@ -23,4 +23,5 @@ Run  Commit  Stage        WNS      TNS      Hold     Overflow DRC   Area     Rec
 003  38c28be Placement    -154.4   -226540  -        -        -     11446    003-spine.rst
 004  1d36f5d Clock tree   -62.8    -46915   2.4      -        -     12383    004-routed.rst
 005  1d36f5d Route        -33.7    -4921    4.7      0        0     12784    004-routed.rst
+006  2619b4f Route        -43.9    -13513   7.2      0        0     12489    005-leaf-chains.rst
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================
