@@ -15,7 +15,6 @@ all: test
 
 include tools/tools.mk
 include tools/sim.mk
-include tools/equiv.mk
 include flow/flow.mk
 
 # ----------------------------------------------------------------------------
