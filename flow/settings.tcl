@@ -33,6 +33,10 @@ set ::dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* 
 #  Clock tree and timing repair
 # ============================================================================
 
+# Repair at high effort rebuilds the memory-read and divider cones that the
+# normal effort left 34 to 62 ps short; the flow takes 4.5 minutes instead of 3.
+set_effort high
+
 # Registers at the ports must sit within 30 ps of the clock's mean arrival.
 set ::clock_skew      30
 set ::MIN_CLOCK_LAYER M4
