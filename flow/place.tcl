@@ -1,5 +1,5 @@
 # ============================================================================
-#  place.tcl  Global placement, scan chains, repair and legal placement
+#  place.tcl  Global placement, scan chains, repairs, legal placement
 # ============================================================================
 
 set flow_dir [file dirname [info script]]
@@ -36,6 +36,10 @@ foreach port {rst_n ctl_rst_n} {
 # Electrical repair, scan enable tree included
 estimate_parasitics -placement
 repair_design -case_ports
+
+# Setup repair with ideal clocks, so that the tree starts from the paths
+# that the RTL leaves and placement can be judged by them
+repair_timing -setup
 
 # Legal placement
 detailed_placement
