@@ -19,6 +19,7 @@ space := $(subst ,, )
 
 # The layout runs repeat exactly at a fixed thread count.
 PNR_RUN       := $(PNR_TOOL) -exit -no_splash -threads $(FLOW_THREADS)
+export FLOW_HOOKS := tools/pnr_hooks.tcl
 TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version; $(PNR_TOOL) --version)
 
 # ============================================================================
