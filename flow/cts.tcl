@@ -18,7 +18,7 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLO
 set_wire_rc -clock -layer M5
 
 # Clock trees
-clock_tree_synthesis -max_skew $clock_skew
+clock_tree_synthesis {*}$clock_tree_options
 
 # The chains are stitched again, neighbours now on one leaf of the tree
 source $flow_dir/scan_stitch.tcl
@@ -49,7 +49,7 @@ report_tns -min -digits 1         >> $reports/timing.rpt
 report_clock_skew -digits 1       >> $reports/timing.rpt
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $reports/paths.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $reports/hold_paths.rpt
-report_failing_paths -format tsv -file $reports/failing.tsv
+report_register_paths $reports/failing.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 
 save_stage cts

@@ -8,7 +8,7 @@ SYNTH_DIR   ?= $(BUILD)/synth
 PNR_DIR     ?= $(BUILD)/pnr/base
 FUNC_SDC    := constraints/cob_slice.func.sdc
 SDC_FILES   := $(FUNC_SDC) constraints/cob_slice.common.sdc
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
+FLOW_COMMON = flow/settings.tcl flow/libraries.tcl $(FLOW_HOOKS)
 
 .PHONY: floorplan scan place cts route final picture check-floorplan bumps early FORCE
 
@@ -40,7 +40,7 @@ route:     $(PNR_DIR)/5_route/route.odb
 final:     $(PNR_DIR)/final.gds
 
 # Floorplan
-FLOORPLAN_INPUTS := $(FLOW_COMMON) $(SDC_FILES) $(SYNTH_DIR)/cob_slice.v \
+FLOORPLAN_INPUTS = $(FLOW_COMMON) $(SDC_FILES) $(SYNTH_DIR)/cob_slice.v \
                     flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl
 
 $(PNR_DIR)/1_floorplan/floorplan.odb: $(PNR_DIR)/1_floorplan/inputs.sha256
@@ -50,7 +50,7 @@ $(PNR_DIR)/1_floorplan/inputs.sha256: $(SYNTH_DIR)/cob_slice.v FORCE
 	$(call content_stamp,$@,$(FLOORPLAN_INPUTS),$(TOOL_VERSIONS))
 
 # Scan flops
-SCAN_INPUTS := $(FLOW_COMMON) flow/scan_swap.tcl $(PNR_DIR)/1_floorplan/floorplan.odb
+SCAN_INPUTS = $(FLOW_COMMON) flow/scan_swap.tcl $(PNR_DIR)/1_floorplan/floorplan.odb
 
 $(PNR_DIR)/2_scan/scan.odb: $(PNR_DIR)/2_scan/inputs.sha256
 	$(call stage,2_scan,flow/scan_swap.tcl)
@@ -59,7 +59,7 @@ $(PNR_DIR)/2_scan/inputs.sha256: $(PNR_DIR)/1_floorplan/floorplan.odb FORCE
 	$(call content_stamp,$@,$(SCAN_INPUTS),$(TOOL_VERSIONS))
 
 # Placement
-PLACE_INPUTS := $(FLOW_COMMON) $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl \
+PLACE_INPUTS = $(FLOW_COMMON) $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl \
                 $(PNR_DIR)/2_scan/scan.odb
 
 $(PNR_DIR)/3_place/place.odb: $(PNR_DIR)/3_place/inputs.sha256
@@ -69,7 +69,7 @@ $(PNR_DIR)/3_place/inputs.sha256: $(PNR_DIR)/2_scan/scan.odb FORCE
 	$(call content_stamp,$@,$(PLACE_INPUTS),$(TOOL_VERSIONS))
 
 # Clock trees and timing repair
-CTS_INPUTS := $(FLOW_COMMON) $(SDC_FILES) flow/cts.tcl flow/scan_stitch.tcl $(PNR_DIR)/3_place/place.odb
+CTS_INPUTS = $(FLOW_COMMON) $(SDC_FILES) flow/cts.tcl flow/scan_stitch.tcl $(PNR_DIR)/3_place/place.odb
 
 $(PNR_DIR)/4_cts/cts.odb: $(PNR_DIR)/4_cts/inputs.sha256
 	$(call stage,4_cts,flow/cts.tcl)
@@ -78,7 +78,7 @@ $(PNR_DIR)/4_cts/inputs.sha256: $(PNR_DIR)/3_place/place.odb FORCE
 	$(call content_stamp,$@,$(CTS_INPUTS),$(TOOL_VERSIONS))
 
 # Routing and fill
-ROUTE_INPUTS := $(FLOW_COMMON) $(SDC_FILES) flow/route.tcl $(PNR_DIR)/4_cts/cts.odb
+ROUTE_INPUTS = $(FLOW_COMMON) $(SDC_FILES) flow/route.tcl $(PNR_DIR)/4_cts/cts.odb
 
 $(PNR_DIR)/5_route/route.odb: $(PNR_DIR)/5_route/inputs.sha256
 	$(call stage,5_route,flow/route.tcl)

@@ -35,7 +35,7 @@ foreach port {rst_n ctl_rst_n} {
 
 # Electrical repair, scan enable tree included
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$repair_design_options
 
 # Setup repair with ideal clocks, so that the tree starts from the paths
 # that the RTL leaves and placement can be judged by them
@@ -55,7 +55,7 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1 > $reports/setup.rpt
 report_tns -digits 1             >> $reports/setup.rpt
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $reports/paths.rpt
-report_failing_paths -format tsv -file $reports/failing.tsv
+report_register_paths $reports/failing.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 
 save_stage place

@@ -52,6 +52,6 @@ report_worst_slack -min -digits 1 >> $reports/timing.rpt
 report_tns -min -digits 1         >> $reports/timing.rpt
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $reports/paths.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $reports/hold_paths.rpt
-report_failing_paths -format tsv -file $reports/failing.tsv
+report_register_paths $reports/failing.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 check_antennas -report_file $reports/antenna.rpt

@@ -33,12 +33,6 @@ set ::dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* 
 #  Clock tree and timing repair
 # ============================================================================
 
-# Repair at high effort rebuilds the memory-read and divider cones that the
-# normal effort left 34 to 62 ps short; the flow takes 4.5 minutes instead of 3.
-set_effort high
-
-# Registers at the ports must sit within 30 ps of the clock's mean arrival.
-set ::clock_skew      30
 set ::MIN_CLOCK_LAYER M4
 set ::hold_margin     10
 
@@ -51,6 +45,25 @@ set ::fill_cells {}
 foreach vt {L SL} {
     foreach cell {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
         lappend ::fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+
+# ============================================================================
+#  Tool settings
+# ============================================================================
+
+# Options and settings that only the team's router takes come from the tool
+# folder through FLOW_HOOKS; without them the stages run on plain OpenROAD.
+set ::clock_tree_options    {}
+set ::repair_design_options {}
+if {[info exists ::env(FLOW_HOOKS)]} {
+    source $::env(FLOW_HOOKS)
+}
+
+# Worst path of each register, where the tool can tell it
+proc report_register_paths {file} {
+    if {[llength [info commands report_paths_by_register]]} {
+        report_paths_by_register $file
     }
 }
 
