@@ -61,14 +61,26 @@ module cob_control
     logic [9:0]  access_index;
     logic        access_bit0;
     logic        access_bit2;
+    logic        held_we;
+    logic [9:0]  held_index;
+    logic        held_bit0;
+    logic        held_bit2;
 
     cob_control_port u_port (
         .ctl_clk    (ctl_clk),
         .ctl_rst_n  (ctl_rst_n),
         .ctl_req    (ctl_req),
+        .ctl_we     (ctl_we),
+        .ctl_index  (ctl_addr[11:2]),
+        .ctl_bit0   (ctl_wdata[0]),
+        .ctl_bit2   (ctl_wdata[2]),
         .core_ack   (core_ack),
         .core_rdata (core_rdata),
         .request    (request),
+        .held_we    (held_we),
+        .held_index (held_index),
+        .held_bit0  (held_bit0),
+        .held_bit2  (held_bit2),
         .ctl_ack_q  (ctl_ack_q),
         .ctl_rdata  (ctl_rdata)
     );
@@ -88,15 +100,15 @@ module cob_control
     assign hold_off     = init_active && init_addr[7:5] == 3'd0;
     assign access_start = request_sync && !core_ack && !access_pending && !hold_off;
 
-    // Address, direction and data are steady while the request is high,
-    // so they are taken without a synchronizer. Only the written bits that
-    // some register uses are kept.
+    // The control clock's copies of address, direction and data are steady
+    // while the request is high, so they are taken without a synchronizer.
+    // Only the written bits that some register uses are kept.
     always_ff @(posedge clk) begin
         if (access_start) begin
-            access_we    <= ctl_we;
-            access_index <= ctl_addr[11:2];
-            access_bit0  <= ctl_wdata[0];
-            access_bit2  <= ctl_wdata[2];
+            access_we    <= held_we;
+            access_index <= held_index;
+            access_bit0  <= held_bit0;
+            access_bit2  <= held_bit2;
         end
     end
 

@@ -6,9 +6,17 @@ module cob_control_port (
     input  logic        ctl_clk,
     input  logic        ctl_rst_n,
     input  logic        ctl_req,
+    input  logic        ctl_we,
+    input  logic [9:0]  ctl_index,
+    input  logic        ctl_bit0,
+    input  logic        ctl_bit2,
     input  logic        core_ack,
     input  logic [31:0] core_rdata,
     output logic        request,
+    output logic        held_we,
+    output logic [9:0]  held_index,
+    output logic        held_bit0,
+    output logic        held_bit2,
     output logic        ctl_ack_q,
     output logic [31:0] ctl_rdata
 );
@@ -22,6 +30,19 @@ module cob_control_port (
             req_q <= 1'b0;
         end else begin
             req_q <= ctl_req;
+        end
+    end
+
+    // Access fields
+    // Taken in every cycle without a request to the core and frozen while it
+    // stands, so the core reads registers of this clock that are steady
+    // from before its synchronized request rises.
+    always_ff @(posedge ctl_clk) begin
+        if (!request) begin
+            held_we    <= ctl_we;
+            held_index <= ctl_index;
+            held_bit0  <= ctl_bit0;
+            held_bit2  <= ctl_bit2;
         end
     end
 
