@@ -24,15 +24,10 @@ set_load 10 [all_outputs]
 #  Control port crossing
 # ============================================================================
 
-# The host holds the write flag, address and data while its request is
-# high, and only core registers take them, once the request has passed its
-# synchronizer, so they get one core period and no hold check.
-set host_inputs [get_ports {ctl_we ctl_addr[*] ctl_wdata[*]}]
-set_max_delay 851 -ignore_clock_latency -from $host_inputs -to [get_clocks clk]
-set_false_path -hold -from $host_inputs -to [get_clocks clk]
-
 # The registered request enters the core through a two-stage synchronizer,
-# so it gets one core period and no hold check.
+# and the control clock's copies of the write flag, address and data are
+# frozen while it stands, so these paths get one core period and no hold
+# check.
 set_max_delay 851 -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks clk]
 

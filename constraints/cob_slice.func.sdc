@@ -56,11 +56,9 @@ set_output_delay {*}$core -min 0            $scan_outputs
 #  Control clock ports
 # ============================================================================
 
-# Control port. The write flag, address and data get no input delay,
-# because only core registers take them, under the crossing bound of the
-# common file.
-set_input_delay  {*}$control -max 4000 [get_ports ctl_req]
-set_input_delay  {*}$control -min 0    [get_ports ctl_req]
+# Control port
+set_input_delay  {*}$control -max 4000 [get_ports {ctl_req ctl_we ctl_addr[*] ctl_wdata[*]}]
+set_input_delay  {*}$control -min 0    [get_ports {ctl_req ctl_we ctl_addr[*] ctl_wdata[*]}]
 set_output_delay {*}$control -max 4000 [get_ports {ctl_ack ctl_rdata[*]}]
 set_output_delay {*}$control -min 0    [get_ports {ctl_ack ctl_rdata[*]}]
 

@@ -43,10 +43,8 @@ set_output_delay {*}$core -min 0    $core_outputs
 #  Control clock ports
 # ============================================================================
 
-# Control port and control scan chain, 40% of the shift period. The write
-# flag, address and data get no input delay, because only core registers
-# take them, under the crossing bound of the common file.
-set_input_delay  {*}$control -max 4000 [get_ports {ctl_req scan_in[15]}]
-set_input_delay  {*}$control -min 0    [get_ports {ctl_req scan_in[15]}]
+# Control port and control scan chain, 40% of the shift period
+set_input_delay  {*}$control -max 4000 [get_ports {ctl_req ctl_we ctl_addr[*] ctl_wdata[*] scan_in[15]}]
+set_input_delay  {*}$control -min 0    [get_ports {ctl_req ctl_we ctl_addr[*] ctl_wdata[*] scan_in[15]}]
 set_output_delay {*}$control -max 4000 [get_ports {ctl_ack ctl_rdata[*] scan_out[15]}]
 set_output_delay {*}$control -min 0    [get_ports {ctl_ack ctl_rdata[*] scan_out[15]}]
