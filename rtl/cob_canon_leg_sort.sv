@@ -27,13 +27,22 @@ module cob_canon_leg_sort (
 
     // Pairwise order
     // Equal instruments keep their word order, so the ranks of the used legs
-    // stay a permutation even for a malformed order.
+    // stay a permutation even for a malformed order. Each compare joins two
+    // ten-bit halves, so its two short compares run side by side rather than
+    // as one long chain.
     always_comb begin
+        logic high_less;
+        logic high_equal;
+        logic low_less_or_equal;
+
         duplicate = 1'b0;
         ahead     = '0;
         for (int first = 0; first < 3; first++) begin
             for (int second = first + 1; second < 4; second++) begin
-                ahead[first][second] = instrument[first] <= instrument[second];
+                high_less            = instrument[first][19:10] < instrument[second][19:10];
+                high_equal           = instrument[first][19:10] == instrument[second][19:10];
+                low_less_or_equal    = instrument[first][9:0] <= instrument[second][9:0];
+                ahead[first][second] = high_less | (high_equal & low_less_or_equal);
                 if (used[second] && instrument[first] == instrument[second]) begin
                     duplicate = 1'b1;
                 end

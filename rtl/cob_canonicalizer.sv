@@ -44,9 +44,7 @@ module cob_canonicalizer
     logic [107:0] sorted_legs;
     logic         duplicate;
     logic [23:0]  ratios;
-    logic [5:0]   divisor;
-    logic [31:0]  reciprocal;
-    logic [6:0]   ratio_scale;
+    logic [63:1]  divisor_select;
     logic         zero_ratio;
 
     cob_canon_leg_sort u_leg_sort (
@@ -68,11 +66,9 @@ module cob_canonicalizer
     end
 
     cob_canon_ratio_divisor u_ratio_divisor (
-        .ratios      (ratios),
-        .last_leg    (last_leg),
-        .divisor     (divisor),
-        .reciprocal  (reciprocal),
-        .ratio_scale (ratio_scale)
+        .ratios         (ratios),
+        .last_leg       (last_leg),
+        .divisor_select (divisor_select)
     );
 
     logic         cs_valid;
@@ -80,11 +76,7 @@ module cob_canonicalizer
     logic         cs_malformed;
     logic [1:0]   cs_last_leg;
     logic [107:0] cs_legs;
-    logic [5:0]   cs_divisor;
-    logic [31:0]  cs_reciprocal;
-    logic [6:0]   cs_ratio_scale;
-    logic [31:0]  cs_magnitude;
-    logic         cs_negative;
+    logic [63:1]  cs_divisor_select;
     logic [19:0]  cs_quantity;
     logic [23:0]  cs_tag;
     logic [9:0]   cs_handle;
@@ -98,22 +90,16 @@ module cob_canonicalizer
         end
     end
 
-    // The canonical price is negative when the price and the first sorted
-    // leg's side disagree, since a selling first leg negates the price.
     always_ff @(posedge clk) begin
-        cs_cancel      <= opcode == OP_CANCEL;
-        cs_malformed   <= opcode[1] | zero_ratio | duplicate;
-        cs_last_leg    <= last_leg;
-        cs_legs        <= sorted_legs;
-        cs_divisor     <= divisor;
-        cs_reciprocal  <= reciprocal;
-        cs_ratio_scale <= ratio_scale;
-        cs_magnitude   <= price[31] ? -price : price;
-        cs_negative    <= price[31] ^ sorted_legs[26];
-        cs_quantity    <= quantity;
-        cs_tag         <= tag;
-        cs_handle      <= handle;
-        cs_seq         <= in_seq;
+        cs_cancel         <= opcode == OP_CANCEL;
+        cs_malformed      <= opcode[1] | zero_ratio | duplicate;
+        cs_last_leg       <= last_leg;
+        cs_legs           <= sorted_legs;
+        cs_divisor_select <= divisor_select;
+        cs_quantity       <= quantity;
+        cs_tag            <= tag;
+        cs_handle         <= handle;
+        cs_seq            <= in_seq;
     end
 
     // ========================================================================
@@ -125,53 +111,46 @@ module cob_canonicalizer
     logic        off_tick;
 
     cob_canon_price_divider u_price_divider (
-        .clk        (clk),
-        .magnitude  (cs_magnitude),
-        .negative   (cs_negative),
-        .divisor    (cs_divisor),
-        .reciprocal (cs_reciprocal),
-        .price      (canonical_price),
-        .in_range   (price_in_range),
-        .off_tick   (off_tick)
+        .clk             (clk),
+        .price           (price),
+        .flip            (cs_legs[26]),
+        .divisor_select  (cs_divisor_select),
+        .canonical_price (canonical_price),
+        .in_range        (price_in_range),
+        .off_tick        (off_tick)
     );
 
-    // Reduced ratios
-    logic [107:0] reduced_legs;
-    logic [12:0]  scaled_ratio [4];
+    // Divisor tables
+    // Each limit is the largest quantity that still fits 20 bits after
+    // scaling by g, so the range test needs no product. Each scale is
+    // ceil(64 / g), which divides every multiple of g up to 63 exactly after
+    // a shift by six.
+    logic [5:0]  divisor;
+    logic [19:0] quantity_limit;
+    logic [6:0]  ratio_scale;
 
     always_comb begin
-        reduced_legs = cs_legs;
-        for (int leg = 0; leg < 4; leg++) begin
-            scaled_ratio[leg] = 13'(cs_legs[LEG_BITS*leg + 20 +: 6]) * 13'(cs_ratio_scale);
-            reduced_legs[LEG_BITS*leg + 20 +: 6] = scaled_ratio[leg][11:6];
+        divisor        = '0;
+        quantity_limit = '0;
+        ratio_scale    = '0;
+        for (int candidate = 1; candidate < 64; candidate++) begin
+            if (cs_divisor_select[candidate]) begin
+                divisor        = divisor | 6'(candidate);
+                quantity_limit = quantity_limit | 20'(20'hFFFFF / candidate);
+                ratio_scale    = ratio_scale | 7'((64 + candidate - 1) / candidate);
+            end
         end
     end
-
-    // Quantity limit table
-    // Each entry is the largest quantity that still fits 20 bits after
-    // scaling by g, so the range test needs no product.
-    logic [19:0] quantity_limit_table [64];
-
-    assign quantity_limit_table[0] = 20'hFFFFF;
-
-    for (genvar candidate = 1; candidate < 64; candidate++) begin : g_quantity_limit
-        assign quantity_limit_table[candidate] = 20'(20'hFFFFF / candidate);
-    end
-
-    // Scaled quantity
-    logic [19:0] scaled_quantity;
-    logic        quantity_bad;
-
-    assign scaled_quantity = 20'(cs_quantity * 20'(cs_divisor));
-    assign quantity_bad    = (cs_quantity == 20'd0) | (cs_quantity > quantity_limit_table[cs_divisor]);
 
     logic         cd1_valid;
     logic         cd1_cancel;
     logic         cd1_malformed;
     logic [1:0]   cd1_last_leg;
     logic [107:0] cd1_legs;
+    logic [5:0]   cd1_divisor;
+    logic [6:0]   cd1_ratio_scale [4];
     logic [19:0]  cd1_quantity;
-    logic         cd1_quantity_bad;
+    logic [19:0]  cd1_quantity_limit;
     logic [23:0]  cd1_tag;
     logic [9:0]   cd1_handle;
     logic [7:0]   cd1_seq;
@@ -185,15 +164,82 @@ module cob_canonicalizer
     end
 
     always_ff @(posedge clk) begin
-        cd1_cancel       <= cs_cancel;
-        cd1_malformed    <= cs_malformed;
-        cd1_last_leg     <= cs_last_leg;
-        cd1_legs         <= reduced_legs;
-        cd1_quantity     <= scaled_quantity;
-        cd1_quantity_bad <= quantity_bad;
-        cd1_tag          <= cs_tag;
-        cd1_handle       <= cs_handle;
-        cd1_seq          <= cs_seq;
+        cd1_cancel         <= cs_cancel;
+        cd1_malformed      <= cs_malformed;
+        cd1_last_leg       <= cs_last_leg;
+        cd1_legs           <= cs_legs;
+        cd1_divisor        <= divisor;
+        cd1_quantity       <= cs_quantity;
+        cd1_quantity_limit <= quantity_limit;
+        cd1_tag            <= cs_tag;
+        cd1_handle         <= cs_handle;
+        cd1_seq            <= cs_seq;
+    end
+
+    // Each leg takes its own copy of the ratio scale, which would otherwise
+    // drive the partial products of all four legs.
+    always_ff @(posedge clk) begin
+        cd1_ratio_scale <= '{4{ratio_scale}};
+    end
+
+    // Carry-save reduction of seven rows
+    // The rows are reduced in stages of three rows to two, and the sum and
+    // carry rows come out first.
+    typedef logic [19:0] rows_t [7];
+
+    function automatic rows_t reduce_rows(rows_t rows);
+        rows_t reduced;
+        int    count;
+
+        reduced = rows;
+        count   = 7;
+        for (int stage = 0; stage < 4; stage++) begin
+            rows_t next;
+
+            next = '{default: '0};
+            for (int group = 0; group < count / 3; group++) begin
+                next[2*group]     = reduced[3*group] ^ reduced[3*group+1] ^ reduced[3*group+2];
+                next[2*group + 1] = ((reduced[3*group] & reduced[3*group+1])
+                                   | (reduced[3*group] & reduced[3*group+2])
+                                   | (reduced[3*group+1] & reduced[3*group+2])) << 1;
+            end
+            for (int row = 3 * (count / 3); row < count; row++) begin
+                next[row - count / 3] = reduced[row];
+            end
+            reduced = next;
+            count   = 2 * (count / 3) + count % 3;
+        end
+        return reduced;
+    endfunction
+
+    // Reduced ratios
+    logic [107:0] reduced_legs;
+    rows_t        ratio_rows [4];
+    rows_t        ratio_sums [4];
+
+    always_comb begin
+        reduced_legs = cd1_legs;
+        for (int leg = 0; leg < 4; leg++) begin
+            for (int row = 0; row < 7; row++) begin
+                ratio_rows[leg][row] = 20'(cd1_legs[LEG_BITS*leg + 20 +: 6] & {6{cd1_ratio_scale[leg][row]}}) << row;
+            end
+            ratio_sums[leg] = reduce_rows(ratio_rows[leg]);
+            reduced_legs[LEG_BITS*leg + 20 +: 6] = 6'((ratio_sums[leg][0] + ratio_sums[leg][1]) >> 6);
+        end
+    end
+
+    // Scaled quantity
+    // The product stays in carry-save form until CF, where its add runs
+    // beside the quotient's. The carry row's five low bits are always zero.
+    rows_t quantity_rows;
+    rows_t quantity_sums;
+
+    always_comb begin
+        quantity_rows[6] = '0;
+        for (int row = 0; row < 6; row++) begin
+            quantity_rows[row] = (cd1_quantity & {20{cd1_divisor[row]}}) << row;
+        end
+        quantity_sums = reduce_rows(quantity_rows);
     end
 
     logic         cd2_valid;
@@ -201,7 +247,8 @@ module cob_canonicalizer
     logic         cd2_malformed;
     logic [1:0]   cd2_last_leg;
     logic [107:0] cd2_legs;
-    logic [19:0]  cd2_quantity;
+    logic [19:0]  cd2_quantity_sum;
+    logic [19:5]  cd2_quantity_carry;
     logic         cd2_quantity_bad;
     logic [23:0]  cd2_tag;
     logic [9:0]   cd2_handle;
@@ -216,27 +263,30 @@ module cob_canonicalizer
     end
 
     always_ff @(posedge clk) begin
-        cd2_cancel       <= cd1_cancel;
-        cd2_malformed    <= cd1_malformed;
-        cd2_last_leg     <= cd1_last_leg;
-        cd2_legs         <= cd1_legs;
-        cd2_quantity     <= cd1_quantity;
-        cd2_quantity_bad <= cd1_quantity_bad;
-        cd2_tag          <= cd1_tag;
-        cd2_handle       <= cd1_handle;
-        cd2_seq          <= cd1_seq;
+        cd2_cancel         <= cd1_cancel;
+        cd2_malformed      <= cd1_malformed;
+        cd2_last_leg       <= cd1_last_leg;
+        cd2_legs           <= reduced_legs;
+        cd2_quantity_sum   <= quantity_sums[0];
+        cd2_quantity_carry <= quantity_sums[1][19:5];
+        cd2_quantity_bad   <= (cd1_quantity == 20'd0) | (cd1_quantity > cd1_quantity_limit);
+        cd2_tag            <= cd1_tag;
+        cd2_handle         <= cd1_handle;
+        cd2_seq            <= cd1_seq;
     end
 
     // ========================================================================
     //  CF  Side flip, key and hash
     // ========================================================================
 
+    logic [19:0]  scaled_quantity;
     logic         flip;
     logic [109:0] key;
     logic [113:0] wide_key;
     logic [5:0]   set;
 
-    assign flip = cd2_legs[26];
+    assign scaled_quantity = cd2_quantity_sum + {cd2_quantity_carry, 5'd0};
+    assign flip            = cd2_legs[26];
 
     // Side flip
     always_comb begin
@@ -295,7 +345,7 @@ module cob_canonicalizer
             canonical.price = canonical_price;
         end
         if (pass && !cd2_cancel) begin
-            canonical.qty = cd2_quantity;
+            canonical.qty = scaled_quantity;
         end
     end
 

@@ -26,8 +26,12 @@ module cob_directory
     logic         pending_valid;
     logic         pending_macro;
     logic [5:0]   pending_set;
+    logic [109:0] pending_keys [2];
     logic [255:0] pending_row;
     logic [255:0] valid_bits;
+
+    // Row of the pending keys
+    assign pending_row = {{WAY_BITS-KEY_BITS{1'b0}}, pending_keys[1], {WAY_BITS-KEY_BITS{1'b0}}, pending_keys[0]};
 
     // ========================================================================
     //  DR  Directory read
@@ -105,26 +109,24 @@ module cob_directory
     // Pending row forwarding
     // An insert two cycles ahead writes its row only after this lookup has
     // read the macro, so its row replaces the stale one for the compare and
-    // for the partner way of a second insert.
-    logic         forward;
-    logic [255:0] row [2];
+    // for the partner way of a second insert. The select is registered one
+    // cycle early, one copy per way, because a single select would drive
+    // 440 multiplexers after a set compare.
+    logic [3:0]   forward;
+    logic [109:0] way_key [4];
 
-    assign forward = pending_valid & (pending_set == dr_set);
-
-    for (genvar macro = 0; macro < 2; macro++) begin : g_row
-        assign row[macro] = (forward && pending_macro == 1'(macro)) ? pending_row : ram_read_data[macro];
+    for (genvar way = 0; way < 4; way++) begin : g_forward
+        assign way_key[way] = forward[way] ? pending_keys[way % 2] : ram_read_data[way / 2][WAY_BITS*(way % 2) +: KEY_BITS];
     end
 
     // Way compare
-    logic [109:0] way_key [4];
     logic [3:0]   way_valid;
     logic [3:0]   match;
 
     assign way_valid = valid_bits[4*dr_set +: 4];
 
     for (genvar way = 0; way < 4; way++) begin : g_way
-        assign way_key[way] = row[way / 2][WAY_BITS*(way % 2) +: KEY_BITS];
-        assign match[way]   = dr_lookup & way_valid[way] & (way_key[way] == dr_key);
+        assign match[way] = dr_lookup & way_valid[way] & (way_key[way] == dr_key);
     end
 
     // Free way
@@ -221,17 +223,17 @@ module cob_directory
     end
 
     // Row write
-    logic [255:0] new_row;
+    logic [109:0] new_keys [2];
 
     always_comb begin
-        new_row = '0;
+        new_keys = '{default: '0};
         if (insert && !dc_free_way[0]) begin
-            new_row[KEY_BITS-1:0]         = dc_key;
-            new_row[WAY_BITS +: KEY_BITS] = dc_partner;
+            new_keys[0] = dc_key;
+            new_keys[1] = dc_partner;
         end
         if (insert && dc_free_way[0]) begin
-            new_row[KEY_BITS-1:0]         = dc_partner;
-            new_row[WAY_BITS +: KEY_BITS] = dc_key;
+            new_keys[0] = dc_partner;
+            new_keys[1] = dc_key;
         end
     end
 
@@ -243,10 +245,21 @@ module cob_directory
         end
     end
 
+    // Forward select of the next lookup
+    always_ff @(posedge clk) begin
+        for (int way = 0; way < 4; way++) begin
+            if (!rst_n) begin
+                forward[way] <= 1'b0;
+            end else begin
+                forward[way] <= insert & (dc_set == in_set) & (dc_free_way[1] == 1'(way / 2));
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         pending_macro <= dc_free_way[1];
         pending_set   <= dc_set;
-        pending_row   <= new_row;
+        pending_keys  <= new_keys;
     end
 
     // ========================================================================

@@ -25,6 +25,8 @@ module cob_input_stage (
     logic [1:0]   slot_full_next;
     logic         write_slot;
     logic         read_slot;
+    logic         ratio_slot;
+    logic         leg_slot;
     logic [1:0]   slot_clk;
     logic [255:0] slot_word [2];
     logic         push;
@@ -75,12 +77,16 @@ module cob_input_stage (
             slot_full   <= 2'b00;
             write_slot  <= 1'b0;
             read_slot   <= 1'b0;
+            ratio_slot  <= 1'b0;
+            leg_slot    <= 1'b0;
             ord_ready_q <= 1'b0;
             accepted    <= 1'b0;
         end else begin
             slot_full   <= slot_full_next;
             write_slot  <= write_slot ^ push;
             read_slot   <= read_slot ^ pop;
+            ratio_slot  <= ratio_slot ^ pop;
+            leg_slot    <= leg_slot ^ pop;
             ord_ready_q <= intake_enable & ~&slot_full_next;
             accepted    <= push;
         end
@@ -101,8 +107,22 @@ module cob_input_stage (
 
     assign pop         = slot_full[read_slot] & (credits != 3'd0) & issue_phase;
     assign issue_valid = pop;
-    assign issue_word  = slot_word[read_slot];
     assign issue_seq   = sequence_number;
+
+    // Issued word
+    // The leg fields take two copies of the read slot, registers that load as
+    // read_slot does: one for the leg count and the ratios, where the
+    // canonicalizer's ratio divisor starts, and one for the instruments and
+    // sides, where its leg sort starts. A single select of 256 multiplexers
+    // would add two buffer stages to both paths.
+    always_comb begin
+        issue_word        = slot_word[read_slot];
+        issue_word[111:4] = slot_word[leg_slot][111:4];
+        issue_word[3:2]   = slot_word[ratio_slot][3:2];
+        for (int leg = 0; leg < 4; leg++) begin
+            issue_word[27*leg + 24 +: 6] = slot_word[ratio_slot][27*leg + 24 +: 6];
+        end
+    end
 
     // Sequence number
     always_ff @(posedge clk) begin
