@@ -40,6 +40,12 @@ module cob_level_engine
     } level_t;
 
     typedef struct packed {
+        logic [9:0]  tail;
+        logic [9:0]  head;
+        logic [19:0] aggregate;
+    } holding_t;
+
+    typedef struct packed {
         logic [4:0] ask_count;
         logic [4:0] bid_count;
         logic [7:0] ask_sequence;
@@ -77,7 +83,34 @@ module cob_level_engine
         logic [7:0]  sig;
     } book_t;
 
-    localparam logic [LEVELS-1:0] FIRST_LEVEL = LEVELS'(1);
+    localparam logic [LEVELS-1:0] FIRST_LEVEL  = LEVELS'(1);
+    localparam int                PRICE_COPIES = LEVELS / 2;
+    localparam int                BID          = 0;
+    localparam int                ASK          = 1;
+
+    // Quantities from the pool arrive late in the update cycle, so their
+    // sums use a prefix adder, which synthesis would otherwise build as a
+    // ripple chain. The result holds the carry above the 20 bits.
+    function automatic logic [20:0] prefix_sum(input logic [19:0] left, input logic [19:0] right, input logic carry);
+        logic [19:0] generated;
+        logic [19:0] propagated;
+        logic [19:0] half_sum;
+        logic [20:0] carries;
+        generated  = left & right;
+        propagated = left ^ right;
+        half_sum   = propagated;
+        for (int span = 1; span < 20; span = span * 2) begin
+            for (int bit_index = 19; bit_index >= span; bit_index--) begin
+                generated[bit_index]  = generated[bit_index] | (propagated[bit_index] & generated[bit_index-span]);
+                propagated[bit_index] = propagated[bit_index] & propagated[bit_index-span];
+            end
+        end
+        carries[0] = carry;
+        for (int bit_index = 0; bit_index < 20; bit_index++) begin
+            carries[bit_index+1] = generated[bit_index] | (propagated[bit_index] & carry);
+        end
+        return {carries[20], half_sum ^ carries[19:0]};
+    endfunction
 
     // ========================================================================
     //  Input queue and row read (LR)
@@ -87,9 +120,14 @@ module cob_level_engine
     order_t lr_order;
     logic   lr_go;
     logic   lr_read;
-
     logic   lq_valid;
+    logic   ls_valid;
+    logic   start_go;
     logic   lw_active;
+    logic   write_active;
+    logic   write_soon;
+    logic   write_wait;
+    logic   write_late;
 
     cob_engine_queue u_queue (
         .clk        (clk),
@@ -102,8 +140,9 @@ module cob_level_engine
         .credit     (order_credit)
     );
 
-    // Level macros are written only in LW, so a read is never issued then.
-    assign lr_go   = lr_valid && !lq_valid && !lw_active && !init_active;
+    // The order in LS starts in this cycle at the latest, so the row register
+    // is free when the new rows land. No read is issued in a write cycle.
+    assign lr_go   = lr_valid && !lq_valid && (!ls_valid || start_go) && !write_active && !init_active;
     assign lr_read = lr_go && (lr_order.reason == REASON_NONE);
 
     // ========================================================================
@@ -113,8 +152,9 @@ module cob_level_engine
     logic [ROW_BITS-1:0] work_bid;
     logic [ROW_BITS-1:0] work_ask;
     state_t              work_state;
-    logic [7:0]          work_sig;
-    logic                work_valid;
+    logic [7:0]          write_sig;
+    logic                write_bid;
+    logic                write_ask;
     logic                lw_bid_dirty;
     logic                lw_ask_dirty;
 
@@ -128,9 +168,10 @@ module cob_level_engine
     logic [63:0]               state_wdata;
     logic [63:0]               state_rdata;
 
-    assign level_address  = init_active ? init_addr : (lw_active ? work_sig : lr_order.sig);
-    assign level_write[0] = init_active || (lw_active && lw_bid_dirty);
-    assign level_write[1] = init_active || (lw_active && lw_ask_dirty);
+    assign write_active   = write_soon || write_late;
+    assign level_address  = init_active ? init_addr : (write_active ? write_sig : lr_order.sig);
+    assign level_write[0] = init_active || (write_active && write_bid);
+    assign level_write[1] = init_active || (write_active && write_ask);
     assign level_enable   = level_write | {2{lr_read}};
     assign level_wdata[0] = init_active ? '0 : work_bid;
     assign level_wdata[1] = init_active ? '0 : work_ask;
@@ -165,67 +206,128 @@ module cob_level_engine
     );
 
     // ========================================================================
-    //  Registered rows (LQ)
+    //  Landed rows (LQ)
     // ========================================================================
 
     logic                lq_fresh;
-    logic                lq_forward;
     order_t              lq_order;
+    logic [1:0][PRICE_COPIES-1:0][23:0] ls_price;
+    logic [LEVELS-1:0]   lq_take_work;
+    logic                lq_take_state;
     logic [ROW_BITS-1:0] lq_bid;
     logic [ROW_BITS-1:0] lq_ask;
     state_t              lq_state;
-    logic                lq_capture;
     logic                lq_clk;
-    logic                start_go;
+    logic                last_valid;
+    logic [7:0]          last_sig;
+    logic [ROW_BITS-1:0] view_bid;
+    logic [ROW_BITS-1:0] view_ask;
+    state_t              view_state;
+    logic                at_best;
+    logic [LEVELS-1:0]   bid_at;
+    logic [LEVELS-1:0]   bid_from;
+    logic [LEVELS-1:0]   ask_at;
+    logic [LEVELS-1:0]   ask_from;
+    logic [LEVELS-1:0]   own_bid_modify;
+    logic [LEVELS-1:0]   own_bid_insert;
+    logic [LEVELS-1:0]   own_bid_remove;
+    logic [LEVELS-1:0]   own_ask_modify;
+    logic [LEVELS-1:0]   own_ask_insert;
+    logic [LEVELS-1:0]   own_ask_remove;
+    level_t              own_level_held;
+    logic [LEVELS-1:0]   search_bid_insert;
+    logic [LEVELS-1:0]   search_bid_remove;
+    logic [LEVELS-1:0]   search_ask_insert;
+    logic [LEVELS-1:0]   search_ask_remove;
+    logic                search_bid_modify;
+    logic                search_ask_modify;
 
+    // Stage occupancy
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             lq_valid <= 1'b0;
+            ls_valid <= 1'b0;
             lq_fresh <= 1'b0;
         end else begin
-            lq_valid <= lr_go || (lq_valid && !start_go);
+            lq_valid <= lr_go;
+            ls_valid <= lq_valid || (ls_valid && !start_go);
             lq_fresh <= lr_read;
         end
     end
 
-    // The working rows belong to the last order that started, which is
-    // settled before this order's read and stands until it starts.
+    // The working rows hold the last order that started before the read,
+    // and until their write they are newer than the macro for its signature.
+    // They are taken from the macros' write data, whose wires run there
+    // anyway. Rows taken in the cycle after their order's last update miss
+    // its LW update, but the order in LS then forwards them.
     always_ff @(posedge clk) begin
         if (lr_go) begin
-            lq_order   <= lr_order;
-            lq_forward <= work_valid && (work_sig == lr_order.sig);
+            lq_order      <= lr_order;
+            lq_take_work  <= {LEVELS{last_valid && (last_sig == lr_order.sig)}};
+            lq_take_state <= last_valid && (last_sig == lr_order.sig);
         end
     end
 
-    // Rows land here only when the order cannot start in the cycle of their
-    // arrival, which is rare, so the bank is clock gated.
-    assign lq_capture = lq_fresh && !start_go;
-
+    // Macro outputs land through a single select, as the macros stand far away.
     cob_clock_gate u_lq_gate (
         .clk         (clk),
-        .enable      (lq_capture),
+        .enable      (lq_fresh),
         .test_enable (scan_en),
         .gated_clk   (lq_clk)
     );
 
     always_ff @(posedge lq_clk) begin
-        lq_bid   <= level_rdata[0];
-        lq_ask   <= level_rdata[1];
-        lq_state <= state_rdata[25:0];
+        for (int index = 0; index < LEVELS; index++) begin
+            if (lq_take_work[index]) begin
+                lq_bid[index*64 +: 64] <= level_wdata[0][index*64 +: 64];
+                lq_ask[index*64 +: 64] <= level_wdata[1][index*64 +: 64];
+            end else begin
+                lq_bid[index*64 +: 64] <= level_rdata[0][index*64 +: 64];
+                lq_ask[index*64 +: 64] <= level_rdata[1][index*64 +: 64];
+            end
+        end
+        lq_state <= lq_take_state ? state_t'(state_wdata[25:0]) : state_t'(state_rdata[25:0]);
     end
 
     // ========================================================================
-    //  Start: forwarding, row search and head read
+    //  Start (LS): forwarding, row search and head read
     // ========================================================================
 
+    logic [LEVELS-1:0]   ls_forward;
+    logic [LEVELS-1:0]   ls_forward_bid;
+    logic [LEVELS-1:0]   ls_forward_ask;
+    logic                ls_forward_state;
     logic                lu_active;
-    logic                lq_upstream;
-    logic [ROW_BITS-1:0] source_bid;
-    logic [ROW_BITS-1:0] source_ask;
+    logic                ls_upstream;
+    logic [ROW_BITS-1:0] raw_bid;
+    logic [ROW_BITS-1:0] raw_ask;
     state_t              source_state;
-    level_t [LEVELS-1:0] source_bid_levels;
-    level_t [LEVELS-1:0] source_ask_levels;
-    level_t [LEVELS-1:0] source_own_levels;
+    logic [LEVELS-1:0][23:0] bid_price;
+    logic [LEVELS-1:0][23:0] ask_price;
+    logic [LEVELS-1:0]   at_search;
+    logic [LEVELS-1:0]   from_search;
+    level_t [LEVELS-1:0] work_bid_levels;
+    level_t [LEVELS-1:0] work_ask_levels;
+    level_t [LEVELS-1:0] lq_bid_levels;
+    level_t [LEVELS-1:0] lq_ask_levels;
+    level_t              start_level;
+    logic [4:0]          raw_bid_count;
+    logic [4:0]          raw_ask_count;
+    logic [LEVELS-1:0]   raw_bid_match;
+    logic [LEVELS-1:0]   raw_ask_match;
+    logic [LEVELS-1:0]   match_work_bid;
+    logic [LEVELS-1:0]   match_work_ask;
+    logic [LEVELS-1:0]   match_lq_bid;
+    logic [LEVELS-1:0]   match_lq_ask;
+    logic                pending_level;
+    level_t              bid_head_level;
+    level_t              ask_head_level;
+    logic [LEVELS-1:0]   raw_bid_below;
+    logic [LEVELS-1:0]   raw_bid_equal;
+    logic [LEVELS-1:0]   raw_ask_below;
+    logic [LEVELS-1:0]   raw_ask_equal;
+    logic                pending_below;
+    logic                pending_equal;
     logic [LEVELS-1:0]   bid_below;
     logic [LEVELS-1:0]   bid_equal;
     logic [LEVELS-1:0]   ask_below;
@@ -236,7 +338,6 @@ module cob_level_engine
     logic [LEVELS-1:0]   start_better;
     logic [LEVELS-1:0]   start_equal;
     logic [LEVELS-1:0]   start_at;
-    level_t              start_level;
     logic                start_exists;
     logic [4:0]          start_own_count;
     logic                start_read;
@@ -246,34 +347,154 @@ module cob_level_engine
     logic                report_room_start;
     logic                book_room_start;
 
-    // The previous order's rows are newer than any macro read of the same
-    // signature, and equal to the macro once written, so they always win.
-    assign lq_upstream  = lq_order.reason != REASON_NONE;
-    assign source_bid   = lq_forward ? work_bid : (lq_fresh ? level_rdata[0] : lq_bid);
-    assign source_ask   = lq_forward ? work_ask : (lq_fresh ? level_rdata[1] : lq_ask);
-    assign source_state = lq_forward ? work_state : (lq_fresh ? state_t'(state_rdata[25:0]) : lq_state);
+    // Forward select copies
+    always_ff @(posedge clk) begin
+        if (lq_valid) begin
+            ls_forward       <= {LEVELS{last_valid && (last_sig == lq_order.sig)}};
+            ls_forward_bid   <= {LEVELS{last_valid && (last_sig == lq_order.sig)}};
+            ls_forward_ask   <= {LEVELS{last_valid && (last_sig == lq_order.sig)}};
+            ls_forward_state <= last_valid && (last_sig == lq_order.sig);
+        end
+    end
 
-    assign source_bid_levels = source_bid;
-    assign source_ask_levels = source_ask;
-    assign source_own_levels = lq_order.side ? source_ask : source_bid;
+    // Price copies, one for each side and pair of levels
+    always_ff @(posedge clk) begin
+        if (lq_valid) begin
+            ls_price <= {(2 * PRICE_COPIES){lq_order.price}};
+        end
+    end
 
+    always_ff @(posedge clk) begin
+        if (!rst_n || init_active) begin
+            last_valid <= 1'b0;
+        end else if (start_go && !ls_upstream) begin
+            last_valid <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (start_go && !ls_upstream) begin
+            last_sig <= lq_order.sig;
+        end
+    end
+
+    // Rows before the LW update
+    assign ls_upstream = lq_order.reason != REASON_NONE;
+
+    for (genvar index = 0; index < LEVELS; index++) begin : g_source
+        assign raw_bid[index*64 +: 64]    = ls_forward_bid[index] ? work_bid[index*64 +: 64] : lq_bid[index*64 +: 64];
+        assign raw_ask[index*64 +: 64]    = ls_forward_ask[index] ? work_ask[index*64 +: 64] : lq_ask[index*64 +: 64];
+        assign bid_price[index]           = ls_price[BID][index/2];
+        assign ask_price[index]           = ls_price[ASK][index/2];
+    end
+
+    assign source_state = ls_forward_state ? view_state : lq_state;
+
+    // The compares read the rows before the own row update of the order in
+    // LW, and their results are then shifted as that update shifts its row.
     cob_row_search #(
         .LEVELS (LEVELS)
     ) u_bid_search (
-        .row   (source_bid),
-        .price (lq_order.price),
-        .below (bid_below),
-        .equal (bid_equal)
+        .row   (raw_bid),
+        .price (bid_price),
+        .below (raw_bid_below),
+        .equal (raw_bid_equal)
     );
 
     cob_row_search #(
         .LEVELS (LEVELS)
     ) u_ask_search (
-        .row   (source_ask),
-        .price (lq_order.price),
-        .below (ask_below),
-        .equal (ask_equal)
+        .row   (raw_ask),
+        .price (ask_price),
+        .below (raw_ask_below),
+        .equal (raw_ask_equal)
     );
+
+    cob_row_search #(
+        .LEVELS (1)
+    ) u_pending_search (
+        .row   (64'(own_level_held)),
+        .price (ls_price[BID][0]),
+        .below (pending_below),
+        .equal (pending_equal)
+    );
+
+    // Compares after the LW update
+    for (genvar index = 0; index < LEVELS; index++) begin : g_shift
+        logic bid_below_before;
+        logic bid_equal_before;
+        logic bid_below_after;
+        logic bid_equal_after;
+        logic ask_below_before;
+        logic ask_equal_before;
+        logic ask_below_after;
+        logic ask_equal_after;
+        logic bid_insert;
+        logic bid_remove;
+        logic ask_insert;
+        logic ask_remove;
+
+        if (index == 0) begin : g_first
+            assign bid_below_before = 1'b0;
+            assign bid_equal_before = 1'b0;
+            assign ask_below_before = 1'b0;
+            assign ask_equal_before = 1'b0;
+        end else begin : g_rest
+            assign bid_below_before = raw_bid_below[index-1];
+            assign bid_equal_before = raw_bid_equal[index-1];
+            assign ask_below_before = raw_ask_below[index-1];
+            assign ask_equal_before = raw_ask_equal[index-1];
+        end
+
+        if (index == LEVELS - 1) begin : g_last
+            assign bid_below_after = 1'b0;
+            assign bid_equal_after = 1'b0;
+            assign ask_below_after = 1'b0;
+            assign ask_equal_after = 1'b0;
+        end else begin : g_inner
+            assign bid_below_after = raw_bid_below[index+1];
+            assign bid_equal_after = raw_bid_equal[index+1];
+            assign ask_below_after = raw_ask_below[index+1];
+            assign ask_equal_after = raw_ask_equal[index+1];
+        end
+
+        assign bid_insert = ls_forward[index] && search_bid_insert[index];
+        assign bid_remove = ls_forward[index] && search_bid_remove[index] && from_search[index];
+        assign ask_insert = ls_forward[index] && search_ask_insert[index];
+        assign ask_remove = ls_forward[index] && search_ask_remove[index] && from_search[index];
+
+        always_comb begin
+            if (bid_insert && at_search[index]) begin
+                bid_below[index] = pending_below;
+                bid_equal[index] = pending_equal;
+            end else if (bid_insert && from_search[index]) begin
+                bid_below[index] = bid_below_before;
+                bid_equal[index] = bid_equal_before;
+            end else if (bid_remove) begin
+                bid_below[index] = bid_below_after;
+                bid_equal[index] = bid_equal_after;
+            end else begin
+                bid_below[index] = raw_bid_below[index];
+                bid_equal[index] = raw_bid_equal[index];
+            end
+        end
+
+        always_comb begin
+            if (ask_insert && at_search[index]) begin
+                ask_below[index] = pending_below;
+                ask_equal[index] = pending_equal;
+            end else if (ask_insert && from_search[index]) begin
+                ask_below[index] = ask_below_before;
+                ask_equal[index] = ask_equal_before;
+            end else if (ask_remove) begin
+                ask_below[index] = ask_below_after;
+                ask_equal[index] = ask_equal_after;
+            end else begin
+                ask_below[index] = raw_ask_below[index];
+                ask_equal[index] = raw_ask_equal[index];
+            end
+        end
+    end
 
     // Crossing, better and equal levels
     always_comb begin
@@ -300,21 +521,72 @@ module cob_level_engine
         end
     end
 
+    // Level at the order's price. The LW update changes it only when it is
+    // the level of that update, which is then the held level. Any other
+    // level keeps its value and is taken from the rows before the update.
+    assign work_bid_levels = work_bid;
+    assign work_ask_levels = work_ask;
+    assign lq_bid_levels   = lq_bid;
+    assign lq_ask_levels   = lq_ask;
+    assign raw_bid_count   = ls_forward_state ? work_state.bid_count : lq_state.bid_count;
+    assign raw_ask_count   = ls_forward_state ? work_state.ask_count : lq_state.ask_count;
+
     always_comb begin
-        start_level = '0;
         for (int index = 0; index < LEVELS; index++) begin
-            if (start_equal[index]) begin
-                start_level = start_level | source_own_levels[index];
-            end
+            raw_bid_match[index] = raw_bid_equal[index] && (raw_bid_count > 5'(index)) && !lq_order.side;
+            raw_ask_match[index] = raw_ask_equal[index] && (raw_ask_count > 5'(index)) && lq_order.side;
         end
     end
 
-    assign start_exists      = |start_equal;
-    assign start_own_count   = lq_order.side ? source_state.ask_count : source_state.bid_count;
+    assign match_work_bid = raw_bid_match & ls_forward;
+    assign match_work_ask = raw_ask_match & ls_forward;
+    assign match_lq_bid   = raw_bid_match & ~ls_forward;
+    assign match_lq_ask   = raw_ask_match & ~ls_forward;
+    assign pending_level  = ls_forward[0] && pending_equal && (lq_order.side ? (search_ask_insert[0] || search_ask_modify) : (search_bid_insert[0] || search_bid_modify));
 
-    assign start_go          = lq_valid && !lu_active && !init_active && report_room_start && book_room_start && pool_ready;
-    assign start_read        = start_go && !lq_upstream && (lq_order.cancel || start_crossing[0]);
-    assign start_read_handle = lq_order.cancel ? lq_order.handle : (lq_order.side ? source_bid_levels[0].head : source_ask_levels[0].head);
+    always_comb begin
+        start_level = '0;
+        for (int index = 0; index < LEVELS; index++) begin
+            if (match_work_bid[index]) begin
+                start_level = start_level | work_bid_levels[index];
+            end
+            if (match_work_ask[index]) begin
+                start_level = start_level | work_ask_levels[index];
+            end
+            if (match_lq_bid[index]) begin
+                start_level = start_level | lq_bid_levels[index];
+            end
+            if (match_lq_ask[index]) begin
+                start_level = start_level | lq_ask_levels[index];
+            end
+        end
+        if (pending_level) begin
+            start_level = own_level_held;
+        end
+    end
+
+    assign start_exists    = |start_equal;
+    assign start_own_count = lq_order.side ? source_state.ask_count : source_state.bid_count;
+
+    // Best level after the LW update, for the head read
+    always_comb begin
+        bid_head_level = raw_bid[63:0];
+        ask_head_level = raw_ask[63:0];
+        if (ls_forward[0] && at_search[0] && (search_bid_insert[0] || search_bid_modify)) begin
+            bid_head_level = own_level_held;
+        end else if (ls_forward[0] && from_search[0] && search_bid_remove[0]) begin
+            bid_head_level = raw_bid[127:64];
+        end
+        if (ls_forward[0] && at_search[0] && (search_ask_insert[0] || search_ask_modify)) begin
+            ask_head_level = own_level_held;
+        end else if (ls_forward[0] && from_search[0] && search_ask_remove[0]) begin
+            ask_head_level = raw_ask[127:64];
+        end
+    end
+
+    assign start_go          = ls_valid && !lu_active && !init_active && report_room_start && book_room_start && pool_ready;
+    assign start_read        = start_go && !ls_upstream && (lq_order.cancel || start_crossing[0]);
+    assign start_read_handle = lq_order.cancel ? lq_order.handle : (lq_order.side ? bid_head_level.head : ask_head_level.head);
 
     // ========================================================================
     //  Update registers (LU)
@@ -323,12 +595,15 @@ module cob_level_engine
     order_t            lu_order;
     logic              lu_upstream;
     logic              lu_paused;
+    logic [LEVELS-1:0] lu_fresh;
+    logic              lu_fresh_state;
+    logic [LEVELS-1:0] lu_side;
+    logic              lu_side_first;
+    logic [LEVELS-1:0] lu_update;
     logic [19:0]       remaining;
     logic [LEVELS-1:0] crossing;
-    logic [LEVELS-1:0] at;
-    logic [LEVELS-1:0] from;
     logic              exists;
-    level_t            level_at_price;
+    holding_t          level_at_price;
     logic              row_full;
     logic              live;
     logic              fill_seen;
@@ -351,15 +626,22 @@ module cob_level_engine
     always_ff @(posedge clk) begin
         if (start_go) begin
             lu_order       <= lq_order;
-            lu_upstream    <= lq_upstream;
+            lu_upstream    <= ls_upstream;
             remaining      <= lq_order.qty;
             crossing       <= start_crossing;
-            at             <= start_at;
-            from           <= ~start_better;
+            at_best        <= start_at[0];
+            at_search      <= start_at;
+            from_search    <= ~start_better;
+            bid_at         <= start_at;
+            bid_from       <= ~start_better;
+            ask_at         <= start_at;
+            ask_from       <= ~start_better;
             exists         <= start_exists;
-            level_at_price <= start_level;
+            level_at_price <= holding_t'(start_level[63:24]);
             row_full       <= start_own_count == 5'(LEVELS);
             live           <= pool_live;
+            lu_side        <= {LEVELS{lq_order.side}};
+            lu_side_first  <= lq_order.side;
         end else if (step) begin
             remaining <= remaining_next;
             if (level_gone) begin
@@ -368,6 +650,7 @@ module cob_level_engine
         end
     end
 
+    // Update state
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             lu_active <= 1'b0;
@@ -378,6 +661,14 @@ module cob_level_engine
         end
     end
 
+    // First update source
+    always_ff @(posedge clk) begin
+        lu_fresh       <= start_go ? ~ls_forward : '0;
+        lu_fresh_state <= start_go && !ls_forward_state;
+        lu_update      <= {LEVELS{start_go || (lu_active && !finish)}};
+    end
+
+    // Pool read handles
     always_ff @(posedge clk) begin
         if (pool_read_valid) begin
             read_handle <= pool_read_handle;
@@ -388,16 +679,24 @@ module cob_level_engine
     end
 
     // ========================================================================
-    //  Row update
+    //  Fill and outcome
     // ========================================================================
 
-    level_t [LEVELS-1:0] work_bid_levels;
-    level_t [LEVELS-1:0] work_ask_levels;
+    logic [ROW_BITS-1:0] bid_in;
+    logic [ROW_BITS-1:0] ask_in;
+    state_t              state_in;
+    level_t [LEVELS-1:0] bid_levels_in;
+    level_t [LEVELS-1:0] ask_levels_in;
     entry_t              resting;
     logic [63:0]         pool_read_data;
     logic [3:0]          pool_found;
     logic [3:0][7:0]     pool_address;
 
+    logic [20:0]         remaining_less;
+    logic [20:0]         resting_less;
+    logic [20:0]         merged_less;
+    logic [20:0]         opposite_less;
+    logic [20:0]         cancelled_less;
     logic                order_new;
     logic                order_cancel;
     level_t              opposite_first;
@@ -406,6 +705,9 @@ module cob_level_engine
     logic                at_tail;
     logic                complete;
     logic                outlasts;
+    logic                tail_complete;
+    logic [3:0]          tail_match;
+    logic [3:0]          tail_within;
     logic [19:0]         fill_quantity;
     logic                rest_now;
     logic [19:0]         leftover;
@@ -422,29 +724,74 @@ module cob_level_engine
     logic                cancel_tail;
     logic [9:0]          new_handle;
 
-    assign work_bid_levels = work_bid;
-    assign work_ask_levels = work_ask;
-    assign resting         = pool_read_data;
+    for (genvar index = 0; index < LEVELS; index++) begin : g_in
+        assign bid_in[index*64 +: 64] = lu_fresh[index] ? lq_bid[index*64 +: 64] : work_bid[index*64 +: 64];
+        assign ask_in[index*64 +: 64] = lu_fresh[index] ? lq_ask[index*64 +: 64] : work_ask[index*64 +: 64];
+    end
 
+    assign state_in      = lu_fresh_state ? lq_state : work_state;
+    assign bid_levels_in = bid_in;
+    assign ask_levels_in = ask_in;
+    assign resting       = pool_read_data;
+
+    // Update step
     assign step         = lu_active && !lu_paused;
     assign order_new    = !lu_upstream && !lu_order.cancel;
     assign order_cancel = !lu_upstream && lu_order.cancel;
 
-    assign opposite_first  = lu_order.side ? work_bid_levels[0] : work_ask_levels[0];
-    assign opposite_second = lu_order.side ? work_bid_levels[1] : work_ask_levels[1];
+    // Best opposite levels
+    assign opposite_first  = lu_order.side ? bid_levels_in[0] : ask_levels_in[0];
+    assign opposite_second = lu_order.side ? bid_levels_in[1] : ask_levels_in[1];
+
+    // Differences with the resting quantity
+    assign remaining_less = prefix_sum(remaining, ~resting.quantity, 1'b1);
+    assign resting_less   = prefix_sum(resting.quantity, ~remaining, 1'b1);
+    assign merged_less    = prefix_sum(merged_base[19:0], ~resting.quantity, 1'b1);
+    assign opposite_less  = prefix_sum(opposite_first.aggregate, ~resting.quantity, 1'b1);
+    assign cancelled_less = prefix_sum(level_at_price.aggregate, ~resting.quantity, 1'b1);
 
     // Fill at the best level
     assign fill_now      = step && order_new && crossing[0];
-    assign at_tail       = read_handle == opposite_first.tail;
-    assign complete      = resting.quantity <= remaining;
-    assign outlasts      = resting.quantity < remaining;
+    // Tail tests from each source row
+    level_t work_bid_first;
+    level_t work_ask_first;
+    level_t lq_bid_first;
+    level_t lq_ask_first;
+
+    assign work_bid_first = work_bid[63:0];
+    assign work_ask_first = work_ask[63:0];
+    assign lq_bid_first   = lq_bid[63:0];
+    assign lq_ask_first   = lq_ask[63:0];
+
+    assign tail_match[0]  = read_handle == work_bid_first.tail;
+    assign tail_match[1]  = read_handle == work_ask_first.tail;
+    assign tail_match[2]  = read_handle == lq_bid_first.tail;
+    assign tail_match[3]  = read_handle == lq_ask_first.tail;
+    assign tail_within[0] = work_bid_first.aggregate <= remaining;
+    assign tail_within[1] = work_ask_first.aggregate <= remaining;
+    assign tail_within[2] = lq_bid_first.aggregate <= remaining;
+    assign tail_within[3] = lq_ask_first.aggregate <= remaining;
+
+    assign at_tail       = tail_match[{lu_fresh_state, !lu_side_first}];
+    assign complete      = remaining_less[20];
+    assign outlasts      = !resting_less[20];
     assign fill_quantity = complete ? resting.quantity : remaining;
-    assign level_gone    = fill_now && complete && at_tail;
     assign chain         = fill_now && outlasts && (!at_tail || crossing[1]);
     assign finish        = step && !chain;
 
-    assign remaining_next = remaining - resting.quantity;
+    // A level whose first order is also its last holds that order alone, so
+    // its aggregate is that order's quantity. The removal is decided from the
+    // row, which keeps the late pool output off the wide select.
+    assign tail_complete = tail_within[{lu_fresh_state, !lu_side_first}];
+    assign level_gone    = fill_now && at_tail && tail_complete;
+
+    assign remaining_next = remaining_less[19:0];
     assign chain_handle   = at_tail ? opposite_second.head : resting.next;
+
+    single_order_level : assert property (
+        @(posedge clk) disable iff (rst_n !== 1'b1)
+        !(fill_now && at_tail) || (resting.quantity == opposite_first.aggregate)
+    );
 
     always_ff @(posedge clk) begin
         if (start_go) begin
@@ -456,10 +803,10 @@ module cob_level_engine
 
     // Remainder
     assign rest_now      = step && order_new && (!crossing[0] || (outlasts && at_tail && !crossing[1]));
-    assign leftover      = crossing[0] ? remaining - resting.quantity : remaining;
+    assign leftover      = crossing[0] ? remaining_less[19:0] : remaining;
     assign merged_base   = {1'b0, level_at_price.aggregate} + {1'b0, remaining};
-    assign merged        = crossing[0] ? merged_base[19:0] - resting.quantity : merged_base[19:0];
-    assign overflow      = exists && merged_base[20] && (!crossing[0] || (resting.quantity <= merged_base[19:0]));
+    assign merged        = crossing[0] ? merged_less[19:0] : merged_base[19:0];
+    assign overflow      = exists && merged_base[20] && (!crossing[0] || merged_less[20]);
     assign no_level_room = !exists && row_full;
     assign pool_full     = !(|pool_found);
     assign rest_ok       = rest_now && !overflow && !no_level_room && !pool_full;
@@ -485,14 +832,11 @@ module cob_level_engine
     assign cancel_head = lu_order.handle == level_at_price.head;
     assign cancel_tail = lu_order.handle == level_at_price.tail;
 
-    // Own and opposite row operations
+    // Own row operation
     logic   own_modify;
     logic   own_insert;
     logic   own_remove;
     level_t own_level;
-    logic   opposite_modify;
-    logic   opposite_remove;
-    level_t opposite_level;
 
     assign own_insert = rest_ok && !exists;
     assign own_modify = (rest_ok && exists) || (cancel_ok && !(cancel_head && cancel_tail));
@@ -503,7 +847,7 @@ module cob_level_engine
         if (lu_order.cancel) begin
             own_level.tail      = cancel_tail ? resting.previous : level_at_price.tail;
             own_level.head      = cancel_head ? resting.next : level_at_price.head;
-            own_level.aggregate = level_at_price.aggregate - resting.quantity;
+            own_level.aggregate = cancelled_less[19:0];
         end else if (exists) begin
             own_level.tail      = new_handle;
             own_level.head      = level_at_price.head;
@@ -515,12 +859,14 @@ module cob_level_engine
         end
     end
 
+    // Opposite level after the fill
+    logic   opposite_modify;
+    level_t opposite_level;
     logic [19:0] opposite_after_rest;
     logic [19:0] opposite_after_order;
 
     assign opposite_modify      = fill_now && !level_gone;
-    assign opposite_remove      = level_gone;
-    assign opposite_after_rest  = opposite_first.aggregate - resting.quantity;
+    assign opposite_after_rest  = opposite_less[19:0];
     assign opposite_after_order = opposite_first.aggregate - remaining;
 
     always_comb begin
@@ -529,66 +875,148 @@ module cob_level_engine
         opposite_level.aggregate = complete ? opposite_after_rest : opposite_after_order;
     end
 
-    // Bid and ask rows
-    logic [ROW_BITS-1:0] bid_next;
-    logic [ROW_BITS-1:0] ask_next;
-    logic [4:0]          bid_count_next;
-    logic [4:0]          ask_count_next;
+    // ========================================================================
+    //  Fill update of the opposite row (LU)
+    // ========================================================================
+
+    logic [LEVELS-1:0]   bid_fill_modify;
+    logic [LEVELS-1:0]   bid_fill_remove;
+    logic [LEVELS-1:0]   ask_fill_modify;
+    logic [LEVELS-1:0]   ask_fill_remove;
+    logic [ROW_BITS-1:0] bid_filled;
+    logic [ROW_BITS-1:0] ask_filled;
+    logic [4:0]          bid_count_filled;
+    logic [4:0]          ask_count_filled;
+    state_t              state_filled;
+
+    assign bid_fill_modify = lu_side & {LEVELS{opposite_modify}};
+    assign bid_fill_remove = lu_side & {LEVELS{level_gone}};
+    assign ask_fill_modify = ~lu_side & {LEVELS{opposite_modify}};
+    assign ask_fill_remove = ~lu_side & {LEVELS{level_gone}};
 
     cob_row_update #(
         .LEVELS (LEVELS)
-    ) u_bid_update (
-        .row        (work_bid),
-        .count      (work_state.bid_count),
-        .at         (lu_order.side ? FIRST_LEVEL : at),
-        .from       (lu_order.side ? '1 : from),
-        .modify     (lu_order.side ? opposite_modify : own_modify),
-        .insert     (lu_order.side ? 1'b0 : own_insert),
-        .remove     (lu_order.side ? opposite_remove : own_remove),
-        .level      (lu_order.side ? opposite_level : own_level),
-        .row_next   (bid_next),
-        .count_next (bid_count_next)
+    ) u_bid_fill (
+        .row        (bid_in),
+        .count      (state_in.bid_count),
+        .at         (FIRST_LEVEL),
+        .from       ('1),
+        .modify     (bid_fill_modify),
+        .insert     ('0),
+        .remove     (bid_fill_remove),
+        .level      (opposite_level),
+        .row_next   (bid_filled),
+        .count_next (bid_count_filled)
     );
 
     cob_row_update #(
         .LEVELS (LEVELS)
-    ) u_ask_update (
-        .row        (work_ask),
-        .count      (work_state.ask_count),
-        .at         (lu_order.side ? at : FIRST_LEVEL),
-        .from       (lu_order.side ? from : '1),
-        .modify     (lu_order.side ? own_modify : opposite_modify),
-        .insert     (lu_order.side ? own_insert : 1'b0),
-        .remove     (lu_order.side ? own_remove : opposite_remove),
-        .level      (lu_order.side ? own_level : opposite_level),
-        .row_next   (ask_next),
-        .count_next (ask_count_next)
+    ) u_ask_fill (
+        .row        (ask_in),
+        .count      (state_in.ask_count),
+        .at         (FIRST_LEVEL),
+        .from       ('1),
+        .modify     (ask_fill_modify),
+        .insert     ('0),
+        .remove     (ask_fill_remove),
+        .level      (opposite_level),
+        .row_next   (ask_filled),
+        .count_next (ask_count_filled)
     );
-
-    // Changed best levels
-    logic   opposite_changed;
-    logic   own_changed;
-    logic   bid_changed;
-    logic   ask_changed;
-    state_t state_next;
-
-    assign opposite_changed = fill_seen || fill_now;
-    assign own_changed      = (rest_ok || cancel_ok) && at[0];
-    assign bid_changed      = lu_order.side ? opposite_changed : own_changed;
-    assign ask_changed      = lu_order.side ? own_changed : opposite_changed;
-
-    logic [7:0] bid_sequence_next;
-    logic [7:0] ask_sequence_next;
-
-    assign bid_sequence_next = work_state.bid_sequence + 8'd1;
-    assign ask_sequence_next = work_state.ask_sequence + 8'd1;
 
     always_comb begin
-        state_next              = work_state;
-        state_next.bid_count    = bid_count_next;
-        state_next.ask_count    = ask_count_next;
-        state_next.bid_sequence = (finish && bid_changed) ? bid_sequence_next : work_state.bid_sequence;
-        state_next.ask_sequence = (finish && ask_changed) ? ask_sequence_next : work_state.ask_sequence;
+        state_filled           = state_in;
+        state_filled.bid_count = bid_count_filled;
+        state_filled.ask_count = ask_count_filled;
+    end
+
+    // ========================================================================
+    //  Own row update (LW)
+    // ========================================================================
+
+    // The rest or cancel of the order that finished last cycle is applied in
+    // LW from registered decisions, which keeps the late pool output of a
+    // cancel off the wide row selects. Readers in LW see the rows through it.
+    logic [4:0]        bid_count_view;
+    logic [4:0]        ask_count_view;
+    logic              lw_bid_changed;
+    logic              lw_ask_changed;
+
+    // Row update and search copies
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            own_bid_modify    <= '0;
+            own_bid_insert    <= '0;
+            own_bid_remove    <= '0;
+            own_ask_modify    <= '0;
+            own_ask_insert    <= '0;
+            own_ask_remove    <= '0;
+            search_bid_insert <= '0;
+            search_bid_remove <= '0;
+            search_ask_insert <= '0;
+            search_ask_remove <= '0;
+            search_bid_modify <= 1'b0;
+            search_ask_modify <= 1'b0;
+        end else begin
+            own_bid_modify    <= {LEVELS{own_modify && !lu_order.side}};
+            own_bid_insert    <= {LEVELS{own_insert && !lu_order.side}};
+            own_bid_remove    <= {LEVELS{own_remove && !lu_order.side}};
+            own_ask_modify    <= {LEVELS{own_modify && lu_order.side}};
+            own_ask_insert    <= {LEVELS{own_insert && lu_order.side}};
+            own_ask_remove    <= {LEVELS{own_remove && lu_order.side}};
+            search_bid_insert <= {LEVELS{own_insert && !lu_order.side}};
+            search_bid_remove <= {LEVELS{own_remove && !lu_order.side}};
+            search_ask_insert <= {LEVELS{own_insert && lu_order.side}};
+            search_ask_remove <= {LEVELS{own_remove && lu_order.side}};
+            search_bid_modify <= own_modify && !lu_order.side;
+            search_ask_modify <= own_modify && lu_order.side;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (finish) begin
+            own_level_held <= own_level;
+        end
+    end
+
+    // Own row updates
+    cob_row_update #(
+        .LEVELS (LEVELS)
+    ) u_bid_own (
+        .row        (work_bid),
+        .count      (work_state.bid_count),
+        .at         (bid_at),
+        .from       (bid_from),
+        .modify     (own_bid_modify),
+        .insert     (own_bid_insert),
+        .remove     (own_bid_remove),
+        .level      (own_level_held),
+        .row_next   (view_bid),
+        .count_next (bid_count_view)
+    );
+
+    cob_row_update #(
+        .LEVELS (LEVELS)
+    ) u_ask_own (
+        .row        (work_ask),
+        .count      (work_state.ask_count),
+        .at         (ask_at),
+        .from       (ask_from),
+        .modify     (own_ask_modify),
+        .insert     (own_ask_insert),
+        .remove     (own_ask_remove),
+        .level      (own_level_held),
+        .row_next   (view_ask),
+        .count_next (ask_count_view)
+    );
+
+    // State after the update
+    always_comb begin
+        view_state              = work_state;
+        view_state.bid_count    = bid_count_view;
+        view_state.ask_count    = ask_count_view;
+        view_state.bid_sequence = work_state.bid_sequence + 8'(lw_active && lw_bid_changed);
+        view_state.ask_sequence = work_state.ask_sequence + 8'(lw_active && lw_ask_changed);
     end
 
     // ========================================================================
@@ -598,7 +1026,7 @@ module cob_level_engine
     logic work_load;
     logic work_clk;
 
-    assign work_load = (start_go && !lq_upstream) || (step && !lu_upstream);
+    assign work_load = (step && !lu_upstream) || lw_active;
 
     cob_clock_gate u_work_gate (
         .clk         (clk),
@@ -607,32 +1035,17 @@ module cob_level_engine
         .gated_clk   (work_clk)
     );
 
-    // The clock gate takes the late start decision, so the data select
-    // needs only the registered LU state.
     always_ff @(posedge work_clk) begin
-        if (!lu_active) begin
-            work_bid   <= source_bid;
-            work_ask   <= source_ask;
-            work_state <= source_state;
-        end else begin
-            work_bid   <= bid_next;
-            work_ask   <= ask_next;
-            work_state <= state_next;
+        for (int index = 0; index < LEVELS; index++) begin
+            if (lu_update[index]) begin
+                work_bid[index*64 +: 64] <= bid_filled[index*64 +: 64];
+                work_ask[index*64 +: 64] <= ask_filled[index*64 +: 64];
+            end else begin
+                work_bid[index*64 +: 64] <= view_bid[index*64 +: 64];
+                work_ask[index*64 +: 64] <= view_ask[index*64 +: 64];
+            end
         end
-    end
-
-    always_ff @(posedge clk) begin
-        if (!rst_n || init_active) begin
-            work_valid <= 1'b0;
-        end else if (start_go && !lq_upstream) begin
-            work_valid <= 1'b1;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (start_go && !lq_upstream) begin
-            work_sig <= lq_order.sig;
-        end
+        work_state <= lu_active ? state_filled : view_state;
     end
 
     // ========================================================================
@@ -640,6 +1053,7 @@ module cob_level_engine
     // ========================================================================
 
     logic        pool_write_valid;
+    logic        pool_write_rest;
     logic [9:0]  pool_write_handle;
     entry_t      pool_write_entry;
     logic        pool_free_valid;
@@ -650,24 +1064,25 @@ module cob_level_engine
     assign resume_go = lu_active && lu_paused && report_room_resume;
 
     assign pool_read_valid  = start_read || chain_go || resume_go;
-    assign pool_read_handle = start_read ? start_read_handle : (lu_paused ? resume_handle : chain_handle);
+    assign pool_read_handle = lu_active ? (lu_paused ? resume_handle : chain_handle) : start_read_handle;
 
     // A complete fill frees its entry and writes no row.
     assign pool_write_valid  = (fill_now && !complete) || rest_ok;
-    assign pool_write_handle = rest_ok ? new_handle : read_handle;
+    assign pool_write_rest   = !fill_now || (at_tail && tail_complete);
+    assign pool_write_handle = pool_write_rest ? new_handle : read_handle;
     assign pool_free_valid   = (fill_now && complete) || cancel_ok;
     assign pool_free_handle  = lu_order.cancel ? lu_order.handle : read_handle;
     assign middle_cancel     = cancel_ok && !cancel_head && !cancel_tail;
 
     always_comb begin
-        if (rest_ok) begin
+        if (pool_write_rest) begin
             pool_write_entry.next     = '0;
             pool_write_entry.previous = exists ? level_at_price.tail : '0;
             pool_write_entry.tag      = lu_order.tag;
             pool_write_entry.quantity = leftover;
         end else begin
             pool_write_entry          = resting;
-            pool_write_entry.quantity = resting.quantity - remaining;
+            pool_write_entry.quantity = resting_less[19:0];
         end
     end
 
@@ -712,9 +1127,16 @@ module cob_level_engine
     logic [19:0] lw_quantity;
     logic [9:0]  lw_handle;
     logic        lw_ack_pending;
-    logic        lw_bid_changed;
-    logic        lw_ask_changed;
     logic        ack_now;
+    logic        opposite_changed;
+    logic        own_changed;
+    logic        bid_changed;
+    logic        ask_changed;
+
+    assign opposite_changed = fill_seen || fill_now;
+    assign own_changed      = (rest_ok || cancel_ok) && at_best;
+    assign bid_changed      = lu_order.side ? opposite_changed : own_changed;
+    assign ask_changed      = lu_order.side ? own_changed : opposite_changed;
 
     // Outcome of the order
     always_comb begin
@@ -764,6 +1186,37 @@ module cob_level_engine
         end
     end
 
+    // Changed rows are written two cycles after the last update, opposite in
+    // parity to the reads of orders at full rate. When no order starts in LW
+    // the write waits one more cycle, so that a late order can read first.
+    // The working rows stand until the next order's first update.
+    logic lw_dirty;
+    logic lw_next_started;
+
+    assign lw_dirty        = lw_active && (lw_bid_dirty || lw_ask_dirty);
+    assign lw_next_started = start_go;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            write_soon <= 1'b0;
+            write_wait <= 1'b0;
+            write_late <= 1'b0;
+        end else begin
+            write_soon <= lw_dirty && lw_next_started;
+            write_wait <= lw_dirty && !lw_next_started;
+            write_late <= write_wait;
+        end
+    end
+
+    // Write address and rows
+    always_ff @(posedge clk) begin
+        if (lw_dirty) begin
+            write_sig <= lu_order.sig;
+            write_bid <= lw_bid_dirty;
+            write_ask <= lw_ask_dirty;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (finish) begin
             lw_bid_dirty   <= lu_order.side ? opposite_changed : (rest_ok || cancel_ok);
@@ -779,14 +1232,14 @@ module cob_level_engine
     end
 
     // Acknowledgement or reject word
-    report_t     ack;
-    logic        ack_reject;
-    logic [3:0]  ack_kind;
-    logic [3:0]  ack_reason;
+    report_t    ack;
+    logic       ack_placed;
+    logic [3:0] ack_kind;
+    logic [3:0] ack_reason;
 
     assign ack_kind   = lw_active ? lw_kind : outcome_kind;
     assign ack_reason = lw_active ? lw_reason : outcome_reason;
-    assign ack_reject = ack_kind == KIND_REJECT;
+    assign ack_placed = !lu_upstream || (lu_order.reason >= REASON_SET_FULL);
 
     always_comb begin
         ack          = '0;
@@ -796,12 +1249,12 @@ module cob_level_engine
         ack.tag      = lu_order.tag;
         ack.quantity = lw_active ? lw_quantity : outcome_quantity;
         ack.handle   = lw_active ? lw_handle : outcome_handle;
-        if (!ack_reject || (ack_reason >= REASON_SET_FULL)) begin
+        if (ack_placed) begin
             ack.side  = lu_order.side;
             ack.price = lu_order.price;
         end
         // An upstream reason 9 is a directory miss, which has no signature.
-        if (!ack_reject || ((ack_reason >= REASON_ROW_FULL) && !lu_upstream)) begin
+        if (!lu_upstream) begin
             ack.sig = lu_order.sig;
         end
     end
@@ -828,7 +1281,7 @@ module cob_level_engine
         if (!rst_n || init_active) begin
             sig_live <= '0;
         end else if (lw_active && (lw_bid_dirty || lw_ask_dirty)) begin
-            sig_live[work_sig] <= (work_state.bid_count != 5'd0) || (work_state.ask_count != 5'd0);
+            sig_live[lu_order.sig] <= (view_state.bid_count != 5'd0) || (view_state.ask_count != 5'd0);
         end
     end
 
@@ -836,12 +1289,14 @@ module cob_level_engine
     //  Report and top-of-book words
     // ========================================================================
 
-    logic  rpt_push_last;
-    logic  tob_push_last;
-    logic  tob_hold_valid;
-    book_t tob_hold;
-    book_t bid_book;
-    book_t ask_book;
+    logic   rpt_push_last;
+    logic   tob_push_last;
+    logic   tob_hold_valid;
+    book_t  tob_hold;
+    book_t  bid_book;
+    book_t  ask_book;
+    level_t bid_best;
+    level_t ask_best;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -861,29 +1316,32 @@ module cob_level_engine
         end
     end
 
+    assign bid_best = view_bid[63:0];
+    assign ask_best = view_ask[63:0];
+
     always_comb begin
         bid_book      = '0;
-        bid_book.sig  = work_sig;
+        bid_book.sig  = lu_order.sig;
         bid_book.side = 1'b0;
-        bid_book.seq  = work_state.bid_sequence;
-        if (work_state.bid_count == 5'd0) begin
+        bid_book.seq  = view_state.bid_sequence;
+        if (view_state.bid_count == 5'd0) begin
             bid_book.empty = 1'b1;
         end else begin
-            bid_book.price     = work_bid_levels[0].price;
-            bid_book.aggregate = work_bid_levels[0].aggregate;
+            bid_book.price     = bid_best.price;
+            bid_book.aggregate = bid_best.aggregate;
         end
     end
 
     always_comb begin
         ask_book      = '0;
-        ask_book.sig  = work_sig;
+        ask_book.sig  = lu_order.sig;
         ask_book.side = 1'b1;
-        ask_book.seq  = work_state.ask_sequence;
-        if (work_state.ask_count == 5'd0) begin
+        ask_book.seq  = view_state.ask_sequence;
+        if (view_state.ask_count == 5'd0) begin
             ask_book.empty = 1'b1;
         end else begin
-            ask_book.price     = work_ask_levels[0].price;
-            ask_book.aggregate = work_ask_levels[0].aggregate;
+            ask_book.price     = ask_best.price;
+            ask_book.aggregate = ask_best.aggregate;
         end
     end
 
@@ -936,6 +1394,6 @@ module cob_level_engine
     //  Status
     // ========================================================================
 
-    assign idle = !lr_valid && !lq_valid && !lu_active && !lw_active && !rpt_push && !tob_push && !tob_hold_valid;
+    assign idle = !lr_valid && !lq_valid && !ls_valid && !lu_active && !lw_active && !write_wait && !write_active && !rpt_push && !tob_push && !tob_hold_valid;
 
 endmodule

@@ -40,6 +40,7 @@ module cob_pool_manager (
 
     cob_pool_free u_free (
         .clk          (clk),
+        .rst_n        (rst_n),
         .init_active  (init_active),
         .hold         (hold_prefetch),
         .free_valid   (free_valid),
@@ -147,7 +148,7 @@ module cob_pool_manager (
     end
 
     read_apart_from_write : assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (rst_n !== 1'b1)
         !(read_valid && write_valid)
     );
 
@@ -255,7 +256,13 @@ module cob_pool_manager (
     logic [3:0]             order_read;
     logic [PATCH_DEPTH-1:0] refill_eligible;
     logic                   refill_candidate;
+    logic [PATCH_DEPTH-1:0] refill_candidate_entry;
     logic [9:0]             refill_candidate_handle;
+    logic                   refill_next_valid;
+    logic [PATCH_DEPTH-1:0] refill_next_entry;
+    logic [9:0]             refill_next_handle;
+    logic                   refill_next_alive;
+    logic                   refill_next_keep;
     logic                   refill_issue;
     logic [3:0]             refill_read;
     logic [3:0]             buffer_space;
@@ -271,29 +278,53 @@ module cob_pool_manager (
         assign buffer_reserve[macro] = claimed <= 3'(BUFFER_DEPTH - 1);
     end
 
+    // The patch read is chosen a cycle ahead and held until it issues, so
+    // that only checks of registers stand before the macro pins. An entry
+    // that enters a buffer meanwhile comes from the pending write or the
+    // refill in flight, which both checks cover.
     for (genvar entry = 0; entry < PATCH_DEPTH; entry++) begin : g_refill
-        assign refill_eligible[entry] = patch_valid[entry] && !patch_buffered[entry] && !(refill_pending && (refill_handle == patch_handle[entry])) && !(write_pending && (write_pending_handle == patch_handle[entry])) && buffer_space[patch_handle[entry][9:8]];
+        assign refill_eligible[entry] = patch_valid[entry] && !patch_buffered[entry] && !(refill_pending && (refill_handle == patch_handle[entry])) && !(write_pending && (write_pending_handle == patch_handle[entry])) && !(refill_next_valid && refill_next_entry[entry]) && buffer_space[patch_handle[entry][9:8]];
     end
 
     always_comb begin
         refill_candidate        = 1'b0;
+        refill_candidate_entry  = '0;
         refill_candidate_handle = '0;
         for (int entry = PATCH_DEPTH - 1; entry >= 0; entry--) begin
             if (refill_eligible[entry]) begin
                 refill_candidate        = 1'b1;
+                refill_candidate_entry  = '0;
+                refill_candidate_entry[entry] = 1'b1;
                 refill_candidate_handle = patch_handle[entry];
             end
         end
     end
 
-    assign refill_issue = refill_candidate && !order_read[refill_candidate_handle[9:8]];
+    assign refill_next_alive = refill_next_valid && (|(refill_next_entry & patch_valid)) && !(write_pending && (write_pending_handle == refill_next_handle)) && !(refill_pending && (refill_handle == refill_next_handle));
+    assign refill_issue      = refill_next_alive && buffer_space[refill_next_handle[9:8]] && !order_read[refill_next_handle[9:8]];
+    assign refill_next_keep  = refill_next_alive && !refill_issue;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || init_active) begin
+            refill_next_valid <= 1'b0;
+        end else begin
+            refill_next_valid <= refill_next_keep || refill_candidate;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!refill_next_keep) begin
+            refill_next_entry  <= refill_candidate_entry;
+            refill_next_handle <= refill_candidate_handle;
+        end
+    end
 
     for (genvar macro = 0; macro < 4; macro++) begin : g_ram
         logic        enable;
         logic        write;
         logic [7:0]  ram_address;
 
-        assign refill_read[macro] = refill_issue && (refill_candidate_handle[9:8] == 2'(macro));
+        assign refill_read[macro] = refill_issue && (refill_next_handle[9:8] == 2'(macro));
         assign drain_grant[macro] = drain_valid[macro] && !order_read[macro] && !refill_read[macro];
         assign enable             = order_read[macro] || refill_read[macro] || drain_grant[macro];
         assign write              = drain_grant[macro];
@@ -302,7 +333,7 @@ module cob_pool_manager (
             if (order_read[macro]) begin
                 ram_address = read_handle[7:0];
             end else if (refill_read[macro]) begin
-                ram_address = refill_candidate_handle[7:0];
+                ram_address = refill_next_handle[7:0];
             end else begin
                 ram_address = drain_address[macro];
             end
@@ -322,17 +353,17 @@ module cob_pool_manager (
     //  Read returns
     // ========================================================================
 
-    logic [9:0]       read_pending_handle;
-    logic [3:0]       read_macro;
-    logic [SLOTS-1:0] read_slot_match;
-    logic [SLOTS-1:0] read_slot_hit;
-    logic             read_buffer_hit;
-    logic             read_write_hit;
-    logic             refill_collision;
-    logic [63:0]      read_raw;
-    logic [63:0]      read_buffered;
-    logic [63:0]      read_newest;
-    logic [63:0]      refill_raw;
+    logic [9:0]            read_pending_handle;
+    logic [3:0][3:0]       read_macro;
+    logic [SLOTS-1:0]      read_slot_match;
+    logic [3:0][SLOTS-1:0] read_slot_hit;
+    logic [3:0]            read_buffer_hit;
+    logic [3:0]            read_write_hit;
+    logic                  refill_collision;
+    logic [63:0]           read_raw;
+    logic [63:0]           read_buffered;
+    logic [63:0]           read_newest;
+    logic [63:0]           refill_raw;
 
     // The buffer slot of an order read is found in the cycle of the read, so
     // that only a multiplexer follows the macro output. A refill of the same
@@ -353,22 +384,34 @@ module cob_pool_manager (
         end
     end
 
+    // The selects of the returned word are held once for each quarter of it,
+    // so that each copy drives 16 bits.
     always_ff @(posedge clk) begin
         read_pending_handle <= read_handle;
-        refill_handle       <= refill_candidate_handle;
-        for (int macro = 0; macro < 4; macro++) begin
-            read_macro[macro] <= read_handle[9:8] == 2'(macro);
+        refill_handle       <= refill_next_handle;
+        for (int quarter = 0; quarter < 4; quarter++) begin
+            for (int macro = 0; macro < 4; macro++) begin
+                read_macro[quarter][macro] <= read_handle[9:8] == 2'(macro);
+            end
+            read_slot_hit[quarter]   <= slot_valid & read_slot_match;
+            read_buffer_hit[quarter] <= |(slot_valid & read_slot_match);
+            read_write_hit[quarter]  <= write_pending && (write_pending_handle == read_handle);
         end
-        read_slot_hit   <= slot_valid & read_slot_match;
-        read_buffer_hit <= |(slot_valid & read_slot_match);
-        read_write_hit  <= write_pending && (write_pending_handle == read_handle);
     end
 
     always_comb begin
-        read_raw = '0;
-        for (int macro = 0; macro < 4; macro++) begin
-            if (read_macro[macro]) begin
-                read_raw = read_raw | ram_rdata[macro];
+        read_raw      = '0;
+        read_buffered = '0;
+        for (int quarter = 0; quarter < 4; quarter++) begin
+            for (int macro = 0; macro < 4; macro++) begin
+                if (read_macro[quarter][macro]) begin
+                    read_raw[quarter*16 +: 16] = read_raw[quarter*16 +: 16] | ram_rdata[macro][quarter*16 +: 16];
+                end
+            end
+            for (int slot = 0; slot < SLOTS; slot++) begin
+                if (read_slot_hit[quarter][slot]) begin
+                    read_buffered[quarter*16 +: 16] = read_buffered[quarter*16 +: 16] | slot_data[slot][quarter*16 +: 16];
+                end
             end
         end
     end
@@ -376,21 +419,14 @@ module cob_pool_manager (
     assign refill_raw = ram_rdata[refill_handle[9:8]];
 
     always_comb begin
-        read_buffered = '0;
-        for (int slot = 0; slot < SLOTS; slot++) begin
-            if (read_slot_hit[slot]) begin
-                read_buffered = read_buffered | slot_data[slot];
+        for (int quarter = 0; quarter < 4; quarter++) begin
+            if (read_write_hit[quarter]) begin
+                read_newest[quarter*16 +: 16] = write_pending_data[quarter*16 +: 16];
+            end else if (read_buffer_hit[quarter]) begin
+                read_newest[quarter*16 +: 16] = read_buffered[quarter*16 +: 16];
+            end else begin
+                read_newest[quarter*16 +: 16] = read_raw[quarter*16 +: 16];
             end
-        end
-    end
-
-    always_comb begin
-        if (read_write_hit) begin
-            read_newest = write_pending_data;
-        end else if (read_buffer_hit) begin
-            read_newest = read_buffered;
-        end else begin
-            read_newest = read_raw;
         end
     end
 
@@ -418,9 +454,10 @@ module cob_pool_manager (
         end
     end
 
-    // A refill is discarded when its entry is freed in the same cycle.
+    // A refill of an entry freed in the same cycle still lands. The slot
+    // only waits for its drain, because no read of a free entry uses data.
     for (genvar macro = 0; macro < 4; macro++) begin : g_return
-        assign refill_valid[macro] = refill_pending && (refill_handle[9:8] == 2'(macro)) && !(free_valid && (free_handle == refill_handle));
+        assign refill_valid[macro] = refill_pending && (refill_handle[9:8] == 2'(macro));
     end
 
     // Retirement

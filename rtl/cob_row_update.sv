@@ -9,17 +9,18 @@ module cob_row_update #(
     input  logic [4:0]           count,
     input  logic [LEVELS-1:0]    at,
     input  logic [LEVELS-1:0]    from,
-    input  logic                 modify,
-    input  logic                 insert,
-    input  logic                 remove,
+    input  logic [LEVELS-1:0]    modify,
+    input  logic [LEVELS-1:0]    insert,
+    input  logic [LEVELS-1:0]    remove,
     input  logic [63:0]          level,
     output logic [LEVELS*64-1:0] row_next,
     output logic [4:0]           count_next
 );
 
     // The position arrives as a one-hot vector (at) and a thermometer of the
-    // levels at or following it (from), both settled early in the cycle, so the
-    // late operation selects only pick among candidates that are ready.
+    // levels at or following it (from), both settled early in the cycle. The
+    // operation comes as one copy for each level, so that each copy drives
+    // only the 64 bits of its own level.
     for (genvar index = 0; index < LEVELS; index++) begin : g_level
         logic [63:0] current;
         logic [63:0] following;
@@ -47,11 +48,11 @@ module cob_row_update #(
         assign modified = at[index] ? level : current;
 
         always_comb begin
-            if (remove) begin
+            if (remove[index]) begin
                 row_next[index*64 +: 64] = removed;
-            end else if (insert) begin
+            end else if (insert[index]) begin
                 row_next[index*64 +: 64] = inserted;
-            end else if (modify) begin
+            end else if (modify[index]) begin
                 row_next[index*64 +: 64] = modified;
             end else begin
                 row_next[index*64 +: 64] = current;
@@ -65,6 +66,6 @@ module cob_row_update #(
 
     assign count_up   = count + 5'd1;
     assign count_down = count - 5'd1;
-    assign count_next = remove ? count_down : (insert ? count_up : count);
+    assign count_next = remove[0] ? count_down : (insert[0] ? count_up : count);
 
 endmodule
