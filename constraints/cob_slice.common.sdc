@@ -28,14 +28,18 @@ set_load 10 [all_outputs]
 # and the control clock's copies of the write flag, address and data are
 # frozen while it stands, so these paths get one core period and no hold
 # check.
-set_max_delay 851 -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks clk]
+set_max_delay 851 -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks clk] \
+    -comment "request synchronized in the core, host fields held while it stands"
+set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks clk] \
+    -comment "request synchronized in the core, host fields held while it stands"
 
 # The control domain takes the core's acknowledge through a synchronizer,
 # and the read data only once that acknowledge is high, so these paths get
 # one core period and no hold check.
-set_max_delay 851 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctl_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ctl_clk]
+set_max_delay 851 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctl_clk] \
+    -comment "acknowledge synchronized in the control domain, read data held behind it"
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ctl_clk] \
+    -comment "acknowledge synchronized in the control domain, read data held behind it"
 
 # ============================================================================
 #  Asynchronous resets
@@ -45,5 +49,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ctl_clk]
 # before any other register sees them, so they get one core period and no
 # hold check.
 set reset_inputs [get_ports {rst_n ctl_rst_n}]
-set_max_delay 851 -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs
+set_max_delay 851 -ignore_clock_latency -from $reset_inputs \
+    -comment "asynchronous reset into its two-stage synchronizer"
+set_false_path -hold -from $reset_inputs \
+    -comment "asynchronous reset into its two-stage synchronizer"
