@@ -24,4 +24,7 @@ Run  Commit  Stage        WNS      TNS      Hold     Overflow DRC   Area     Rec
 004  1d36f5d Clock tree   -62.8    -46915   2.4      -        -     12383    004-routed.rst
 005  1d36f5d Route        -33.7    -4921    4.7      0        0     12784    004-routed.rst
 006  2619b4f Route        -43.9    -13513   7.2      0        0     12489    005-leaf-chains.rst
+007  5a198eb Route        13.8     0        8.2      0        0     12212    006-closed.rst
+008  cb14207 Placement    -43.6    -4501    -        -        -     11627    006-closed.rst
+009  cb14207 Route        18.4     0        7.8      0        0     12223    006-closed.rst
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================
