@@ -184,7 +184,8 @@ for k = 0 to 18, with the key zero-extended to 114 bits.
 
 Division method. The divisor has only 63 possible values, so the
 canonicalizer divides by multiplying by a reciprocal from a table of 63
-constants and then corrects the quotient by one remainder test, as the
+constants, floor(2^37 / g), and then corrects the quotient by one
+remainder test, made on the fraction bits of the product, as the
 reciprocal step of "Newton-Raphson Divider in Verilog with Code" (section
 "Seed selection and normalization") suggests once the table is exact. No
 iteration is needed. A shift-subtract divider, as in the Zip CPU "div.v"
@@ -523,15 +524,20 @@ Cycle  Stage    Work
 6      DC       Tag compare of four ways, with the pending row forwarded
 7      DA       Hit or allocation, directory write data
 8      LR       Level rows (16 macros) and signature state read
-9      LQ       Rows registered, pending row forwarded, first resting order
-                read from the pool
-10     LU       Row update: fill, remove, insert, one cycle for each fill
-11     LW       Row and signature state write-back, reports queued
-12     RP       Report word in the output register, on ``rpt_data``
+9      LQ       Rows and signature word registered from the macros
+10     ST       Previous order's rows forwarded, price compares, first
+                resting order (or the cancelled entry) read from the pool
+11     LU       Row update: fill, remove, insert, one cycle for each fill
+12     LW       Reports queued, rest and cancel changes applied
+13     RP       Report word in the output register, on ``rpt_data``
 ====== ======== ==============================================================
 
-The first report of an order on an idle slice is transferred at cycle 13.
-The bound is 15.
+The first report of an order on an idle slice is transferred at cycle 14,
+or at cycle 15 when the order waits one cycle for the input stage's issue
+parity. The bound is 15. The rows and signature word are written back two
+cycles after the order's last LU cycle, or three when no order starts in
+the cycle after it, so that no write meets a read. Until then a later
+order of the same signature takes them from the engine's working rows.
 
 The input stage passes an order to CS only in cycles of one parity, at most
 one every two cycles, so that the reads and writes of each macro fall in
@@ -549,9 +555,10 @@ writing its whole row.
 Memory         Read             Write                 Forwarding
 ============== ================ ===================== ==========================
 Directory      DR               Cycle after DA        Pending row to DC and DA
-Level rows     LR               LW                    New rows to the next LU
-Signature      LR               LW                    New word to the next LU
-Pool           LQ, and each LU  Drained from the      Write buffer and pending
+Level rows     LR               Two or three cycles   New rows to the next ST
+                                after the last LU
+Signature      LR               With the rows         New word to the next ST
+Pool           ST, and each LU  Drained from the      Write buffer and pending
                cycle of a fill  write buffer in       link patches to every read
                chain            cycles with no read
 ============== ================ ===================== ==========================
@@ -566,9 +573,9 @@ Each path below makes a later order see every earlier one, with no stall.
   lookup of its set, to its tag compare and to the row that a second insert
   writes.
 - Rows and signature state. The new rows and signature word of the order in
-  LU are registered and forwarded to the next order of the same signature,
-  through a multiplexer in front of the update logic. The update, with its
-  forwarding, takes one cycle.
+  LU are registered and forwarded to the next order of the same signature
+  in its ST cycle, ahead of the update logic. The update itself takes one
+  cycle, so an order of the same signature can follow two cycles later.
 - Pool write buffer. A pool write waits in a buffer of its macro, which is
   forwarded to every read of the same entry and drained in cycles with no
   read of that macro.
