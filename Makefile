@@ -9,7 +9,7 @@ BUILD       ?= build
 CONFIG      ?= signoff/cob_slice.toml
 JOBS        ?= 8
 
-.PHONY: all test model-test cases cases-check bench signoff clean
+.PHONY: all test model-test cases cases-check bench mutants route-check signoff clean
 
 all: test
 
@@ -38,6 +38,21 @@ cases-check:
 
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only mutants,coverage --out $(BUILD)/signoff/mutants
+
+# ----------------------------------------------------------------------------
+#  Routed layout gates
+# ----------------------------------------------------------------------------
+
+# Legal placement, supplies, unrouted nets, router violations, antennas and
+# slack; a miss passes only when signoff/pending lists its key.
+route-check: $(PNR_DIR)/5_route/route.odb flow/route_checks.tcl scripts/check_route.py
+	@mkdir -p $(PNR_DIR)/6_checks
+	FLOW_IN=$(PNR_DIR)/5_route/route.odb FLOW_OUT=$(PNR_DIR)/6_checks $(PNR_RUN) flow/route_checks.tcl \
+	    > $(PNR_DIR)/6_checks/6_checks.log 2>&1 || (tail -20 $(PNR_DIR)/6_checks/6_checks.log; exit 1)
+	$(PYTHON) scripts/check_route.py --route $(PNR_DIR)/5_route --checks $(PNR_DIR)/6_checks
 
 # ----------------------------------------------------------------------------
 #  Continuous integration
