@@ -58,10 +58,22 @@ route-check: $(PNR_DIR)/5_route/route.odb flow/route_checks.tcl scripts/check_ro
 #  Continuous integration
 # ----------------------------------------------------------------------------
 
-CHECKS := model-test cases-check bench
+CHECKS := model-test cases-check bench mutants xcheck final check-floorplan early route-check equiv
 
 test:
 	$(PYTHON) scripts/run_checks.py --keep-going $(CHECKS)
+
+# ----------------------------------------------------------------------------
+#  Whole sign-off
+# ----------------------------------------------------------------------------
+
+# Rebuilds the layout from the committed files, runs the sign-off command
+# and then the project's own scripts; each miss stands in signoff/pending.
+signoff: final
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/cob_slice; verdict=$$?; \
+	$(PYTHON) scripts/run_checks.py --keep-going --logs $(BUILD)/checks-signoff \
+	    check-floorplan route-check xcheck equiv; checks=$$?; \
+	test $$verdict -eq 0 -a $$checks -eq 0
 
 clean:
 	rm -rf $(BUILD)/*
