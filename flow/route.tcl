@@ -21,9 +21,11 @@ set reports $::env(FLOW_OUT)
 # Global routing
 global_route -congestion_report_file $reports/congestion.rpt
 
-# Timing repair on the global routes
+# Electrical and timing repair on the global routes, which can be longer
+# than placement foretold
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design {*}$repair_design_options
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
