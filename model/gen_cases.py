@@ -1009,9 +1009,281 @@ def block_deep_rows(run):
     run.drain()
 
 
+# Full-width prices one bit apart, instruments that share their upper
+# bits, and ratios of every divisor with unused legs
+def block_wide_values(run):
+    rng = random.Random(703)
+
+    # Levels one bit apart, then orders that cross part of them
+    for round_index in range(8):
+        strategy = Strategy([(0x03000 + round_index, 1, 0)])
+        centre = rng.randrange(1 << 24)
+        for side in (BID, ASK):
+            prices = []
+            for bit in rng.sample(range(24), 14):
+                prices.append(model.signed(centre ^ (1 << bit), 24))
+            prices.append(model.signed(centre, 24))
+            for price in prices:
+                run.new(strategy, side, price, rng.randint(1, 4))
+                run.new(strategy, side, price + rng.choice((-1, 1)), 1)
+            book = run.book(strategy)
+            row = book.rows[side]
+            if row:
+                target = row[rng.randrange(len(row))]
+                quantity = sum(level.aggregate for level in row) + 1
+                reports = run.new(strategy, side ^ 1, target.price, quantity)
+                if reports[-1]["kind"] == model.ACK_REST:
+                    run.cancel(reports[-1]["handle"])
+            for handle in run.live_handles(strategy):
+                run.cancel(handle)
+        run.drain()
+
+    # Instruments equal in their upper or lower ten bits
+    for _ in range(40):
+        base = rng.randrange(1 << 20)
+        count = rng.randint(2, 4)
+        instruments = {base}
+        while len(instruments) < count:
+            half = rng.randrange(2)
+            bit = rng.randrange(10) + 10 * half
+            instruments.add(base ^ (1 << bit) ^ (rng.randrange(1 << 10) << (10 * (1 - half))))
+        legs = [(instrument, rng.randint(1, 9), rng.randrange(2)) for instrument in instruments]
+        price = rng.randint(-500, 500) * 9 * 8 * 7 * 5
+        reports = run.order(model.order_word(NEW, legs, price, 1, run.tag()))
+        if reports[-1]["kind"] == model.ACK_REST:
+            run.cancel(reports[-1]["handle"])
+    run.drain()
+
+    # Every divisor, with one to four legs
+    for divisor in range(1, 64):
+        for count in (1, 2, 3, 4):
+            multipliers = [rng.randint(1, 63 // divisor) for _ in range(count)]
+            legs = [(0x03100 + 8 * divisor + leg, divisor * multiplier, rng.randrange(2))
+                    for leg, multiplier in enumerate(multipliers)]
+            price = divisor * rng.randint(-3000, 3000)
+            reports = run.order(model.order_word(NEW, legs, price, rng.randint(1, 9), run.tag()))
+            if reports[-1]["kind"] == model.ACK_REST:
+                run.cancel(reports[-1]["handle"])
+    run.drain()
+    run.ctl_write(model.ADDRESS_CONTROL, 1)
+    run.drain()
+
+
+# Price pairs that first differ at each bit, against each of the first
+# three levels of either row, inserted and crossed. The probing order waits
+# until the row is written, so that the compare reads the level from the row
+# and not from the update in flight.
+def block_price_bits(run):
+    rng = random.Random(704)
+    strategy = Strategy([(0x03200, 1, 0)])
+    offset = 1 << 23
+    for side in (BID, ASK):
+        opposite = side ^ 1
+        direction = 1 if side == BID else -1
+        for depth in range(3):
+            for bit in range(24):
+                for order_bit in (0, 1):
+
+                    # The larger value has the smaller low part
+                    while True:
+                        upper = rng.getrandbits(24) >> (bit + 1) << (bit + 1)
+                        lows = sorted((rng.randrange(1 << bit), rng.randrange(1 << bit)))
+                        order_price = (upper | order_bit << bit | lows[1 - order_bit]) - offset
+                        level_price = (upper | (order_bit ^ 1) << bit | lows[order_bit]) - offset
+                        if side == BID:
+                            edge = max(order_price, level_price)
+                        else:
+                            edge = min(order_price, level_price)
+                        ahead = [edge + direction * (step + 1) for step in range(depth)]
+                        if all(model.PRICE_MIN <= price <= model.PRICE_MAX for price in ahead):
+                            break
+                    order_better = model.better(side, order_price, level_price)
+
+                    # Insert beside the level
+                    for price in ahead + [level_price]:
+                        run.expect(run.new(strategy, side, price, 1), model.ACK_REST)
+                    run.expect(run.new(strategy, side, order_price, 1, gap=8), model.ACK_REST)
+                    worst = level_price if order_better else order_price
+                    run.expect(run.new(strategy, opposite, worst, depth + 2), model.ACK_DONE,
+                               fills=depth + 2)
+
+                    # Cross against the level
+                    for price in ahead + [level_price]:
+                        run.expect(run.new(strategy, side, price, 1), model.ACK_REST)
+                    fills = depth if order_better else depth + 1
+                    reports = run.new(strategy, opposite, order_price, depth + 1, gap=8)
+                    run.expect(reports, model.ACK_DONE if fills > depth else model.ACK_REST,
+                               fills=fills)
+                    for handle in run.live_handles(strategy):
+                        run.cancel(handle)
+        run.drain()
+
+
+# Two instruments that first differ at each bit, or share their upper half,
+# in every pair of leg positions. The same strategy is sent in three leg
+# orders, and all three must meet in one book.
+def block_leg_order(run):
+    rng = random.Random(705)
+    pairs = [(first, second) for first in range(4) for second in range(first + 1, 4)]
+    cases = [(bit, None) for bit in range(20)] + [(bit, value) for bit in range(10, 20)
+                                                   for value in (0, 1)]
+    count = 0
+    for first, second in pairs:
+        for bit, value in cases:
+            if value is None:
+                upper = rng.getrandbits(20) >> (bit + 1) << (bit + 1)
+                lows = sorted((rng.randrange(1 << bit), rng.randrange(1 << bit)))
+                lower_instrument = upper | lows[1]
+                higher_instrument = upper | 1 << bit | lows[0]
+            else:
+                upper = rng.getrandbits(10) << 10 & ~(1 << bit) | value << bit
+                lows = sorted(rng.sample(range(1 << 10), 2))
+                lower_instrument = upper | lows[0]
+                higher_instrument = upper | lows[1]
+            others = set()
+            while len(others) < 2:
+                other = rng.getrandbits(20)
+                if other >> 10 not in (lower_instrument >> 10, higher_instrument >> 10):
+                    others.add(other)
+            instruments = [lower_instrument, higher_instrument] + sorted(others)
+            ratios = [1] + [rng.randint(1, 9) for _ in range(3)]
+            legs = [(instrument, ratio, rng.randrange(2))
+                    for instrument, ratio in zip(instruments, ratios)]
+            lowest = min(legs)
+            legs = [(instrument, ratio, leg_side ^ lowest[2])
+                    for instrument, ratio, leg_side in legs]
+            strategy = Strategy(legs)
+            price = rng.randint(-5000, 5000)
+
+            # Word positions of the two instruments in each order
+            reference = rng.choice([pair for pair in pairs if pair != (first, second)])
+            layouts = [(BID, 2, model.ACK_REST, first, second),
+                       (ASK, 1, model.ACK_DONE, second, first),
+                       (ASK, 1, model.ACK_DONE) + reference]
+            for side, quantity, kind, lower_position, higher_position in layouts:
+                sent = strategy.legs_for(side)
+                by_instrument = {leg[0]: leg for leg in sent}
+                word_legs = [None] * 4
+                word_legs[lower_position] = by_instrument[lower_instrument]
+                word_legs[higher_position] = by_instrument[higher_instrument]
+                free = [position for position in range(4) if word_legs[position] is None]
+                rng.shuffle(free)
+                for position, instrument in zip(free, sorted(others)):
+                    word_legs[position] = by_instrument[instrument]
+                sent_price = price if side == BID else -price
+                word = model.order_word(NEW, word_legs, sent_price, quantity, run.tag())
+                run.expect(run.order(word, strategy=strategy), kind,
+                           fills=0 if side == BID else 1)
+
+            count += 1
+            if count % 16 == 0:
+                run.drain()
+                run.ctl_write(model.ADDRESS_CONTROL, 1)
+        run.drain()
+    run.ctl_write(model.ADDRESS_CONTROL, 1)
+    run.drain()
+
+
+# Every divisor with ratios in unused legs that it does not divide,
+# crossed by the same strategy with those legs zero
+def block_unused_ratios(run):
+    rng = random.Random(706)
+    count = 0
+    for divisor in range(2, 64):
+        for used in (1, 2, 3):
+            largest = 63 // divisor
+            while True:
+                multipliers = [rng.randint(1, largest) for _ in range(used)]
+                if gcd(*multipliers) == 1:
+                    break
+            instruments = sorted(rng.sample(range(0x03300, 0x03400), used))
+            legs = [(instrument, multiplier, rng.randrange(2))
+                    for instrument, multiplier in zip(instruments, multipliers)]
+            legs = [(instrument, ratio, leg_side ^ legs[0][2])
+                    for instrument, ratio, leg_side in legs]
+            strategy = Strategy(legs)
+            price = rng.randint(-3000, 3000)
+            quantity = rng.randint(1, 9)
+
+            unused = []
+            for _ in range(4 - used):
+                ratio = rng.choice([ratio for ratio in range(1, 64) if ratio % divisor])
+                unused.append((rng.getrandbits(20), ratio, rng.randrange(2)))
+            word = model.order_word(NEW, strategy.legs_for(BID, divisor) + unused,
+                                    price * divisor, quantity, run.tag(), leg_count=used)
+            run.expect(run.order(word, strategy=strategy), model.ACK_REST)
+            run.expect(run.new(strategy, ASK, price, quantity, divisor), model.ACK_DONE, fills=1)
+
+            count += 1
+            if count % 16 == 0:
+                run.drain()
+                run.ctl_write(model.ADDRESS_CONTROL, 1)
+    run.drain()
+    run.ctl_write(model.ADDRESS_CONTROL, 1)
+    run.drain()
+
+
+# Every multiple of every divisor in every leg position, crossed by the
+# same strategy sent already reduced
+def block_ratio_multiples(run):
+    rng = random.Random(707)
+    count = 0
+    for divisor in range(2, 64):
+        largest = 63 // divisor
+        for start in range(largest):
+            multipliers = [(start + leg) % largest + 1 for leg in range(4)]
+            instruments = sorted(rng.sample(range(0x03400, 0x03500), 4))
+            legs = [(instrument, multiplier, rng.randrange(2))
+                    for instrument, multiplier in zip(instruments, multipliers)]
+            legs = [(instrument, ratio, leg_side ^ legs[0][2])
+                    for instrument, ratio, leg_side in legs]
+            strategy = Strategy(legs)
+            price = rng.randint(-3000, 3000)
+            quantity = rng.randint(1, 9)
+            run.expect(run.new(strategy, BID, price, quantity, divisor), model.ACK_REST)
+            run.expect(run.new(strategy, ASK, price, quantity * divisor), model.ACK_DONE, fills=1)
+
+            count += 1
+            if count % 16 == 0:
+                run.drain()
+                run.ctl_write(model.ADDRESS_CONTROL, 1)
+    run.drain()
+    run.ctl_write(model.ADDRESS_CONTROL, 1)
+    run.drain()
+
+
+# Resting and incoming quantities that differ in one bit, filled at the
+# tail of a level and ahead of another order
+def block_quantity_bits(run):
+    rng = random.Random(708)
+    strategy = Strategy([(0x03500, 1, 0)])
+    for side in (BID, ASK):
+        opposite = side ^ 1
+        for bit in range(20):
+            for resting_bit in (0, 1):
+                for behind in (0, 1):
+                    common = rng.randrange(1, 1 << 19) & ~(1 << bit)
+                    resting = common | resting_bit << bit
+                    incoming = common | (resting_bit ^ 1) << bit
+                    price = rng.randint(-2000, 2000)
+                    run.expect(run.new(strategy, side, price, resting), model.ACK_REST)
+                    if behind:
+                        run.expect(run.new(strategy, side, price, 1), model.ACK_REST)
+                    run.new(strategy, opposite, price, incoming, gap=8)
+                    for handle in run.live_handles(strategy):
+                        run.cancel(handle)
+        run.drain()
+
+
 def run_directed(run):
     block_directory_full(run)
     block_price_range(run)
+    block_wide_values(run)
+    block_price_bits(run)
+    block_leg_order(run)
+    block_unused_ratios(run)
+    block_ratio_multiples(run)
+    block_quantity_bits(run)
     block_r2(run)
     block_r3(run)
     block_r5(run)
