@@ -9,7 +9,7 @@ BUILD       ?= build
 CONFIG      ?= signoff/cob_slice.toml
 JOBS        ?= 8
 
-.PHONY: all test model-test cases cases-check bench mutants route-check signoff clean
+.PHONY: all test model-test cases cases-check bench mutants route-check check-vt signoff clean
 
 all: test
 
@@ -54,11 +54,15 @@ route-check: $(PNR_DIR)/5_route/route.odb flow/route_checks.tcl scripts/check_ro
 	    > $(PNR_DIR)/6_checks/6_checks.log 2>&1 || (tail -20 $(PNR_DIR)/6_checks/6_checks.log; exit 1)
 	$(PYTHON) scripts/check_route.py --route $(PNR_DIR)/5_route --checks $(PNR_DIR)/6_checks
 
+# SLVT share of the routed layout's standard cells
+check-vt: $(PNR_DIR)/final.gds
+	$(PYTHON) scripts/check_vt.py --def $(PNR_DIR)/final.def
+
 # ----------------------------------------------------------------------------
 #  Continuous integration
 # ----------------------------------------------------------------------------
 
-CHECKS := model-test cases-check bench mutants xcheck final check-floorplan early route-check equiv
+CHECKS := model-test cases-check bench mutants xcheck final check-floorplan check-vt early route-check equiv
 
 test:
 	$(PYTHON) scripts/run_checks.py --keep-going $(CHECKS)
@@ -72,7 +76,7 @@ test:
 signoff: final
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/cob_slice; verdict=$$?; \
 	$(PYTHON) scripts/run_checks.py --keep-going --logs $(BUILD)/checks-signoff \
-	    check-floorplan route-check xcheck equiv; checks=$$?; \
+	    check-floorplan check-vt route-check xcheck equiv; checks=$$?; \
 	test $$verdict -eq 0 -a $$checks -eq 0
 
 clean:
