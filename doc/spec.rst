@@ -460,7 +460,10 @@ drives changes just after a clock edge. All registers take synchronous
 resets or none, because the ASAP7 scan flop has no asynchronous reset.
 ``ord_ready``, ``rpt_valid`` and ``tob_valid`` are low in every cycle in
 which the synchronized core reset is asserted, and ``ctl_ack`` in every
-cycle in which the synchronized control reset is asserted.
+cycle in which the synchronized control reset is asserted. At power-up the
+outputs hold any value until the second ``clk`` edge with ``rst_n`` low
+(the second ``ctl_clk`` edge with ``ctl_rst_n`` low for the control port),
+so the sequencer, the receivers and the host ignore the links until then.
 
 A core reset alone does the following.
 

@@ -523,6 +523,8 @@ module cob_slice_tb;
         orders_accepted++;
     endtask
 
+    logic reset_acted = 1'b0;
+
     always @(posedge clk) begin : core_monitor
         int low_before;
 
@@ -547,6 +549,13 @@ module cob_slice_tb;
             core_started <= 1'b1;
         end
 
+        // The links are judged once the synchronized reset has acted, two
+        // edges into the first reset, since the outputs hold any value
+        // before that.
+        if (low_before >= 2) begin
+            reset_acted = 1'b1;
+        end
+
         // no transfer in reset
         if (low_before >= 2 && (ord_ready !== 1'b0 || rpt_valid !== 1'b0 || tob_valid !== 1'b0)) begin
             report_error($sformatf("ord_ready %b, rpt_valid %b, tob_valid %b after %0d edges of rst_n low",
@@ -554,7 +563,9 @@ module cob_slice_tb;
         end
 
         // report link
-        if (rpt_valid === 1'b1 && rpt_ready === 1'b1) begin
+        if (!reset_acted) begin
+            report_chain = 1'b0;
+        end else if (rpt_valid === 1'b1 && rpt_ready === 1'b1) begin
             check_report_word();
         end else if (report_chain && rpt_ready === 1'b1) begin
             report_error($sformatf("report word %0d (order %0d) not sent with rpt_ready high after the order's previous word",
@@ -566,7 +577,7 @@ module cob_slice_tb;
         end
 
         // top-of-book link
-        if (tob_valid === 1'b1) begin
+        if (reset_acted && tob_valid === 1'b1) begin
             check_book_word();
         end
         if (tob_credit === 1'b1 && credit_real) begin
@@ -574,7 +585,7 @@ module cob_slice_tb;
         end
 
         // order link
-        if (ord_valid === 1'b1 && ord_ready === 1'b1) begin
+        if (reset_acted && ord_valid === 1'b1 && ord_ready === 1'b1) begin
             accept_order();
         end
         if (ord_ready === 1'b1) begin
