@@ -27,4 +27,6 @@ Run  Commit  Stage        WNS      TNS      Hold     Overflow DRC   Area     Rec
 007  5a198eb Route        13.8     0        8.2      0        0     12212    006-closed.rst
 008  cb14207 Placement    -43.6    -4501    -        -        -     11627    006-closed.rst
 009  cb14207 Route        18.4     0        7.8      0        0     12223    006-closed.rst
+010  540d672 Placement    51.6     0        -        -        -     12018    007-rtl-c3a3be7.rst
+011  540d672 Route        55.2     0        6.5      0        0     13109    007-rtl-c3a3be7.rst
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================

@@ -1,0 +1,58 @@
+.. ============================================================================
+..  007-rtl-c3a3be7.rst  Layout of the RTL with its long paths cut
+.. ============================================================================
+
+============================================
+Run 007: RTL with its long paths cut
+============================================
+
+1. Result
+=========
+
+The RTL of commit c3a3be7 registers the host's access fields in the control
+domain and cuts the long paths of the front end and the engine that runs
+003 to 006 reported. It synthesizes to 72,309 cells, 14,493 of them
+registers, 38,786 um2 with the memories. The flow of commit 540d672 gives
+the figures below, in picoseconds at the slow corner, hold at the fast
+corner.
+
+=================== ========= ====== ======== ============ =============
+Stage               WNS       TNS    Hold     Cells (um2)  Notes
+=================== ========= ====== ======== ============ =============
+Placement           +51.6     0      -        12,018       ideal clocks
+Clock tree, repair  +7.2      0      +10.0    12,858       estimated RC
+Routed, extracted   +55.2     0      +6.5     13,109       0 violations
+=================== ========= ====== ======== ============ =============
+
+Routing ends with no router or antenna violation on 1.02 m of wire. The
+layout uses 54.8% of the reduced core, with 10,623 hold buffers and SLVT at
+1.4% of the cells, since repair found the slack with LVT alone. The
+floorplan check passes all 13 items, the early sign-off run with the
+sign-off configuration passes, and the routed netlist is proved equivalent
+to the RTL.
+
+.. image:: 007-rtl-c3a3be7-placed.png
+
+2. Sign-off
+===========
+
+Sign-off ran its timing, layout and constraint checks on the layout of
+flow commit ae168c7. Slack passed in every mode and corner (setup +61.0 ps,
+hold +2.4 ps), and so did clocks, placement, macros, grid, routing, sdc,
+constrained and exceptions. Electrical failed on one net:
+
+- ``slew``: 4 pins over, 509 ps against 320 ps, all on ``scan_mode``, whose
+  net reaches both reset synchronizers across the die with no buffer.
+  Placement's estimate had kept it within its limit, and nothing repaired
+  slew on the routes. The flow now repairs slew and load on the global
+  routes before timing, and the net gets a buffer. On the layout of flow
+  commit 540d672, electrical passes all 13 items and slack all 36.
+
+The exceptions' reasons now stand in ``-comment`` too, since the full run
+had counted four of them as having none.
+
+3. Not checked
+==============
+
+IR drop, power, DRC and LVS were not run. Memory figures rest on the
+typical-only view and are estimates.
