@@ -9,6 +9,11 @@ BUILD       ?= build
 CONFIG      ?= signoff/cob_slice.toml
 JOBS        ?= 8
 
+# Installed platform and kits, where the machine's environment lacks them
+export FLOW_HOME  ?= /opt/orfs/flow
+export PDK_ROOT   ?= /opt/pdk
+export PYTHON_EXE ?= /opt/eda/bin/python3
+
 .PHONY: all test model-test cases cases-check bench mutants route-check check-vt signoff clean
 
 all: test
