@@ -29,4 +29,5 @@ Run  Commit  Stage        WNS      TNS      Hold     Overflow DRC   Area     Rec
 009  cb14207 Route        18.4     0        7.8      0        0     12223    006-closed.rst
 010  540d672 Placement    51.6     0        -        -        -     12018    007-rtl-c3a3be7.rst
 011  540d672 Route        55.2     0        6.5      0        0     13109    007-rtl-c3a3be7.rst
+012  540d672 Sign-off     61.8     0        6.3      -        0     13109    008-signoff.rst
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================

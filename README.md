@@ -7,16 +7,43 @@ its book through a hashed directory of 256 signatures, and matches it by price
 and time against the opposite side of that book. Fills and acknowledgements
 leave on a 128-bit report link, and changes of each book's best level on a
 64-bit top-of-book link. The block is built flat in ASAP7 at 1.175 GHz
-(0.851 ns), with about 70,000 cells and 23 SRAM macros, and is taken from RTL
+(0.851 ns), with about 72,000 cells and 23 SRAM macros, and is taken from RTL
 to GDS in two outlines: the base, and one reduced by an 8% east strip.
 
-![Placed layout](runs/003-spine-placed.png)
+![Placed layout of the base outline](runs/008-signoff-placed.png)
 
 ## Targets and results
 
-FIGURES_TABLE
+The table gives each target of the specification against the figure
+measured on the base outline, by the run named in the last column (records
+in `runs/`). Run 008 is the first whole sign-off, on the layout of commit
+540d672.
 
-STATUS_TEXT
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Clock `clk`, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 0.851 ns, slack at least 0 | setup +61.8 ps | 008, sign-off `slack` |
+| Hold, SS and FF, 8 ps uncertainty | slack at least 0 | +6.3 ps (FF) | 008, sign-off `slack` |
+| Throughput | at most 2.0 cycles per order | 1.994 | bench `workload` |
+| First report on an idle slice | at most 15 cycles | 15 | bench runs |
+| Size | about 80,000 cells (160,000 at most) | 72,053 logic cells, `LEVELS` = 16 | 008, sign-off `size` |
+| SLVT share | at most 28% of cells | 1.4% | `scripts/check_vt.py` on run 007 |
+| Static IR drop | at most 3% a rail | 1.18% | 008, sign-off `ir` |
+| Utilization of the reduced outline | 58% at freeze | 53.4% placed, base 50.4% routed | `scripts/check_floorplan.py`, 008 |
+| DRC and LVS | clean | 0 markers outside the stock rules, LVS clean | 008, sign-off `drc`, `lvs` |
+| Router violations | none | 0 | 008, sign-off `routing` |
+| Mutants | 85% of 30, 70% of 20 | 90%, 80% | 008, sign-off `mutants` |
+| Coverage | 90% of lines and branches | 100%, 99.6% | 008, sign-off `coverage` |
+| Power over the workload | not limited | 218 mW, 178 mW of it in memories (estimate) | 008, sign-off `power` |
+
+**Status.** The slice is not signed off. The first whole sign-off (run 008)
+passed 27 checks and failed two: gate-level simulation, where the bench
+judged the links before the first reset had acted (the bench is mended and
+the check is being run again), and the figure record, which needs a whole
+run with `--record`. Each open item, with its figure, stands in
+`signoff/pending`. The RTL is not frozen yet, the base outline is still
+the plan's first derivation, and the reduced outline has not been built.
+Memory timing, power and drop figures rest on the memories' typical-only
+views and are estimates.
 
 ## Layout of the repository
 
