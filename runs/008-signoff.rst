@@ -68,8 +68,12 @@ first two edges of the power-up reset the output registers and the port
 gates hold their start values. The bench judged the links from the first
 edge. It now judges them from the second edge with ``rst_n`` low, and the
 specification states that the links hold any value until then. The RTL is
-unchanged. The gate-level check was run again on the same netlists with
-that bench (section 4).
+unchanged. The gate-level check was run again alone on the same netlists
+with that bench (commit 2e0d1af) and passed.
+
+::
+
+    PASS  gatesim      20 of 20 items passed, 278 s
 
 3. Record
 =========
@@ -80,6 +84,5 @@ not written by this run, which was the first, so the check failed.
 4. Open
 =======
 
-The rerun of the gate-level check and a run with ``--record`` are the next
-steps. The memory figures rest on the typical-only view and are
+A whole run with ``--record`` is the next step. The memory figures rest on the typical-only view and are
 estimates, as are the power and the drop that include them.

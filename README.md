@@ -37,9 +37,9 @@ in `runs/`). Run 008 is the first whole sign-off, on the layout of commit
 
 **Status.** The slice is not signed off. The first whole sign-off (run 008)
 passed 27 checks and failed two: gate-level simulation, where the bench
-judged the links before the first reset had acted (the bench is mended and
-the check is being run again), and the figure record, which needs a whole
-run with `--record`. Each open item, with its figure, stands in
+judged the links before the first reset had acted (the bench is mended, and
+the check then passed 20 of 20 on the same netlists), and the figure
+record, which needs a whole run with `--record`. Each open item, with its figure, stands in
 `signoff/pending`. The RTL is not frozen yet, the base outline is still
 the plan's first derivation, and the reduced outline has not been built.
 Memory timing, power and drop figures rest on the memories' typical-only
