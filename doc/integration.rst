@@ -220,8 +220,26 @@ budget.
 5.1 Power feed
 --------------
 
-The bump positions at which the M8 and M9 mesh is fed are set by the
-floorplan scripts and given there.
+The M8 and M9 mesh is fed at the chip's bumps over the block. The
+positions are written by the floorplan scripts into
+``flow/cob_slice.bumps.toml``, which the sign-off of the power grid reads.
+Each bump is a 16 um pad over two M9 straps of its rail, and both straps
+are feed points. The pattern in the base outline is listed below, in
+micrometres from the die's lower left corner.
+
+====== ======= ==== ================================ =====================
+Rail   Columns Rows Column centres (x)               Row centres (y)
+====== ======= ==== ================================ =====================
+VDD    7       10   11.8 to 221.8, 35 apart          22.05 to 337.05, 35
+                                                     apart
+VSS    6       10   33.7 to 208.7, 35 apart          as VDD
+====== ======= ==== ================================ =====================
+
+The pitch of 35 um on each rail serves the level grid's density of about
+2 W/mm2. Run 008 read a static drop of 1.18% of the supply with these
+feed points, against the slice's share of 3%. The VDD column at 221.8 um
+lies in the east strip that the reduced outline gives up, so that outline
+needs its own feed points.
 
 6. Scan
 =======
