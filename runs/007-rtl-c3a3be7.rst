@@ -46,13 +46,35 @@ constrained and exceptions. Electrical failed on one net:
   Placement's estimate had kept it within its limit, and nothing repaired
   slew on the routes. The flow now repairs slew and load on the global
   routes before timing, and the net gets a buffer. On the layout of flow
-  commit 540d672, electrical passes all 13 items and slack all 36.
+  commit 540d672, electrical passes all 13 items, slack all 36 (setup
+  +61.8 ps, hold +6.3 ps) and clocks all 16.
 
 The exceptions' reasons now stand in ``-comment`` too, since the full run
 had counted four of them as having none.
 
-3. Not checked
+3. Power and IR drop
+====================
+
+Sign-off's power and IR checks were run on the same layout, with the
+bench's sustained workload on the routed netlist (100% of pins annotated)
+and the supplies fed at the bump points of the floorplan's file. The
+figures are listed below.
+
+======================== ================ ===================================
+Figure                   Value            Where
+======================== ================ ===================================
+Power, typical corner    218.0 mW         178.1 mW of it in the memories
+IR drop, VDD             1.18% (8.3 mV)   pool memory 0, at (111.9, 30.9) um
+IR drop, VSS             1.15% (8.1 mV)   a clock leaf buffer, (123.9, 92.9) um
+======================== ================ ===================================
+
+Both rails lie well under the 3% limit at the level grid's density, and
+the worst node is in the engine's spine, not over the level grid. The
+memories' power is what their Liberty and the configuration's figures
+give, so power and drop are estimates.
+
+4. Not checked
 ==============
 
-IR drop, power, DRC and LVS were not run. Memory figures rest on the
-typical-only view and are estimates.
+DRC and LVS were not run. Memory timing rests on the typical-only view and
+is an estimate.
