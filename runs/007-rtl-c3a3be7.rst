@@ -73,8 +73,17 @@ the worst node is in the engine's spine, not over the level grid. The
 memories' power is what their Liberty and the configuration's figures
 give, so power and drop are estimates.
 
-4. Not checked
+4. DRC
+======
+
+Sign-off's DRC ran the kit's deck on 173 of the die's 864 windows, drawn
+at random, and passed. Its 158,541 markers all fall in 15 rules that stock
+blocks of the kit break too (most are via enclosures on M5 to M8, from
+the power grid's via arrays), which sign-off does not judge. The memories
+have no layout and stand as their LEF pins.
+
+5. Not checked
 ==============
 
-DRC and LVS were not run. Memory timing rests on the typical-only view and
-is an estimate.
+LVS was not run on this layout, nor DRC on the other windows. Memory
+timing rests on the typical-only view and is an estimate.
