@@ -78,8 +78,9 @@ give, so power and drop are estimates.
 
 Sign-off's DRC ran the kit's deck on 173 of the die's 864 windows, drawn
 at random, and passed. Its 158,541 markers all fall in 15 rules that stock
-blocks of the kit break too (most are via enclosures on M5 to M8, from
-the power grid's via arrays), which sign-off does not judge. The memories
+blocks of the kit break too, which sign-off does not judge. The most
+frequent are via enclosures on V4 to V7; those on V7 can only belong to
+the power grid, since no signal reaches M8. The memories
 have no layout and stand as their LEF pins.
 
 5. Not checked
