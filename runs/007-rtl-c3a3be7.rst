@@ -73,8 +73,8 @@ the worst node is in the engine's spine, not over the level grid. The
 memories' power is what their Liberty and the configuration's figures
 give, so power and drop are estimates.
 
-4. DRC
-======
+4. DRC and LVS
+==============
 
 Sign-off's DRC ran the kit's deck on 173 of the die's 864 windows, drawn
 at random, and passed. Its 158,541 markers all fall in 15 rules that stock
@@ -83,8 +83,11 @@ frequent are via enclosures on V4 to V7; those on V7 can only belong to
 the power grid, since no signal reaches M8. The memories
 have no layout and stand as their LEF pins.
 
+Sign-off's LVS passed all 7 items. The kit has no LVS deck, so the GDS's
+metal and vias were traced to the cells' pins and no device was extracted.
+
 5. Not checked
 ==============
 
-LVS was not run on this layout, nor DRC on the other windows. Memory
-timing rests on the typical-only view and is an estimate.
+DRC was not run on the other 691 windows. Memory timing rests on the
+typical-only view and is an estimate.
