@@ -78,8 +78,9 @@ test:
 
 # Rebuilds the layout from the committed files, runs the sign-off command
 # and then the project's own scripts; each miss stands in signoff/pending.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: final
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/cob_slice; verdict=$$?; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cob_slice; verdict=$$?; \
 	$(PYTHON) scripts/run_checks.py --keep-going --logs $(BUILD)/checks-signoff \
 	    check-floorplan check-vt route-check xcheck equiv; checks=$$?; \
 	test $$verdict -eq 0 -a $$checks -eq 0

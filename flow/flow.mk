@@ -10,7 +10,7 @@ FUNC_SDC    := constraints/cob_slice.func.sdc
 SDC_FILES   := $(FUNC_SDC) constraints/cob_slice.common.sdc
 FLOW_COMMON = flow/settings.tcl flow/libraries.tcl $(FLOW_HOOKS)
 
-.PHONY: floorplan scan place cts route final picture check-floorplan bumps early FORCE
+.PHONY: floorplan scan place cts route final picture check-floorplan bumps pin-order early FORCE
 
 # $(call content_stamp,FILE,INPUTS,WORDS): FILE holds the hashes of the
 # inputs' contents and the words, and is rewritten only when they change,
@@ -118,12 +118,17 @@ $(PNR_DIR)/3_place/place.png: $(PNR_DIR)/3_place/place.odb flow/picture.tcl
 
 # Floorplan and scan targets on the placed layout
 check-floorplan: $(PNR_DIR)/3_place/place.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/3_place/place.def --settings flow/settings.tcl
+	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/3_place/place.def --settings flow/settings.tcl \
+	    --pin-order flow/cob_slice.pin_order
 
 # Supply bump feed points for the sign-off of the power grid, written from
 # the floorplan's mesh into the committed file
 bumps: $(PNR_DIR)/1_floorplan/floorplan.odb
 	$(PYTHON) scripts/write_bumps.py --def $(PNR_DIR)/1_floorplan/floorplan.def --out flow/cob_slice.bumps.toml
+
+# West pin order, recorded once at RTL freeze into the committed file
+pin-order: $(PNR_DIR)/1_floorplan/floorplan.odb
+	$(PYTHON) scripts/write_pin_order.py --def $(PNR_DIR)/1_floorplan/floorplan.def --out flow/cob_slice.pin_order
 
 # Constraints and taps before routing
 early: $(PNR_DIR)/3_place/place.odb

@@ -65,7 +65,15 @@ lassign [macro_size [lindex $bid_levels 0]] level_width level_height
 lassign [macro_size [lindex $pool 0]] pool_width pool_height
 set level_channel 22.0
 set pool_channel  20.0
-set grid_bottom   [expr {$core_margin + 8.64}]
+
+# The four stacked level memories nearly fill the core's height, so the
+# grid stands in the middle of it, the two bands beside it left to rows.
+set grid_height [expr {4 * $level_height + 3 * $stack_gap}]
+set grid_bottom [expr {($die_height - $grid_height) / 2.0}]
+set grid_top    [expr {$grid_bottom + $grid_height}]
+if {$grid_bottom < $core_margin + $macro_halo} {
+    error "floorplan: the level grid needs [format %.2f [expr {$grid_height + 2 * ($core_margin + $macro_halo)}]] um of height"
+}
 
 # The engine's spine between the pairs holds the pool, the signature state
 # and the directory. Every fill reads the pool and the level-0 rows and
@@ -121,9 +129,9 @@ set signature_y [expr {$grid_bottom + 2 * ($pool_height + $stack_gap)}]
 place_memory $signature $pool_east_x $signature_y R0
 
 # Directory, at the north end toward the canonicalizer, pins west to its
-# tag compare
+# tag compare, its top level with the grid's
 lassign [macro_size [lindex $directory 0]] directory_width directory_height
-set directory_bottom 250.02
+set directory_bottom [expr {$grid_top - 2 * $directory_height - $stack_gap}]
 foreach name $directory k {0 1} {
     set y [expr {$directory_bottom + $k * ($directory_height + $stack_gap)}]
     place_memory $name [expr {$spine_east - $directory_width}] $y R0

@@ -6,12 +6,13 @@
 #  Floorplan
 # ============================================================================
 
-# Base outline, long edge west, and the east strip that the outline change
-# takes; the strip is 8% of the base width, snapped to the site.
-set ::die_width     239.112
-set ::die_height    359.100
+# Base outline, fixed at RTL freeze from the routed area of run 011 so that
+# the reduced outline is at 58% (specification, section 9.1). The strip
+# that the outline change takes is 8% of the base width, snapped to the site.
+set ::die_width     232.956
+set ::die_height    348.570
 set ::core_margin   1.080
-set ::strip_width   19.116
+set ::strip_width   18.630
 
 set ::site          asap7sc7p5t
 set ::tap_cell      TAPCELL_ASAP7_75t_L

@@ -91,12 +91,15 @@ class Layout:
                 self.components[name] = (master, float(x) / self.units, float(y) / self.units, orient)
 
         self.pins = {}
+        self.pin_layers = {}
         for text in def_statements(lines, "PINS"):
             match = re.match(r"- (\S+) \+ NET (\S+)", text)
             place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text)
+            layer = re.search(r"\+ LAYER (\S+)", text)
             if match and place and "SPECIAL" not in text:
                 self.pins[match.group(1)] = (float(place.group(1)) / self.units,
                                              float(place.group(2)) / self.units)
+                self.pin_layers[match.group(1)] = layer.group(1) if layer else None
 
         self.nets = {}
         for text in def_statements(lines, "NETS"):
@@ -239,16 +242,40 @@ def check_pins(check, layout, pin_order):
     check.result(not wrong, f"{len(wanted)} pins on their edges" + (": " + ", ".join(wrong[:8]) if wrong else ""))
 
     west = [name for name, side in wanted.items() if side == "west"]
-    north_to_south = [name.replace("\\", "") for name in
-                      sorted(west, key=lambda name: -layout.pins[name][1])]
-    expected = [line.strip() for line in open(pin_order)] if pin_order else expected_west_order()
-    expected = [name for name in expected if name]
+    west.sort(key=lambda name: -layout.pins[name][1])
+    north_to_south = [name.replace("\\", "") for name in west]
+    expected = expected_west_order()
     first = next((i for i, (a, b) in enumerate(zip(north_to_south, expected)) if a != b), None)
     same = north_to_south == expected
-    check.result(same, f"{len(north_to_south)} west pins north to south in the "
-                 + ("recorded" if pin_order else "sequencer's") + " order"
+    check.result(same, f"{len(north_to_south)} west pins north to south in the sequencer's order"
                  + ("" if same else f": position {first}, {north_to_south[first] if first is not None else '-'}"
                     f" where {expected[first] if first is not None else '-'} belongs"))
+
+    if not pin_order:
+        return
+    recorded = read_pin_order(pin_order)
+    check.result([entry[0] for entry in recorded] == expected,
+                 f"{len(recorded)} recorded west pins in the sequencer's order")
+    placed = [(name.replace("\\", ""), layout.pin_layers[name]) + layout.pins[name] for name in west]
+    moved = [f"{a[0]} at {a[2]:.3f} {a[3]:.3f} {a[1]}" for a, b in zip(placed, recorded)
+             if a[0] != b[0] or a[1] != b[1] or abs(a[2] - b[2]) > 0.0005 or abs(a[3] - b[3]) > 0.0005]
+    if len(placed) != len(recorded):
+        moved.append(f"{len(placed)} west pins placed, {len(recorded)} recorded")
+    check.result(not moved, f"{len(placed)} west pins where the recorded pin order puts them"
+                 + (": " + ", ".join(moved[:4]) if moved else ""))
+
+
+def read_pin_order(path):
+    """(name, layer, x, y) of each recorded west pin, north to south."""
+    entries = []
+    for line in open(path):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if len(words) != 5 or int(words[0]) != len(entries):
+            raise SystemExit(f"FAIL  {path}: cannot read '{line.strip()}'")
+        entries.append((words[1], words[2], float(words[3]), float(words[4])))
+    return entries
 
 
 def check_routing_layers(check, settings):
@@ -328,13 +355,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed layout")
     parser.add_argument("--settings", required=True, help="the flow's settings.tcl")
-    parser.add_argument("--pin-order", help="recorded west pin order, one name a line")
+    parser.add_argument("--pin-order", help="recorded west pin order (flow/cob_slice.pin_order)")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                       "platforms/asap7/lef"))
     arguments = parser.parse_args()
 
     check = Checker()
-    for path in (arguments.def_file, arguments.settings):
+    for path in (arguments.def_file, arguments.settings, arguments.pin_order or arguments.settings):
         if not os.path.isfile(path):
             print(f"FAIL  {path} is missing")
             return 1
