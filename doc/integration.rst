@@ -17,6 +17,8 @@ acknowledgements back on the report link. The top-of-book publisher takes
 changes of each book's best level on the top-of-book link. A host reaches
 the registers through a slow control port on its own clock, and the
 chip's test controller reaches the scan chains through the scan ports.
+The base outline is 232.956 um wide and 348.570 um high, and the reduced
+outline of the outline change is 214.326 um wide at the same height.
 
 The word layouts, the register map and the reset behaviour seen at the
 ports are given in the specification (sections 3, 5 and 6). These notes
@@ -31,8 +33,9 @@ give what the chip needs to place, connect, reset and test the block.
 The three wide links stand on the west edge in the sequencer's port
 order. The table below lists them from north to south. Within each link
 the valid comes first, then the ready or the credit, then the data bits
-from bit 0 upward. This order is recorded as the pin order at RTL freeze
-and never changes after it.
+from bit 0 upward. This order was recorded at RTL freeze, with each pin's
+layer and position, in ``flow/cob_slice.pin_order``, and never changes
+after it.
 
 =========== ================ ===== ===== =============================================
 Positions   Port             Dir   Width Function
@@ -230,16 +233,16 @@ micrometres from the die's lower left corner.
 ====== ======= ==== ================================ =====================
 Rail   Columns Rows Column centres (x)               Row centres (y)
 ====== ======= ==== ================================ =====================
-VDD    7       10   11.8 to 221.8, 35 apart          22.05 to 337.05, 35
+VDD    7       9    11.5 to 221.5, 35 apart          34.3 to 314.3, 35
                                                      apart
-VSS    6       10   33.7 to 208.7, 35 apart          as VDD
+VSS    6       9    29.0 to 204.0, 35 apart          as VDD
 ====== ======= ==== ================================ =====================
 
 The pitch of 35 um on each rail serves the level grid's density of about
-2 W/mm2. Run 008 read a static drop of 1.18% of the supply with these
-feed points, against the slice's share of 3%. The VDD column at 221.8 um
-lies in the east strip that the reduced outline gives up, so that outline
-needs its own feed points.
+2 W/mm2. Run 008 read a static drop of 1.18% of the supply with the same
+pattern on the trial outline, against the slice's share of 3%. The VDD
+column at 221.5 um lies in the east strip that the reduced outline gives
+up, so that outline needs its own feed points.
 
 6. Scan
 =======

@@ -646,27 +646,33 @@ slice. The limit is 15.
 -----------
 
 The outline is a rectangle of about 2:3 with its long edge on the west. The
-base outline is fixed at RTL freeze so that the reduced outline, 8% of the
+base outline was fixed at RTL freeze so that the reduced outline, 8% of the
 width narrower, is at 58% utilization, counted as cells, taps and macros
-over the core. Until a full run has routed, the cell area is taken as 1.24
-times the scan netlist's area, because repair, hold buffers and the clock
-tree add 8 to 24% on this kit. The first derivation is given below.
+over the core. The cell and tap area is the routed area of the latest full
+run before freeze, run 011, whose layout had the trial outline of 239.112 by
+359.100 um. The derivation is given below. Every dimension is snapped up to
+the placement site (0.054 um) and row (0.270 um), and the core is inset
+1.080 um on every side.
 
-============================================== ==============
-Quantity                                       Value
-============================================== ==============
-Scan netlist area (estimate)                   13,000 um2
-Routed cell area, 1.24 times                   16,100 um2
-Taps                                           600 um2
-Macros (16 x 1,404.5, 5 x 702.2, 2 x 1,556.1)  29,100 um2
-Reduced core at 58%                            79,000 um2
-Base outline                                   239 x 359 um
-Reduced outline                                220 x 359 um
-East strip                                     19 um
-============================================== ==============
+=============================================== ====================
+Quantity                                        Value
+=============================================== ====================
+Routed standard cells and taps, run 011         13,524 um2
+Macros (16 x 1,404.5, 5 x 702.2, 2 x 1,556.1)   29,095 um2
+Cells, taps and macros                          42,619 um2
+Reduced core at 58%, at least                   73,481 um2
+Base outline (die)                              232.956 x 348.570 um
+East strip, 8% of the width                     18.630 um
+Reduced outline (die)                           214.326 x 348.570 um
+Reduced core                                    212.166 x 346.410 um
+Reduced core area                               73,496 um2
+Utilization of the reduced core, run 011 area   58.0%
+=============================================== ====================
 
-The derivation is repeated with the synthesized and routed areas of the
-runs, and the outline is fixed at freeze from the latest routed run.
+Before any run had routed, the cell area was taken as 1.24 times the scan
+netlist's area, because repair, hold buffers and the clock tree add 8 to
+24% on this kit. That first estimate gave 239 by 359 um, the trial outline
+of runs 002 to 012.
 
 9.2 Arrangement
 ---------------
@@ -678,11 +684,18 @@ The data flow runs from the west edge to the east and back.
 - The sixteen level macros form four columns of four at the east, west of
   the strip. Each pair of columns faces its pins into a shared channel at
   least 20 um wide, the bid pair to the west and the ask pair to the east.
-  Levels run in order along a channel, and level 0 of both sides sits at
-  the same end, next to the engine's control between the pairs.
-- The directory and signature macros lie between the canonicalizer and the
-  level grid, and the pool macros beside the queue manager near the level-0
-  end of the grid.
+  Levels run in order along a channel from the south, so level 0 of both
+  sides sits at the south end.
+- The four columns of 84 um macros fill all but about 7 um of the core's
+  height, so the grid is centred in it, with a band of rows at each end.
+- Between the bid and ask pairs lies the engine's spine, which holds the
+  engine's control, the queue manager and the shared macros. The four pool
+  macros stand two by two at the south end, facing each other across a
+  channel of 20 um, with the signature state above them. The two directory
+  macros stand at the north end, level with the grid's top, toward the
+  canonicalizer. Every fill reads the pool and the level-0 rows and updates
+  both rows in one cycle, so the engine lies midway between the sides. A
+  trial with the pool west of the grid placed 71 ps worse (run 003).
 - No macro lies in the east strip, so every macro keeps its place at the
   outline change.
 - Every macro is R0 or MY, so that its pin edge faces its logic. A channel
@@ -699,7 +712,8 @@ Edge     Pins
 ======== ==================================================================
 West     454 pins, north to south: order link, report link, top-of-book
          link, each with valid and ready or credit first and data bits
-         ascending. The order is recorded at freeze and never changes
+         ascending. The order and the pins' positions are recorded in
+         ``flow/cob_slice.pin_order`` at freeze and never change
 South    ``clk``, ``rst_n`` and the control port
 East     Scan ports
 ======== ==================================================================

@@ -68,6 +68,7 @@ def main():
         out.write("# " + "=" * 76 + "\n")
         out.write(f"#  {arguments.out.split('/')[-1]}  Supply bump feed points of the base outline\n")
         out.write("# " + "=" * 76 + "\n\n")
+        out.write(f"# Written by scripts/write_bumps.py from {arguments.def_file}.\n")
         out.write("# Each bump feeds the M9 straps of its rail under its 16 um pad.\n")
         out.write(f"# {columns // 2 + columns % 2} VDD and {columns // 2} VSS columns of {rows} bumps, "
                   f"{BUMP_PITCH_UM:.0f} um apart on each rail.\n\n")
