@@ -25,3 +25,32 @@ xcheck:
 	    fi; \
 	    echo "four-state run $$run passed"; \
 	done
+
+# ============================================================================
+#  Scan shift
+# ============================================================================
+
+SCAN_DIR     := $(BUILD)/scan
+SCAN_NETLIST ?= $(PNR_DIR)/5_route/route.v
+SCAN_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_CUT     ?= 7:480
+SCAN_PREPARE  = $(PYTHON) scripts/scan_shift.py prepare --netlist $(SCAN_NETLIST) --cells $(SCAN_CELLS) \
+                --models $(SIM_MODELS)
+SCAN_SIM      = $(SIM_TOOL) sim --top cob_scan_shift_tb --timescale 1ns/1ps -nospecify \
+                --build-threads 4 --threads 4
+
+.PHONY: scan-shift scan-shift-cut
+
+scan-shift:
+	$(SCAN_PREPARE) --out $(SCAN_DIR)/shift
+	$(SCAN_SIM) -f $(SCAN_DIR)/shift/files.f > $(SCAN_DIR)/shift/sim.log 2>&1; \
+	$(PYTHON) scripts/scan_shift.py check --out $(SCAN_DIR)/shift --log $(SCAN_DIR)/shift/sim.log --status $$?
+
+# Passes only when the copy with one chain cut fails on that chain alone.
+scan-shift-cut:
+	$(SCAN_PREPARE) --out $(SCAN_DIR)/cut --cut $(SCAN_CUT)
+	$(SCAN_SIM) -f $(SCAN_DIR)/cut/files.f > $(SCAN_DIR)/cut/sim.log 2>&1; \
+	$(PYTHON) scripts/scan_shift.py check --out $(SCAN_DIR)/cut --log $(SCAN_DIR)/cut/sim.log --status $$? \
+	    | tee $(SCAN_DIR)/cut/check.log; \
+	test $${PIPESTATUS[0]} -eq 1 && \
+	test "$$(tail -1 $(SCAN_DIR)/cut/check.log)" = "scan shift: 15 chains passed, 1 failed (chain $(firstword $(subst :, ,$(SCAN_CUT))))"
