@@ -67,7 +67,8 @@ check-vt: $(PNR_DIR)/final.gds
 #  Continuous integration
 # ----------------------------------------------------------------------------
 
-CHECKS := model-test cases-check bench mutants xcheck final check-floorplan check-vt early route-check equiv
+CHECKS := model-test cases-check bench mutants xcheck final check-floorplan check-vt early route-check \
+          scan-shift scan-shift-cut equiv
 
 test:
 	$(PYTHON) scripts/run_checks.py --keep-going $(CHECKS)
@@ -82,7 +83,7 @@ test:
 signoff: final
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cob_slice; verdict=$$?; \
 	$(PYTHON) scripts/run_checks.py --keep-going --logs $(BUILD)/checks-signoff \
-	    check-floorplan check-vt route-check xcheck equiv; checks=$$?; \
+	    check-floorplan check-vt route-check scan-shift scan-shift-cut xcheck equiv; checks=$$?; \
 	test $$verdict -eq 0 -a $$checks -eq 0
 
 clean:

@@ -47,9 +47,7 @@ proc place_memory {name x y orientation} {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
 }
 
-# Every memory keeps this much room to rows, and stacked memories this
-# much room to each other.
-set macro_halo 2.16
+# Stacked memories keep this much room to each other.
 set stack_gap  1.08
 
 # ============================================================================

@@ -71,6 +71,9 @@ spread_ports $scan_ports M4 east [expr {$die_height - 40.0}] 40.0
 # ============================================================================
 
 # Clocks, resets and the control port, placed by the tool along the edge
+# west of the east strip, since south pins keep their places when the
+# outline loses the strip.
 set south_ports [get_ports {clk rst_n ctl_*}]
-set_io_pin_constraint -pin_names $south_ports -region bottom:*
+set south_end   [expr {$die_width - $strip_width - 10.0}]
+set_io_pin_constraint -pin_names $south_ports -region bottom:0-$south_end
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks

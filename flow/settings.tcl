@@ -14,6 +14,9 @@ set ::die_height    348.570
 set ::core_margin   1.080
 set ::strip_width   18.630
 
+# Every memory keeps this much room to rows.
+set ::macro_halo    2.16
+
 set ::site          asap7sc7p5t
 set ::tap_cell      TAPCELL_ASAP7_75t_L
 set ::tap_distance  25
