@@ -19,7 +19,8 @@ space := $(subst ,, )
 
 # The layout runs repeat exactly at a fixed thread count.
 PNR_RUN       := $(PNR_TOOL) -exit -no_splash -threads $(FLOW_THREADS)
-export FLOW_HOOKS := tools/pnr_hooks.tcl
+# The outline change keeps the frozen netlist's logic.
+export FLOW_HOOKS := $(if $(filter reduced,$(OUTLINE)),tools/pnr_hooks_frozen.tcl,tools/pnr_hooks.tcl)
 TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version; $(PNR_TOOL) --version)
 
 # ============================================================================
