@@ -8,6 +8,8 @@ SIGNOFF     ?= signoff
 BUILD       ?= build
 CONFIG      ?= signoff/cob_slice.toml
 JOBS        ?= 8
+OUTLINE     ?= base
+PNR_DIR     ?= $(BUILD)/pnr/$(OUTLINE)
 
 # Installed platform and kits, where the machine's environment lacks them
 export FLOW_HOME  ?= /opt/orfs/flow
@@ -68,7 +70,8 @@ check-vt: $(PNR_DIR)/final.gds
 # ----------------------------------------------------------------------------
 
 CHECKS := model-test cases-check bench mutants xcheck final check-floorplan check-vt early route-check \
-          scan-shift scan-shift-cut equiv
+          scan-shift scan-shift-cut equiv reduced check-outline check-floorplan-reduced route-check-reduced \
+          equiv-reduced
 
 test:
 	$(PYTHON) scripts/run_checks.py --keep-going $(CHECKS)
@@ -77,14 +80,25 @@ test:
 #  Whole sign-off
 # ----------------------------------------------------------------------------
 
-# Rebuilds the layout from the committed files, runs the sign-off command
-# and then the project's own scripts; each miss stands in signoff/pending.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: final
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cob_slice; verdict=$$?; \
-	$(PYTHON) scripts/run_checks.py --keep-going --logs $(BUILD)/checks-signoff \
-	    check-floorplan check-vt route-check scan-shift scan-shift-cut xcheck equiv; checks=$$?; \
-	test $$verdict -eq 0 -a $$checks -eq 0
+# Rebuilds both outlines from the committed files, runs the sign-off command
+# on each and then the project's own scripts; each miss stands in
+# signoff/pending. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+OWN_CHECKS         := check-floorplan check-vt route-check scan-shift scan-shift-cut xcheck equiv
+OWN_CHECKS_REDUCED := check-outline check-floorplan-reduced check-vt-reduced route-check-reduced \
+                      scan-shift-reduced equiv-reduced
+
+signoff: final reduced
+	$(SIGNOFF) run signoff/cob_slice.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cob_slice; \
+	base=$$?; \
+	$(SIGNOFF) run signoff/cob_slice_reduced.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cob_slice_reduced; \
+	reduced=$$?; \
+	$(PYTHON) scripts/run_checks.py --keep-going --logs $(BUILD)/checks-signoff $(OWN_CHECKS) $(OWN_CHECKS_REDUCED); \
+	checks=$$?; \
+	test $$base -eq 0 -a $$reduced -eq 0 -a $$checks -eq 0
+
+# Any target on the reduced outline, as check-vt-reduced
+%-reduced:
+	$(MAKE) --no-print-directory OUTLINE=reduced $*
 
 clean:
 	rm -rf $(BUILD)/*

@@ -4,13 +4,15 @@
 
 BUILD       ?= build
 PYTHON      ?= python3
+OUTLINE     ?= base
 SYNTH_DIR   ?= $(BUILD)/synth
-PNR_DIR     ?= $(BUILD)/pnr/base
+PNR_DIR     ?= $(BUILD)/pnr/$(OUTLINE)
 FUNC_SDC    := constraints/cob_slice.func.sdc
 SDC_FILES   := $(FUNC_SDC) constraints/cob_slice.common.sdc
 FLOW_COMMON = flow/settings.tcl flow/libraries.tcl $(FLOW_HOOKS)
 
-.PHONY: floorplan scan place cts route final picture check-floorplan bumps pin-order early FORCE
+.PHONY: floorplan scan place cts route final reduced picture check-floorplan check-outline bumps bumps-reduced pin-order \
+        early FORCE
 
 # $(call content_stamp,FILE,INPUTS,WORDS): FILE holds the hashes of the
 # inputs' contents and the words, and is rewritten only when they change,
@@ -68,13 +70,23 @@ $(PNR_DIR)/3_place/place.odb: $(PNR_DIR)/3_place/inputs.sha256
 $(PNR_DIR)/3_place/inputs.sha256: $(PNR_DIR)/2_scan/scan.odb FORCE
 	$(call content_stamp,$@,$(PLACE_INPUTS),$(TOOL_VERSIONS))
 
-# Clock trees and timing repair
-CTS_INPUTS = $(FLOW_COMMON) $(SDC_FILES) flow/cts.tcl flow/scan_stitch.tcl $(PNR_DIR)/3_place/place.odb
+# Clock trees and timing repair. The reduced outline starts from the base's
+# database after its tree, whose netlist, tree and chains it keeps, and
+# places it again in the smaller core.
+ifeq ($(OUTLINE),reduced)
+CTS_SCRIPT := flow/reduce.tcl
+CTS_FROM   := $(BUILD)/pnr/base/4_cts/cts.odb
+CTS_INPUTS  = $(FLOW_COMMON) $(SDC_FILES) flow/reduce.tcl flow/grid.tcl $(CTS_FROM)
+else
+CTS_SCRIPT := flow/cts.tcl
+CTS_FROM   := $(PNR_DIR)/3_place/place.odb
+CTS_INPUTS  = $(FLOW_COMMON) $(SDC_FILES) flow/cts.tcl flow/scan_stitch.tcl $(PNR_DIR)/3_place/place.odb
+endif
 
 $(PNR_DIR)/4_cts/cts.odb: $(PNR_DIR)/4_cts/inputs.sha256
-	$(call stage,4_cts,flow/cts.tcl)
+	$(call stage,4_cts,$(CTS_SCRIPT))
 
-$(PNR_DIR)/4_cts/inputs.sha256: $(PNR_DIR)/3_place/place.odb FORCE
+$(PNR_DIR)/4_cts/inputs.sha256: $(CTS_FROM) FORCE
 	$(call content_stamp,$@,$(CTS_INPUTS),$(TOOL_VERSIONS))
 
 # Routing and fill
@@ -93,13 +105,18 @@ $(PNR_DIR)/final.def: $(PNR_DIR)/5_route/route.odb
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py
 	$(PYTHON) flow/gds.py $(PNR_DIR)/final.def $@
 
+# Reduced outline, after the base's placement
+reduced:
+	$(MAKE) OUTLINE=base cts
+	$(MAKE) OUTLINE=reduced final
+
 # Stage inputs
 $(PNR_DIR)/1_floorplan/floorplan.odb: export FLOW_NETLIST = $(SYNTH_DIR)/cob_slice.v
 $(PNR_DIR)/1_floorplan/floorplan.odb: export FLOW_SDC     = $(FUNC_SDC)
 $(PNR_DIR)/2_scan/scan.odb:           export FLOW_IN      = $(PNR_DIR)/1_floorplan/floorplan.odb
 $(PNR_DIR)/3_place/place.odb:         export FLOW_IN      = $(PNR_DIR)/2_scan/scan.odb
 $(PNR_DIR)/3_place/place.odb:         export FLOW_SDC     = $(FUNC_SDC)
-$(PNR_DIR)/4_cts/cts.odb:             export FLOW_IN      = $(PNR_DIR)/3_place/place.odb
+$(PNR_DIR)/4_cts/cts.odb:             export FLOW_IN      = $(CTS_FROM)
 $(PNR_DIR)/4_cts/cts.odb:             export FLOW_SDC     = $(FUNC_SDC)
 $(PNR_DIR)/5_route/route.odb:         export FLOW_IN      = $(PNR_DIR)/4_cts/cts.odb
 $(PNR_DIR)/5_route/route.odb:         export FLOW_SDC     = $(FUNC_SDC)
@@ -117,14 +134,30 @@ $(PNR_DIR)/3_place/place.png: $(PNR_DIR)/3_place/place.odb flow/picture.tcl
 	magick $(@:.png=_full.png) -resize 560x -colors 32 $@
 
 # Floorplan and scan targets on the placed layout
-check-floorplan: $(PNR_DIR)/3_place/place.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/3_place/place.def --settings flow/settings.tcl \
-	    --pin-order flow/cob_slice.pin_order
+ifeq ($(OUTLINE),reduced)
+CHECKED_STAGE := 4_cts/cts
+else
+CHECKED_STAGE := 3_place/place
+endif
+
+check-floorplan: $(PNR_DIR)/$(CHECKED_STAGE).odb
+	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/$(CHECKED_STAGE).def --settings flow/settings.tcl \
+	    --pin-order flow/cob_slice.pin_order --outline $(OUTLINE)
+
+# Pins off the east edge and every memory unchanged by the outline change
+check-outline: $(BUILD)/pnr/base/final.def $(BUILD)/pnr/reduced/final.def
+	$(PYTHON) scripts/check_outline.py --base $(BUILD)/pnr/base/final.def \
+	    --reduced $(BUILD)/pnr/reduced/final.def --settings flow/settings.tcl
 
 # Supply bump feed points for the sign-off of the power grid, written from
 # the floorplan's mesh into the committed file
 bumps: $(PNR_DIR)/1_floorplan/floorplan.odb
 	$(PYTHON) scripts/write_bumps.py --def $(PNR_DIR)/1_floorplan/floorplan.def --out flow/cob_slice.bumps.toml
+
+# The reduced outline's feed points: the base's bumps that stay over it
+bumps-reduced: $(BUILD)/pnr/reduced/4_cts/cts.odb
+	$(PYTHON) scripts/write_bumps.py --def $(BUILD)/pnr/reduced/4_cts/cts.def \
+	    --pattern-def $(BUILD)/pnr/base/1_floorplan/floorplan.def --out flow/cob_slice_reduced.bumps.toml
 
 # West pin order, recorded once at RTL freeze into the committed file
 pin-order: $(PNR_DIR)/1_floorplan/floorplan.odb

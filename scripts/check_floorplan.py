@@ -84,19 +84,24 @@ class Layout:
                 break
 
         self.components = {}
+        self.status = {}
         for text in def_statements(lines, "COMPONENTS"):
-            match = re.match(r"- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", text)
+            match = re.match(r"- (\S+) (\S+) .*\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", text)
             if match:
-                name, master, x, y, orient = match.groups()
+                name, master, status, x, y, orient = match.groups()
                 self.components[name] = (master, float(x) / self.units, float(y) / self.units, orient)
+                self.status[name] = status
 
         self.pins = {}
         self.pin_layers = {}
+        self.pin_shapes = {}
         for text in def_statements(lines, "PINS"):
             match = re.match(r"- (\S+) \+ NET (\S+)", text)
             place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text)
             layer = re.search(r"\+ LAYER (\S+)", text)
+            shape = re.search(r"\+ LAYER (\S+ \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \))", text)
             if match and place and "SPECIAL" not in text:
+                self.pin_shapes[match.group(1)] = shape.group(1) if shape else None
                 self.pins[match.group(1)] = (float(place.group(1)) / self.units,
                                              float(place.group(2)) / self.units)
                 self.pin_layers[match.group(1)] = layer.group(1) if layer else None
@@ -356,6 +361,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed layout")
     parser.add_argument("--settings", required=True, help="the flow's settings.tcl")
     parser.add_argument("--pin-order", help="recorded west pin order (flow/cob_slice.pin_order)")
+    parser.add_argument("--outline", choices=["base", "reduced"], default="base")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                       "platforms/asap7/lef"))
     arguments = parser.parse_args()
@@ -373,6 +379,17 @@ def main():
     if unknown or not layout.rows or not layout.die:
         print(f"FAIL  {arguments.def_file} cannot be read: masters without LEF {sorted(unknown)[:4]}")
         return 1
+
+    # The reduced outline has given up the strip already.
+    width = float(settings["die_width"])
+    if arguments.outline == "reduced":
+        width -= float(settings["strip_width"])
+        settings["strip_width"] = "0"
+    die_width = layout.die[2] - layout.die[0]
+    die_height = layout.die[3] - layout.die[1]
+    check.result(abs(die_width - width) < 0.0005 and abs(die_height - float(settings["die_height"])) < 0.0005,
+                 f"{arguments.outline} outline {die_width:.3f} x {die_height:.3f} um "
+                 f"({width:.3f} x {float(settings['die_height']):.3f})")
 
     check_utilization(check, layout, sizes, settings)
     check_macros(check, layout, sizes, settings)

@@ -38,12 +38,25 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--pattern-def", help="layout whose die sets the bump pattern, when the chip's "
+                        "bumps stay where the base outline put them")
     arguments = parser.parse_args()
 
     die, straps = mesh_straps(arguments.def_file)
     if not die or set(straps) != {"VDD", "VSS"}:
         print(f"write_bumps: no M9 mesh of VDD and VSS in {arguments.def_file}")
         return 1
+
+    # The reduced outline keeps the chip's bumps over it and loses those
+    # whose pads lie past its east edge.
+    outline = "base"
+    east_edge = die[2]
+    if arguments.pattern_def:
+        outline = "reduced"
+        die = mesh_straps(arguments.pattern_def)[0]
+        if not die:
+            print(f"write_bumps: no die in {arguments.pattern_def}")
+            return 1
 
     # Each rail's bumps stand 35 um apart both ways, and the two rails'
     # columns alternate, half a pitch apart.
@@ -53,9 +66,13 @@ def main():
     y_start = die[1] + ((die[3] - die[1]) - (rows - 1) * BUMP_PITCH_UM) / 2
 
     points = {"VDD": [], "VSS": []}
+    counts = {"VDD": 0, "VSS": 0}
     for column in range(columns):
         net = "VDD" if column % 2 == 0 else "VSS"
         x = x_start + column * BUMP_PITCH_UM / 2
+        if x + PAD_UM / 2 > east_edge:
+            continue
+        counts[net] += 1
         under = [strap for strap in straps[net] if abs(strap - x) <= PAD_UM / 2]
         if not under:
             print(f"write_bumps: no {net} strap under the bump column at x = {x:.2f} um")
@@ -66,11 +83,13 @@ def main():
 
     with open(arguments.out, "w") as out:
         out.write("# " + "=" * 76 + "\n")
-        out.write(f"#  {arguments.out.split('/')[-1]}  Supply bump feed points of the base outline\n")
+        out.write(f"#  {arguments.out.split('/')[-1]}  Supply bump feed points of the {outline} outline\n")
         out.write("# " + "=" * 76 + "\n\n")
-        out.write(f"# Written by scripts/write_bumps.py from {arguments.def_file}.\n")
+        out.write(f"# Written by scripts/write_bumps.py from {arguments.def_file}"
+                  + (f", with the bump pattern of {arguments.pattern_def}" if arguments.pattern_def else "")
+                  + ".\n")
         out.write("# Each bump feeds the M9 straps of its rail under its 16 um pad.\n")
-        out.write(f"# {columns // 2 + columns % 2} VDD and {columns // 2} VSS columns of {rows} bumps, "
+        out.write(f"# {counts['VDD']} VDD and {counts['VSS']} VSS columns of {rows} bumps, "
                   f"{BUMP_PITCH_UM:.0f} um apart on each rail.\n\n")
         out.write("[power]\n")
         for net in ("VDD", "VSS"):
