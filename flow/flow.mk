@@ -125,23 +125,25 @@ $(PNR_DIR)/5_route/route.odb:         export FLOW_SDC     = $(FUNC_SDC)
 #  Checks and pictures
 # ============================================================================
 
-# Picture of the placed layout
-picture: $(PNR_DIR)/3_place/place.png
+# The placed layout: the placement stage, or for the reduced outline the
+# stage that places it again
+ifeq ($(OUTLINE),reduced)
+PLACED_STAGE := 4_cts/cts
+else
+PLACED_STAGE := 3_place/place
+endif
 
-$(PNR_DIR)/3_place/place.png: $(PNR_DIR)/3_place/place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/3_place/place.def PICTURE_PNG=$(@:.png=_full.png) \
-	    openroad -no_splash -exit flow/picture.tcl > $(PNR_DIR)/3_place/picture.log 2>&1
+# Picture of the placed layout
+picture: $(PNR_DIR)/$(PLACED_STAGE).png
+
+$(PNR_DIR)/$(PLACED_STAGE).png: $(PNR_DIR)/$(PLACED_STAGE).odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/$(PLACED_STAGE).def PICTURE_PNG=$(@:.png=_full.png) \
+	    openroad -no_splash -exit flow/picture.tcl > $(@:.png=_picture.log) 2>&1
 	magick $(@:.png=_full.png) -resize 560x -colors 32 $@
 
 # Floorplan and scan targets on the placed layout
-ifeq ($(OUTLINE),reduced)
-CHECKED_STAGE := 4_cts/cts
-else
-CHECKED_STAGE := 3_place/place
-endif
-
-check-floorplan: $(PNR_DIR)/$(CHECKED_STAGE).odb
-	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/$(CHECKED_STAGE).def --settings flow/settings.tcl \
+check-floorplan: $(PNR_DIR)/$(PLACED_STAGE).odb
+	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/$(PLACED_STAGE).def --settings flow/settings.tcl \
 	    --pin-order flow/cob_slice.pin_order --outline $(OUTLINE)
 
 # Pins off the east edge and every memory unchanged by the outline change
