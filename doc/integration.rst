@@ -242,7 +242,8 @@ The pitch of 35 um on each rail serves the level grid's density of about
 2 W/mm2. Run 008 read a static drop of 1.18% of the supply with the same
 pattern on the trial outline, against the slice's share of 3%. The VDD
 column at 221.5 um lies in the east strip that the reduced outline gives
-up, so that outline needs its own feed points.
+up. The reduced outline is fed by the other six VDD and six VSS columns at
+the same positions, listed in ``flow/cob_slice_reduced.bumps.toml``.
 
 6. Scan
 =======
