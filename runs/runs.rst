@@ -13,7 +13,9 @@ Every run that reached a stage worth keeping is listed below, oldest first.
 Slack is in picoseconds at the slow corner, area in square micrometres of
 standard cells, and a dash marks a figure that the stage does not give. The
 record of each run that decided something is the file named in the last
-column.
+column. Runs 015 and 016 are of the reduced outline, all others of the
+base. The RTL was frozen at commit c3a3be7 before run 013, and the base
+outline with it.
 
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================
 Run  Commit  Stage        WNS      TNS      Hold     Overflow DRC   Area     Record
@@ -30,4 +32,8 @@ Run  Commit  Stage        WNS      TNS      Hold     Overflow DRC   Area     Rec
 010  540d672 Placement    51.6     0        -        -        -     12018    007-rtl-c3a3be7.rst
 011  540d672 Route        55.2     0        6.5      0        0     13109    007-rtl-c3a3be7.rst
 012  540d672 Sign-off     61.8     0        6.3      -        0     13109    008-signoff.rst
+013  e76d93c Route        50.7     0        8.6      0        0     -        009-freeze.rst
+014  e76d93c Sign-off     55.4     0        8.6      -        0     12879    009-freeze.rst
+015  35bf1b4 Route        60.6     0        8.6      0        0     -        010-reduced.rst
+016  35bf1b4 Sign-off     63.0     0        8.5      -        0     13097    010-reduced.rst
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================

@@ -10,38 +10,42 @@ leave on a 128-bit report link, and changes of each book's best level on a
 (0.851 ns), with about 72,000 cells and 23 SRAM macros, and is taken from RTL
 to GDS in two outlines: the base, and one reduced by an 8% east strip.
 
-![Placed layout of the base outline](runs/008-signoff-placed.png)
+![Placed layout of the base outline](runs/009-freeze-placed.png)
 
 ## Targets and results
 
-The table gives each target of the specification against the figure
-measured on the base outline, by the run named in the last column (records
-in `runs/`). Run 008 is the first whole sign-off, on the layout of commit
-540d672.
+The table gives each target of the specification against the figures
+measured on the frozen base outline and on the reduced outline, by the
+runs named in the last column (records in `runs/`). Run 009 is the whole
+sign-off of the base (flow commit e76d93c), run 010 that of the reduced
+outline (flow commit 35bf1b4), both on the RTL frozen at commit c3a3be7.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Clock `clk`, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 0.851 ns, slack at least 0 | setup +61.8 ps | 008, sign-off `slack` |
-| Hold, SS and FF, 8 ps uncertainty | slack at least 0 | +6.3 ps (FF) | 008, sign-off `slack` |
-| Throughput | at most 2.0 cycles per order | 1.994 | bench `workload` |
-| First report on an idle slice | at most 15 cycles | 15 | bench runs |
-| Size | about 80,000 cells (160,000 at most) | 72,053 logic cells, `LEVELS` = 16 | 008, sign-off `size` |
-| SLVT share | at most 28% of cells | 1.4% | `scripts/check_vt.py` on run 007 |
-| Static IR drop | at most 3% a rail | 1.18% | 008, sign-off `ir` |
-| Utilization of the reduced outline | 58% at freeze | 53.4% placed, base 50.4% routed | `scripts/check_floorplan.py`, 008 |
-| DRC and LVS | clean | 0 markers outside the stock rules, LVS clean | 008, sign-off `drc`, `lvs` |
-| Router violations | none | 0 | 008, sign-off `routing` |
-| Mutants | 85% of 30, 70% of 20 | 90%, 80% | 008, sign-off `mutants` |
-| Coverage | 90% of lines and branches | 100%, 99.6% | 008, sign-off `coverage` |
-| Power over the workload | not limited | 218 mW, 178 mW of it in memories (estimate) | 008, sign-off `power` |
+| Target | Limit | Base | Reduced | Runs |
+|---|---|---|---|---|
+| Clock `clk`, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 0.851 ns, slack at least 0 | setup +55.4 ps | setup +63.0 ps | 009, 010, sign-off `slack` |
+| Hold, SS and FF, 8 ps uncertainty | slack at least 0 | +8.6 ps (FF) | +8.5 ps (FF) | 009, 010, sign-off `slack` |
+| Skew of the port registers | at most 5% of the period (42.6 ps) | passed | **52.8 ps, missed** | 009, 010, sign-off `clocks` |
+| Throughput | at most 2.0 cycles per order | 1.994 | same RTL | bench `workload` |
+| First report on an idle slice | at most 15 cycles | 15 | same RTL | bench runs |
+| Size | about 80,000 cells (160,000 at most) | 72,053 logic cells, `LEVELS` = 16 | 72,053 | sign-off `size` |
+| SLVT share | at most 28% of cells | 1.0% | 8.2% | `scripts/check_vt.py` |
+| Static IR drop | at most 3% a rail | 2.20% | 2.19% | 009, 010, sign-off `ir` |
+| Utilization of the reduced outline | 58% | 57.7% of the reduced core, routed | 57.9% (sign-off) | `scripts/check_floorplan.py`, 010 |
+| DRC and LVS | clean | no marker outside the stock rules, LVS clean | same | sign-off `drc`, `lvs` |
+| Router violations | none | 0 | 0 | sign-off `routing` |
+| Pins and memories kept at the outline change | unchanged, east pins with the edge | | 537 pins kept, 34 moved, 23 memories kept | `scripts/check_outline.py`, sign-off `frozen` |
+| Mutants | 85% of 30, 70% of 20 | 90%, 80% | 90%, 80% | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 100%, 99.6% | same | sign-off `coverage` |
+| Power over the workload | not limited | 218 mW, 178 mW of it in memories (estimate) | 218 mW (estimate) | sign-off `power` |
 
-**Status.** The slice is not signed off. The first whole sign-off (run 008)
-passed 27 checks and failed two: gate-level simulation, where the bench
-judged the links before the first reset had acted (the bench is mended, and
-the check then passed 20 of 20 on the same netlists), and the figure
-record, which needs a whole run with `--record`. Each open item, with its figure, stands in
-`signoff/pending`. The RTL is not frozen yet, the base outline is still
-the plan's first derivation, and the reduced outline has not been built.
+**Status.** The slice is not signed off. The RTL is frozen at commit
+c3a3be7, with the west pin order recorded in `flow/cob_slice.pin_order`
+and the base outline of 232.956 by 348.570 um derived in section 9.1 of
+the specification. The base's whole sign-off (run 009) passed every check
+but the figure record, which it wrote, so its next run should give SIGNOFF
+PASS; that run has not been made. The reduced outline (run 010) missed the
+skew of the port registers, as listed in `signoff/pending` with its cause.
+The hand-off views (LEF, Liberty, SPEF) are not built by the Makefile yet.
 Memory timing, power and drop figures rest on the memories' typical-only
 views and are estimates.
 
@@ -74,7 +78,8 @@ pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make test` | The checks that CI runs, each counted, ending on a passed and failed line |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make final` | Synthesis, floorplan, scan, placement, clock tree, routing and GDS of the base outline |
-| `make signoff` | Rebuilds every result from a clean checkout and runs the whole sign-off and the project's scripts |
+| `make reduced` | The reduced outline, placed and routed again from the base's database after its clock tree |
+| `make signoff` | Rebuilds both outlines from a clean checkout and runs the whole sign-off of each and the project's scripts |
 
 The build folder `build/` holds every generated result and is not committed.
 Open items stand in `signoff/pending`, each with its figure.
