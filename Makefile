@@ -23,6 +23,7 @@ all: test
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
+include flow/views.mk
 
 # ----------------------------------------------------------------------------
 #  Reference model and cases

@@ -267,3 +267,86 @@ the control domain and chains 0 to 14 the core, balanced by length.
 The chains are inserted and stitched by location after placement. In the
 RTL, ``scan_in`` is unconnected and ``scan_out`` is tied low, so the
 scan ports carry their chains only in the placed netlist.
+
+7. Hand-off views
+=================
+
+Each outline is handed over as its GDS and a set of views written from
+its routed database. The views of both outlines carry the same file
+names and are built by the targets listed below.
+
+========= =============================== ======================== ===================
+Outline   Folder                          Views                    GDS
+========= =============================== ======================== ===================
+Base      ``build/pnr/base/views``        ``make views``           ``make final``
+Reduced   ``build/pnr/reduced/views``     ``make views-reduced``   ``make reduced``
+========= =============================== ======================== ===================
+
+The files of one outline are listed below. The GDS lies one folder above
+the views.
+
+========================= ================================================ =================================
+File                      Contents                                         Written by
+========================= ================================================ =================================
+``final.gds``             Layout with the kit's cells merged in            GDS merge, ``flow/gds.py``
+``cob_slice.lef``         Abstract with the die size, the signal pins on   Views stage, ``flow/views.tcl``
+                          their layers, the supply pins and obstructions
+``cob_slice.v``           Routed netlist without fill, decap and tap cells Views stage
+``cob_slice.spef``        Parasitics of the routed signal nets             Views stage
+``cob_slice.sdc``         Functional mode constraints as the block was     Views stage
+                          timed after its clock tree
+``cob_slice_slow.lib``    Timing model at SS, 0.63 V, 100 C                Views stage, slow corner run
+``cob_slice_fast.lib``    Timing model at FF, 0.77 V, 0 C                  Views stage, fast corner run
+``cob_slice_typical.lib`` Timing model at TT, 0.70 V, 25 C                 Views stage, typical corner run
+========================= ================================================ =================================
+
+7.1 Abstract and netlist
+------------------------
+
+The abstract obstructs M1 to M8 over the whole die. The block's M9 metal
+is only the straps of the supply mesh, which stand in the abstract as the
+pins ``VDD`` and ``VSS``, so M9 carries no obstruction and the chip's
+bumps land on the straps (section 5.1). The signal pins keep the layers
+and positions of the layout.
+
+The netlist holds the block's cells and memories with the scan chains
+stitched (section 6). Fill, decap and tap cells are left out because
+they hold no logic. The GDS contains them.
+
+7.2 Parasitics and constraints
+------------------------------
+
+The platform has one set of extraction rules, which serves every timing
+corner, so each outline has one SPEF file. A net that reaches only one
+pin, such as an unused output of a cell, has no wires and is not in it.
+
+The constraints are those of the functional mode, written flat from the
+routed block. Port delays count from the register nearest the mean clock
+arrival through ``-reference_pin``, as in the block's own timing. The
+port drivers name their cell without a library, so the file reads at any
+corner. The scan shift mode's constraints are not among the views.
+
+7.3 Timing models
+-----------------
+
+Each model is written in a run that loads only its own corner's cells.
+With several corners loaded, the fast model takes the slow corner's
+delays and hides hold misses at the top. The models are written from the
+hand-off constraints without the port drivers, since a driving cell
+would be counted into every arc of its port and the chip adds its own.
+Clock-to-output arcs include the clock tree's insertion delay.
+
+``scan_en`` and ``scan_mode``, held by the functional mode, and the
+inputs that the logic does not read, such as bits 1 and 0 of
+``ctl_addr``, have no arcs. The memories have a typical view only, which
+every corner uses with the derate of the constraints, so an arc whose
+path passes through a memory is an estimate.
+
+7.4 Check
+---------
+
+``scripts/check_views.py`` runs at the end of each views target and
+fails it unless every file is present and not empty, the abstract's size
+equals the routed die, every port of the netlist is a pin of the
+abstract and of each model, and every net that joins two pins or more
+is in the SPEF.
