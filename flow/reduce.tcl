@@ -8,8 +8,8 @@ source $flow_dir/settings.tcl
 source $flow_dir/libraries.tcl
 
 # The base's database after its clock tree holds the frozen netlist with
-# the tree and the chains, so the reduced outline keeps every connection
-# of the base and changes only sizes and buffers.
+# its chains, so the reduced outline keeps every connection of the base
+# and changes only sizes and buffers.
 read_db $::env(FLOW_IN)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -86,9 +86,42 @@ source $flow_dir/grid.tcl
 #  Placement in the reduced core
 # ============================================================================
 
-# Cells of the strip move west into the core, tree buffers with them; the
-# rest start where the base placed them.
+# Cells of the strip move west into the core; the rest start where the
+# base placed them.
 global_placement -incremental -timing_driven -density $place_density
+detailed_placement
+
+# ============================================================================
+#  Clock tree
+# ============================================================================
+
+# The base's tree, kept through placement, left the port registers 52.8 ps
+# apart at SS (run 010), so it is taken out and built again for the cells'
+# new places. Each tree buffer's loads go back onto its input net.
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+unset ::clock_tree_built
+read_sdc $::env(FLOW_SDC)
+clock_tree_synthesis {*}$clock_tree_options
+
+# Port budgets count from the new tree's mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+# ============================================================================
+#  Timing repair
+# ============================================================================
 
 estimate_parasitics -placement
 repair_design {*}$repair_design_options
