@@ -72,7 +72,7 @@ check-vt: $(PNR_DIR)/final.gds
 
 CHECKS := model-test cases-check bench mutants xcheck final check-floorplan check-vt early route-check \
           scan-shift scan-shift-cut equiv reduced check-outline check-floorplan-reduced route-check-reduced \
-          equiv-reduced
+          equiv-reduced views views-reduced
 
 test:
 	$(PYTHON) scripts/run_checks.py --keep-going $(CHECKS)
@@ -88,7 +88,7 @@ OWN_CHECKS         := check-floorplan check-vt route-check scan-shift scan-shift
 OWN_CHECKS_REDUCED := check-outline check-floorplan-reduced check-vt-reduced route-check-reduced \
                       scan-shift-reduced equiv-reduced
 
-signoff: final reduced
+signoff: final reduced views views-reduced
 	$(SIGNOFF) run signoff/cob_slice.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cob_slice; \
 	base=$$?; \
 	$(SIGNOFF) run signoff/cob_slice_reduced.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cob_slice_reduced; \
