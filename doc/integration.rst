@@ -239,8 +239,9 @@ VSS    6       9    29.0 to 204.0, 35 apart          as VDD
 ====== ======= ==== ================================ =====================
 
 The pitch of 35 um on each rail serves the level grid's density of about
-2 W/mm2. Run 008 read a static drop of 1.18% of the supply with the same
-pattern on the trial outline, against the slice's share of 3%. The VDD
+2 W/mm2. The whole sign-off of run 011 read a static drop of 2.20% of the
+supply in the base outline and 2.19% in the reduced one, against the
+slice's share of 3%. The VDD
 column at 221.5 um lies in the east strip that the reduced outline gives
 up. The reduced outline is fed by the other six VDD and six VSS columns at
 the same positions, listed in ``flow/cob_slice_reduced.bumps.toml``.
@@ -350,3 +351,68 @@ fails it unless every file is present and not empty, the abstract's size
 equals the routed die, every port of the netlist is a pin of the
 abstract and of each model, and every net that joins two pins or more
 is in the SPEF.
+
+8. Closure
+==========
+
+Both outlines were signed off by the whole sign-off of run 011, on the RTL
+frozen at commit c3a3be7 and flow commit 0c45bca. The figures below come
+from that run and from the project's own scripts in it.
+
+8.1 Threshold voltage mix
+-------------------------
+
+The mix of each routed layout is given below. Fill, decap and tap cells
+are not counted. Synthesis and repair use LVT and SLVT cells only, and
+the specification allows at most 28% SLVT.
+
+======= =============== ================ ==============
+Outline Standard cells  LVT              SLVT
+======= =============== ================ ==============
+Base    86,459          85,596 (99.0%)   863 (1.0%)
+Reduced 87,895          85,548 (97.3%)   2,347 (2.7%)
+======= =============== ================ ==============
+
+8.2 Margins
+-----------
+
+The margins that the chip inherits are listed below.
+
+============================== ============= ============= =============
+Figure                         Base          Reduced       Limit
+============================== ============= ============= =============
+Setup slack, SS                +55.4 ps      +50.7 ps      0
+Hold slack, FF                 +8.6 ps       +6.3 ps       0
+Port register skew, SS         12.0 ps       20.3 ps       42.6 ps
+Static drop                    2.20%         2.19%         3%
+Throughput                     1.994 cycles  1.994 cycles  2.0 cycles
+First report                   15 cycles     15 cycles     15 cycles
+============================== ============= ============= =============
+
+8.3 Open risks
+--------------
+
+- The memories have typical-only timing views, which the block's timing
+  derates by 10%, and no power view beyond the specification's figures.
+  Every memory path, the power and the static drop are estimates until
+  the memory compiler's corner views are read.
+- The hold margin at FF is a few picoseconds. The chip's own input slews
+  and clock arrival can read hold inside the block worse than the block's
+  timing does, so hold at the block's ports should be checked in the
+  chip's flat timing with the routed netlist and SPEF.
+- The timing models carry the block's 5% derates and the memories' 10%
+  derate. The chip must not derate the model arcs again.
+- The kit has one set of extraction rules, so the slow and fast corners
+  use the same parasitics.
+- The kit has no DRC deck beyond the flow's rules and no LVS deck. The
+  sign-off found no marker outside the stock cells' own, and its LVS
+  traced the metal and vias to the cells' pins without extracting
+  devices.
+- The first report leaves exactly at the 15-cycle bound, and the
+  throughput is 1.994 cycles against 2.0, so any added pipeline stage
+  breaks a requirement.
+- The scan chains were shifted in simulation only. No test patterns were
+  generated.
+- The reduced outline depends on the neighbouring publisher's new outline,
+  which is still under that team's review, so both outlines are delivered.
+

@@ -16,16 +16,16 @@ cob_slice,timed_endpoints,64478
 cob_slice,wire_length_um,1.02647e+06
 cob_slice_reduced,bench_cycles_per_order,1.994
 cob_slice_reduced,bench_first_report_cycles,15
-cob_slice_reduced,cell_area_um2,13097
+cob_slice_reduced,cell_area_um2,12862.6
 cob_slice_reduced,core_area_um2,73496.4
 cob_slice_reduced,die_area_um2,74707.6
 cob_slice_reduced,excepted_endpoints,196
 cob_slice_reduced,exceptions,12
-cob_slice_reduced,hold_slack_ns,0.008534
+cob_slice_reduced,hold_slack_ns,0.006349
 cob_slice_reduced,max_delays_ns,0.851
 cob_slice_reduced,period_ns,0.851
-cob_slice_reduced,power_mw,218.465
-cob_slice_reduced,setup_slack_ns,0.063009
+cob_slice_reduced,power_mw,218.266
+cob_slice_reduced,setup_slack_ns,0.050702
 cob_slice_reduced,synth_cells,72286
 cob_slice_reduced,timed_endpoints,64478
-cob_slice_reduced,wire_length_um,1.02481e+06
+cob_slice_reduced,wire_length_um,1.02469e+06

@@ -15,39 +15,38 @@ to GDS in two outlines: the base, and one reduced by an 8% east strip.
 ## Targets and results
 
 The table gives each target of the specification against the figures
-measured on the frozen base outline and on the reduced outline, by the
-runs named in the last column (records in `runs/`). Run 009 is the whole
-sign-off of the base (flow commit e76d93c), run 010 that of the reduced
-outline (flow commit 35bf1b4), both on the RTL frozen at commit c3a3be7.
+measured on the base outline and on the reduced outline by the whole
+sign-off of run 011 (`make signoff`, flow commit 0c45bca, record in
+`runs/`), on the RTL frozen at commit c3a3be7.
 
-| Target | Limit | Base | Reduced | Runs |
-|---|---|---|---|---|
-| Clock `clk`, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 0.851 ns, slack at least 0 | setup +55.4 ps | setup +63.0 ps | 009, 010, sign-off `slack` |
-| Hold, SS and FF, 8 ps uncertainty | slack at least 0 | +8.6 ps (FF) | +8.5 ps (FF) | 009, 010, sign-off `slack` |
-| Skew of the port registers | at most 5% of the period (42.6 ps) | passed | **52.8 ps, missed** | 009, 010, sign-off `clocks` |
-| Throughput | at most 2.0 cycles per order | 1.994 | same RTL | bench `workload` |
-| First report on an idle slice | at most 15 cycles | 15 | same RTL | bench runs |
-| Size | about 80,000 cells (160,000 at most) | 72,053 logic cells, `LEVELS` = 16 | 72,053 | sign-off `size` |
-| SLVT share | at most 28% of cells | 1.0% | 8.2% | `scripts/check_vt.py` |
-| Static IR drop | at most 3% a rail | 2.20% | 2.19% | 009, 010, sign-off `ir` |
-| Utilization of the reduced outline | 58% | 57.7% of the reduced core, routed | 57.9% (sign-off) | `scripts/check_floorplan.py`, 010 |
-| DRC and LVS | clean | no marker outside the stock rules, LVS clean | same | sign-off `drc`, `lvs` |
-| Router violations | none | 0 | 0 | sign-off `routing` |
-| Pins and memories kept at the outline change | unchanged, east pins with the edge | | 537 pins kept, 34 moved, 23 memories kept | `scripts/check_outline.py`, sign-off `frozen` |
-| Mutants | 85% of 30, 70% of 20 | 90%, 80% | 90%, 80% | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 100%, 99.6% | same | sign-off `coverage` |
-| Power over the workload | not limited | 218 mW, 178 mW of it in memories (estimate) | 218 mW (estimate) | sign-off `power` |
+| Target | Limit | Base | Reduced |
+|---|---|---|---|
+| Clock `clk`, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 0.851 ns, slack at least 0 | setup +55.4 ps | setup +50.7 ps |
+| Hold, SS and FF, 8 ps uncertainty | slack at least 0 | +8.6 ps (FF) | +6.3 ps (FF) |
+| Skew of the port registers | at most 5% of the period (42.6 ps) | 12.0 ps | 20.3 ps |
+| Throughput | at most 2.0 cycles per order | 1.994 | 1.994 |
+| First report on an idle slice | at most 15 cycles | 15 | 15 |
+| Size | about 80,000 cells (160,000 at most) | 72,053 logic cells, `LEVELS` = 16 | 72,053 |
+| SLVT share | at most 28% of cells | 1.0% | 2.7% |
+| Static IR drop | at most 3% a rail | 2.20% | 2.19% |
+| Utilization of the reduced outline | 58% | 53.0% of the base core | 57.5% |
+| DRC and LVS | clean | no marker outside the stock rules, LVS clean | same |
+| Router violations | none | 0 | 0 |
+| Pins and memories kept at the outline change | unchanged, east pins with the edge | | 537 pins kept, 34 moved, 23 memories kept |
+| Mutants | 85% of 30, 70% of 20 | 90%, 80% | see run 011 |
+| Coverage | 90% of lines and branches | 100%, 99.6% | 100%, 99.6% |
+| Power over the workload | not limited | 218.1 mW, 178.2 mW of it in memories (estimate) | 218.3 mW (estimate) |
 
-**Status.** The slice is not signed off. The RTL is frozen at commit
-c3a3be7, with the west pin order recorded in `flow/cob_slice.pin_order`
-and the base outline of 232.956 by 348.570 um derived in section 9.1 of
-the specification. The base's whole sign-off (run 009) passed every check
-but the figure record, which it wrote, so its next run should give SIGNOFF
-PASS; that run has not been made. The reduced outline (run 010) missed the
-skew of the port registers, as listed in `signoff/pending` with its cause.
-The hand-off views (LEF, Liberty, SPEF) are not built by the Makefile yet.
-Memory timing, power and drop figures rest on the memories' typical-only
-views and are estimates.
+**Status.** Both outlines are signed off: run 011 gave SIGNOFF PASS for
+`cob_slice` and `cob_slice_reduced`, and the project's own scripts passed
+13 of 13. The RTL is frozen at commit c3a3be7, with the west pin order
+recorded in `flow/cob_slice.pin_order` and the base outline of 232.956 by
+348.570 um derived in section 9.1 of the specification. The reduced
+outline is 214.326 um wide. The hand-off views of each outline (GDS, LEF,
+Liberty at three corners, netlist, SPEF and SDC) are built by `make views`
+and `make views-reduced` and listed in section 7 of the integration notes,
+with the closure note in section 8. Memory timing, power and drop figures
+rest on the memories' typical-only views and are estimates.
 
 ## Layout of the repository
 
@@ -79,7 +78,8 @@ pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make final` | Synthesis, floorplan, scan, placement, clock tree, routing and GDS of the base outline |
 | `make reduced` | The reduced outline, placed and routed again from the base's database after its clock tree |
-| `make signoff` | Rebuilds both outlines from a clean checkout and runs the whole sign-off of each and the project's scripts |
+| `make views`, `make views-reduced` | Hand-off views of each outline, written from its routed database and checked |
+| `make signoff` | Rebuilds both outlines and their views from a clean checkout and runs the whole sign-off of each and the project's scripts |
 
 The build folder `build/` holds every generated result and is not committed.
 Open items stand in `signoff/pending`, each with its figure.
