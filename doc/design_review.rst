@@ -80,9 +80,9 @@ C1    A late cancel of a filled order whose handle Serious  The sequencer gives 
       now belongs to another order with the same            distinct client tag, so a reused handle
       tag removes that order and corrupts two               fails the tag check (reason 10). A cancel
       books                                                 of a free entry is rejected with reason 9
-C2    An order follows the old next link of a last Serious  The new link is held as a patch from the   ``directed`` block C2
-      entry before the append has written it, and           row update on and applied to every read of
-      fills an unrelated entry                              the entry until its rewritten row is in
+C2    An order follows the old next link of a last Serious  The new link is held as a patch from the   ``directed`` block C2, and its four
+      entry before the append has written it, and           row update on and applied to every read of passes of patches that meet entries in
+      fills an unrelated entry                              the entry until its rewritten row is in    the write buffers
                                                             the write buffer
 C3    Directory clear frees a way whose book still Serious  The clear drains the pipeline and frees    ``directed`` block C3, ``control``
       has orders, and a new strategy inherits them          only the ways whose books have no level

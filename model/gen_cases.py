@@ -1275,6 +1275,150 @@ def block_quantity_bits(run):
         run.drain()
 
 
+def crowded_levels(run, rng, strategies, count, depth):
+    """One level on a random side of each of the first strategies, each with several orders."""
+    levels = []
+    for strategy in strategies[:count]:
+        side = rng.choice((BID, ASK))
+        levels.append((strategy, side, 99 if side == BID else 101))
+    for _ in range(depth):
+        for strategy, side, price in levels:
+            run.new(strategy, side, price, rng.randint(2, 6))
+    return levels
+
+
+def sweep_levels(run, levels):
+    for strategy, side, price in levels:
+        row = run.book(strategy).rows[side]
+        if row:
+            run.new(strategy, side ^ 1, row[-1].price, sum(level.aggregate for level in row))
+
+
+def patch_bursts(run, rng, strategies, count, depth):
+    """Middle cancels on every level, then fills that end inside the next order."""
+    levels = crowded_levels(run, rng, strategies, count, depth)
+    gaps = (0, 0, 0, 1, 2)
+    for _ in range(2):
+        rng.shuffle(levels)
+        for strategy, side, price in levels:
+            handles = list(run.book(strategy).level(side, price).handles)
+            if len(handles) >= 3:
+                run.cancel(handles[rng.randint(1, len(handles) - 2)], gap=rng.choice(gaps))
+
+        rng.shuffle(levels)
+        for strategy, side, price in levels:
+            handles = list(run.book(strategy).level(side, price).handles)
+            if len(handles) >= 3:
+                first = run.model.pool[handles[0]].quantity
+                second = run.model.pool[handles[1]].quantity
+                kind = rng.random()
+                if kind < 0.5:
+                    quantity = first + rng.randint(1, second - 1)
+                elif kind < 0.8:
+                    quantity = rng.randint(1, first - 1) if first > 1 else first
+                elif len(handles) > 3 and run.model.pool[handles[2]].quantity > 1:
+                    quantity = first + second + 1
+                else:
+                    quantity = first
+                run.new(strategy, side ^ 1, price, quantity, gap=rng.choice(gaps))
+
+        for strategy, side, price in levels:
+            run.new(strategy, side, price, rng.randint(2, 6), gap=rng.choice((0, 0, 1)))
+    sweep_levels(run, levels)
+
+
+def patch_steps(run, rng, strategies, count, depth):
+    """Random appends, cancels of middle and last orders and partial fills, back to back."""
+    levels = crowded_levels(run, rng, strategies, count, depth)
+
+    def gap():
+        return rng.choice((0, 0, 0, 1, 2))
+
+    for _ in range(40):
+        strategy, side, price = rng.choice(levels)
+        level = run.book(strategy).level(side, price)
+        handles = list(level.handles) if level else []
+        action = rng.random()
+        if len(handles) < 4:
+            run.new(strategy, side, price, rng.randint(2, 6), gap=gap())
+        elif action < 0.3:
+            run.cancel(handles[rng.randint(1, len(handles) - 2)], gap=gap())
+        elif action < 0.45:
+            run.new(strategy, side, price, rng.randint(2, 6), gap=gap())
+            run.cancel(handles[-1], gap=gap())
+        elif action < 0.55:
+            run.cancel(handles[-1], gap=gap())
+        elif action < 0.8:
+            first = run.model.pool[handles[0]].quantity
+            second = run.model.pool[handles[1]].quantity
+            if rng.random() < 0.6:
+                quantity = first + rng.randint(1, second - 1)
+            else:
+                quantity = max(1, first - 1)
+            run.new(strategy, side ^ 1, price, quantity, gap=gap())
+        else:
+            run.new(strategy, side, price, rng.randint(2, 6), gap=gap())
+    sweep_levels(run, levels)
+
+
+def patch_runs(run, rng, strategies, count, depth):
+    """Middle cancels that fill the patch queue, then cancels of the orders after one entry."""
+    levels = crowded_levels(run, rng, strategies, count, depth)
+
+    def gap():
+        return rng.choice((0, 0, 0, 1, 2, 3))
+
+    for _ in range(12):
+        for _ in range(rng.randint(1, 3)):
+            strategy, side, price = rng.choice(levels)
+            handles = list(run.book(strategy).level(side, price).handles)
+            if len(handles) >= 3:
+                run.cancel(handles[rng.randint(1, len(handles) - 2)], gap=gap())
+
+        # Successive next links of one entry
+        strategy, side, price = rng.choice(levels)
+        handles = list(run.book(strategy).level(side, price).handles)
+        if len(handles) >= 6:
+            entry = rng.randint(0, len(handles) - 5)
+            for step in range(1, rng.randint(2, 4) + 1):
+                if entry + step < len(handles) - 1:
+                    run.cancel(handles[entry + step], gap=gap())
+
+        for strategy, side, price in levels:
+            if len(run.book(strategy).level(side, price).handles) < 6:
+                run.new(strategy, side, price, rng.randint(2, 6), gap=gap())
+    sweep_levels(run, levels)
+
+
+# Link patches that meet entries in a write buffer while the patch queue is
+# deep. Each pass starts from a core reset, so its timing does not depend on
+# the blocks before it. The seeds were chosen because their passes apply
+# patches from queue entries 4 and 5 to slots 1 and 3 of the buffers of
+# macros 1, 2 and 3, and return a refill in the cycle in which a new patch of
+# the same entry arrives.
+def block_buffered_patches(run):
+    filler = Strategy([(0x04600, 1, 0)])
+    strategies = [Strategy([(0x04900 + index, 1, 0)]) for index in range(8)]
+    for seed, episode in ((166, patch_bursts), (120, patch_bursts), (34, patch_steps)):
+        run.core_reset(8)
+        rng = random.Random(seed)
+        for macro in (1, 2, 3):
+            leave_free(run, filler, (macro,))
+            for _ in range(4):
+                count = rng.randint(3, 8)
+                depth = rng.randint(4, 8)
+                episode(run, rng, strategies, count, depth)
+
+    # Refill returns that meet a new patch of the same entry
+    run.core_reset(8)
+    rng = random.Random(0)
+    for _ in range(6):
+        count = rng.randint(3, 8)
+        depth = rng.randint(6, 10)
+        patch_runs(run, rng, strategies, count, depth)
+    run.drain()
+
+
 def run_directed(run):
     block_directory_full(run)
     block_price_range(run)
@@ -1298,6 +1442,7 @@ def run_directed(run):
     block_row_full(run)
     block_deep_rows(run)
     block_c6(run)
+    block_buffered_patches(run)
 
 
 # ----------------------------------------------------------------------------
