@@ -413,6 +413,10 @@ First report                   15 cycles     15 cycles     15 cycles
   breaks a requirement.
 - The scan chains were shifted in simulation only. No test patterns were
   generated.
+- Two mutants of the sign-off's draw survive. One is proved equivalent.
+  The other needs a crossed book, which the matching never leaves, but
+  that invariant was checked only in simulation (verification notes,
+  section 4).
 - The reduced outline depends on the neighbouring publisher's new outline,
   which is still under that team's review, so both outlines are delivered.
 
