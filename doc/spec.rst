@@ -743,7 +743,9 @@ address multiplexer.
 
 The clock enters on the south edge. The tree balances the macros' clock
 pins with the registers that capture their outputs, and the port registers
-with each other. The paths expected to bind are listed below.
+with each other. At the outline change the standard cells move, so the
+reduced outline's tree is built again after its placement, to the same
+skew bound, while the netlist's logic stays frozen. The paths expected to bind are listed below.
 
 =============================== ===============================================
 Path                            Plan
