@@ -355,7 +355,7 @@ is in the SPEF.
 8. Closure
 ==========
 
-Both outlines were signed off by the whole sign-off of run 011, on the RTL
+Both outlines were signed off by the whole sign-off of run 012, on the RTL
 frozen at commit c3a3be7 and flow commit 0c45bca. The figures below come
 from that run and from the project's own scripts in it.
 

@@ -13,8 +13,8 @@ Every run that reached a stage worth keeping is listed below, oldest first.
 Slack is in picoseconds at the slow corner, area in square micrometres of
 standard cells, and a dash marks a figure that the stage does not give. The
 record of each run that decided something is the file named in the last
-column. Runs 015, 016, 018 and 020 are of the reduced outline, all others of
-the base. The RTL was frozen at commit c3a3be7 before run 013, and the base
+column. Runs 015, 016, 018, 020 and 022 are of the reduced outline, all
+others of the base. The RTL was frozen at commit c3a3be7 before run 013, and the base
 outline with it.
 
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================
@@ -40,4 +40,6 @@ Run  Commit  Stage        WNS      TNS      Hold     Overflow DRC   Area     Rec
 018  0c45bca Route        42.3     0        8.6      0        0     -        011-reduced-tree.rst
 019  0c45bca Sign-off     55.4     0        8.6      -        0     12879    011-reduced-tree.rst
 020  0c45bca Sign-off     50.7     0        6.3      -        0     12863    011-reduced-tree.rst
+021  4ea3c95 Sign-off     55.4     0        8.6      -        0     12879    012-signoff.rst
+022  4ea3c95 Sign-off     50.7     0        6.3      -        0     12863    012-signoff.rst
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================

@@ -16,8 +16,8 @@ to GDS in two outlines: the base, and one reduced by an 8% east strip.
 
 The table gives each target of the specification against the figures
 measured on the base outline and on the reduced outline by the whole
-sign-off of run 011 (`make signoff`, flow commit 0c45bca, record in
-`runs/`), on the RTL frozen at commit c3a3be7.
+sign-off of run 012 (`make signoff` at commit 4ea3c95, layouts of flow
+commit 0c45bca, records in `runs/`), on the RTL frozen at commit c3a3be7.
 
 | Target | Limit | Base | Reduced |
 |---|---|---|---|
@@ -33,11 +33,11 @@ sign-off of run 011 (`make signoff`, flow commit 0c45bca, record in
 | DRC and LVS | clean | no marker outside the stock rules, LVS clean | same |
 | Router violations | none | 0 | 0 |
 | Pins and memories kept at the outline change | unchanged, east pins with the edge | | 537 pins kept, 34 moved, 23 memories kept |
-| Mutants | 85% of 30, 70% of 20 | 90%, 80% | see run 011 |
+| Mutants | 85% of 30, 70% of 20 | 96.7%, 95% | 96.7%, 95% |
 | Coverage | 90% of lines and branches | 100%, 99.6% | 100%, 99.6% |
 | Power over the workload | not limited | 218.1 mW, 178.2 mW of it in memories (estimate) | 218.3 mW (estimate) |
 
-**Status.** Both outlines are signed off: run 011 gave SIGNOFF PASS for
+**Status.** Both outlines are signed off: run 012 gave SIGNOFF PASS for
 `cob_slice` and `cob_slice_reduced`, and the project's own scripts passed
 13 of 13. The RTL is frozen at commit c3a3be7, with the west pin order
 recorded in `flow/cob_slice.pin_order` and the base outline of 232.956 by
