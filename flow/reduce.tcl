@@ -138,14 +138,6 @@ check_placement
 set reports $::env(FLOW_OUT)
 estimate_parasitics -placement
 
-report_worst_slack -max -digits 1 >  $reports/timing.rpt
-report_tns -max -digits 1         >> $reports/timing.rpt
-report_worst_slack -min -digits 1 >> $reports/timing.rpt
-report_tns -min -digits 1         >> $reports/timing.rpt
-report_clock_skew -digits 1       >> $reports/timing.rpt
-report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $reports/paths.rpt
-report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $reports/hold_paths.rpt
-report_register_paths $reports/failing.tsv
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_stage $reports
 
 save_stage cts

@@ -48,12 +48,5 @@ write_verilog $::env(FLOW_OUT)/route.v
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
-report_worst_slack -max -digits 1 >  $reports/timing.rpt
-report_tns -max -digits 1         >> $reports/timing.rpt
-report_worst_slack -min -digits 1 >> $reports/timing.rpt
-report_tns -min -digits 1         >> $reports/timing.rpt
-report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $reports/paths.rpt
-report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $reports/hold_paths.rpt
-report_register_paths $reports/failing.tsv
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_stage $reports
 check_antennas -report_file $reports/antenna.rpt

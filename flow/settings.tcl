@@ -64,6 +64,22 @@ if {[info exists ::env(FLOW_HOOKS)]} {
     source $::env(FLOW_HOOKS)
 }
 
+# Slack, clock skew, worst paths and electrical misses of a stage from the
+# clock tree on
+proc report_stage {reports} {
+    report_worst_slack -max -digits 1 >  $reports/timing.rpt
+    report_tns -max -digits 1         >> $reports/timing.rpt
+    report_worst_slack -min -digits 1 >> $reports/timing.rpt
+    report_tns -min -digits 1         >> $reports/timing.rpt
+    report_clock_skew -digits 1       >> $reports/timing.rpt
+    report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+        -fields {fanout cap slew} -digits 1 > $reports/paths.rpt
+    report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+        -fields {fanout cap slew} -digits 1 > $reports/hold_paths.rpt
+    report_register_paths $reports/failing.tsv
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+}
+
 # Worst path of each register, where the tool can tell it
 proc report_register_paths {file} {
     if {[llength [info commands report_paths_by_register]]} {
