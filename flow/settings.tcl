@@ -38,7 +38,11 @@ set ::dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* 
 # ============================================================================
 
 set ::MIN_CLOCK_LAYER M4
-set ::hold_margin     10
+
+# Hold is repaired to 16 ps. At 10 ps the reduced outline signed off at
+# +6.3 ps (run 012), and the chip's flat timing can read a block's hold a
+# few picoseconds worse than the block's own timing does.
+set ::hold_margin     16
 
 # ============================================================================
 #  Routing
