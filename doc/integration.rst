@@ -239,9 +239,9 @@ VSS    6       9    29.0 to 204.0, 35 apart          as VDD
 ====== ======= ==== ================================ =====================
 
 The pitch of 35 um on each rail serves the level grid's density of about
-2 W/mm2. The whole sign-off of run 011 read a static drop of 2.20% of the
-supply in the base outline and 2.19% in the reduced one, against the
-slice's share of 3%. The VDD
+2 W/mm2. The whole sign-off of runs 025 and 026 read a static drop of
+2.20% of the supply in the base outline and 2.22% in the reduced one,
+against the slice's share of 3%. The VDD
 column at 221.5 um lies in the east strip that the reduced outline gives
 up. The reduced outline is fed by the other six VDD and six VSS columns at
 the same positions, listed in ``flow/cob_slice_reduced.bumps.toml``.
@@ -355,9 +355,10 @@ is in the SPEF.
 8. Closure
 ==========
 
-Both outlines were signed off by the whole sign-off of run 012, on the RTL
-frozen at commit c3a3be7 and flow commit 0c45bca. The figures below come
-from that run and from the project's own scripts in it.
+Both outlines were signed off by the whole sign-off of runs 025 and 026
+(record ``runs/013-hold-margin.rst``), on the RTL frozen at commit c3a3be7
+and flow commit ff70116. The figures below come from that run and from
+the project's own scripts in it.
 
 8.1 Threshold voltage mix
 -------------------------
@@ -369,8 +370,8 @@ the specification allows at most 28% SLVT.
 ======= =============== ================ ==============
 Outline Standard cells  LVT              SLVT
 ======= =============== ================ ==============
-Base    86,459          85,596 (99.0%)   863 (1.0%)
-Reduced 87,895          85,548 (97.3%)   2,347 (2.7%)
+Base    89,022          86,852 (97.6%)   2,170 (2.4%)
+Reduced 93,205          90,956 (97.6%)   2,249 (2.4%)
 ======= =============== ================ ==============
 
 8.2 Margins
@@ -381,10 +382,10 @@ The margins that the chip inherits are listed below.
 ============================== ============= ============= =============
 Figure                         Base          Reduced       Limit
 ============================== ============= ============= =============
-Setup slack, SS                +55.4 ps      +50.7 ps      0
-Hold slack, FF                 +8.6 ps       +6.3 ps       0
-Port register skew, SS         12.0 ps       20.3 ps       42.6 ps
-Static drop                    2.20%         2.19%         3%
+Setup slack, SS                +70.1 ps      +60.7 ps      0
+Hold slack, FF                 +13.2 ps      +13.6 ps      0
+Port register skew, SS         12.7 ps       13.5 ps       42.6 ps
+Static drop                    2.20%         2.22%         3%
 Throughput                     1.994 cycles  1.994 cycles  2.0 cycles
 First report                   15 cycles     15 cycles     15 cycles
 ============================== ============= ============= =============
@@ -396,10 +397,11 @@ First report                   15 cycles     15 cycles     15 cycles
   derates by 10%, and no power view beyond the specification's figures.
   Every memory path, the power and the static drop are estimates until
   the memory compiler's corner views are read.
-- The hold margin at FF is a few picoseconds. The chip's own input slews
-  and clock arrival can read hold inside the block worse than the block's
-  timing does, so hold at the block's ports should be checked in the
-  chip's flat timing with the routed netlist and SPEF.
+- Hold is repaired to 16 ps and signed off at about 13 ps at FF. The
+  chip's own input slews and clock arrival can read hold inside the block
+  a few picoseconds worse than the block's timing does, so hold at the
+  block's ports should be checked in the chip's flat timing with the
+  routed netlist and SPEF.
 - The timing models carry the block's 5% derates and the memories' 10%
   derate. The chip must not derate the model arcs again.
 - The kit has one set of extraction rules, so the slow and fast corners

@@ -13,8 +13,8 @@ Every run that reached a stage worth keeping is listed below, oldest first.
 Slack is in picoseconds at the slow corner, area in square micrometres of
 standard cells, and a dash marks a figure that the stage does not give. The
 record of each run that decided something is the file named in the last
-column. Runs 015, 016, 018, 020 and 022 are of the reduced outline, all
-others of the base. The RTL was frozen at commit c3a3be7 before run 013, and the base
+column. Runs 015, 016, 018, 020, 022, 024 and 026 are of the reduced outline,
+all others of the base. The RTL was frozen at commit c3a3be7 before run 013, and the base
 outline with it.
 
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================
@@ -42,4 +42,8 @@ Run  Commit  Stage        WNS      TNS      Hold     Overflow DRC   Area     Rec
 020  0c45bca Sign-off     50.7     0        6.3      -        0     12863    011-reduced-tree.rst
 021  4ea3c95 Sign-off     55.4     0        8.6      -        0     12879    012-signoff.rst
 022  4ea3c95 Sign-off     50.7     0        6.3      -        0     12863    012-signoff.rst
+023  ff70116 Route        66.1     0        14.1     0        0     -        013-hold-margin.rst
+024  ff70116 Route        53.3     0        14.5     0        0     -        013-hold-margin.rst
+025  ff70116 Sign-off     70.1     0        13.2     -        0     12998    013-hold-margin.rst
+026  ff70116 Sign-off     60.7     0        13.6     -        0     13312    013-hold-margin.rst
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================

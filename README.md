@@ -16,28 +16,29 @@ to GDS in two outlines: the base, and one reduced by an 8% east strip.
 
 The table gives each target of the specification against the figures
 measured on the base outline and on the reduced outline by the whole
-sign-off of run 012 (`make signoff` at commit 4ea3c95, layouts of flow
-commit 0c45bca, records in `runs/`), on the RTL frozen at commit c3a3be7.
+sign-off recorded in `runs/013-hold-margin.rst` (runs 025 and 026 of the
+runs table, `make signoff` at flow commit ff70116), on the RTL frozen at
+commit c3a3be7.
 
 | Target | Limit | Base | Reduced |
 |---|---|---|---|
-| Clock `clk`, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 0.851 ns, slack at least 0 | setup +55.4 ps | setup +50.7 ps |
-| Hold, SS and FF, 8 ps uncertainty | slack at least 0 | +8.6 ps (FF) | +6.3 ps (FF) |
-| Skew of the port registers | at most 5% of the period (42.6 ps) | 12.0 ps | 20.3 ps |
+| Clock `clk`, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 0.851 ns, slack at least 0 | setup +70.1 ps | setup +60.7 ps |
+| Hold, SS and FF, 8 ps uncertainty | slack at least 0 | +13.2 ps (FF) | +13.6 ps (FF) |
+| Skew of the port registers | at most 5% of the period (42.6 ps) | 12.7 ps | 13.5 ps |
 | Throughput | at most 2.0 cycles per order | 1.994 | 1.994 |
 | First report on an idle slice | at most 15 cycles | 15 | 15 |
 | Size | about 80,000 cells (160,000 at most) | 72,053 logic cells, `LEVELS` = 16 | 72,053 |
-| SLVT share | at most 28% of cells | 1.0% | 2.7% |
-| Static IR drop | at most 3% a rail | 2.20% | 2.19% |
-| Utilization of the reduced outline | 58% | 53.0% of the base core | 57.5% |
+| SLVT share | at most 28% of cells | 2.4% | 2.4% |
+| Static IR drop | at most 3% a rail | 2.20% | 2.22% |
+| Utilization of the reduced outline | 58% | 53.2% of the base core | 58.15% routed, 57.9% placed |
 | DRC and LVS | clean | no marker outside the stock rules, LVS clean | same |
 | Router violations | none | 0 | 0 |
 | Pins and memories kept at the outline change | unchanged, east pins with the edge | | 537 pins kept, 34 moved, 23 memories kept |
 | Mutants | 85% of 30, 70% of 20 | 96.7%, 95% | 96.7%, 95% |
 | Coverage | 90% of lines and branches | 100%, 99.6% | 100%, 99.6% |
-| Power over the workload | not limited | 218.1 mW, 178.2 mW of it in memories (estimate) | 218.3 mW (estimate) |
+| Power over the workload | not limited | 218.0 mW, 178.2 mW of it in memories (estimate) | 218.4 mW (estimate) |
 
-**Status.** Both outlines are signed off: run 012 gave SIGNOFF PASS for
+**Status.** Both outlines are signed off: runs 025 and 026 gave SIGNOFF PASS for
 `cob_slice` and `cob_slice_reduced`, and the project's own scripts passed
 13 of 13. The RTL is frozen at commit c3a3be7, with the west pin order
 recorded in `flow/cob_slice.pin_order` and the base outline of 232.956 by
