@@ -105,3 +105,9 @@ max    = 2.0
 [[goal]]
 figure = "bench_max_first_report_cycles"
 max    = 15
+
+# Base outline fixed at RTL freeze, 232.956 by 348.570 um
+[[goal]]
+figure = "die_area_um2"
+min    = 81201
+max    = 81202

@@ -2,7 +2,7 @@
 #  cob_slice_reduced.toml  Sign-off configuration of the reduced outline
 # ------------------------------------------------------------------
 
-include = ["signoff/cob_slice.limits.toml", "signoff/cob_slice.common.toml", "flow/cob_slice_reduced.bumps.toml"]
+include = ["signoff/cob_slice_reduced.limits.toml", "signoff/cob_slice.common.toml", "flow/cob_slice_reduced.bumps.toml"]
 
 [files]
 synth = "build/synth/cob_slice.v"
