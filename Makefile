@@ -16,12 +16,13 @@ export FLOW_HOME  ?= /opt/orfs/flow
 export PDK_ROOT   ?= /opt/pdk
 export PYTHON_EXE ?= /opt/eda/bin/python3
 
-.PHONY: all test model-test cases cases-check bench mutants route-check check-vt signoff clean
+.PHONY: all test model-test cases cases-check bench mutants route-check check-vt signoff worst-paths proofs clean
 
 all: test
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/proofs.mk
 include flow/flow.mk
 include flow/views.mk
 
@@ -96,6 +97,11 @@ signoff: final reduced views views-reduced
 	$(PYTHON) scripts/run_checks.py --keep-going --logs $(BUILD)/checks-signoff $(OWN_CHECKS) $(OWN_CHECKS_REDUCED); \
 	checks=$$?; \
 	test $$base -eq 0 -a $$reduced -eq 0 -a $$checks -eq 0
+
+# Worst setup and hold endpoints of both outlines' last sign-off
+worst-paths:
+	$(PYTHON) scripts/worst_paths.py --out $(BUILD)/signoff/worst_paths.rst \
+	    $(BUILD)/signoff/cob_slice $(BUILD)/signoff/cob_slice_reduced
 
 # Any target on the reduced outline, as check-vt-reduced
 %-reduced:

@@ -209,6 +209,7 @@ module cob_slice_tb;
 
     // top-of-book link and credits
     int   book_index         = 0;
+    int   book_order         = 0;
     int   book_owed          = 0;
     int   tob_mode           = 0;
     int   credit_pending     = 0;
@@ -230,6 +231,12 @@ module cob_slice_tb;
     int  latency_max        = 0;
 
     bit  unknown_reported   = 1'b0;
+
+    // best levels of each book, from the words received
+    logic [255:0]       bid_live = '0;
+    logic [255:0]       ask_live = '0;
+    logic signed [23:0] bid_best [256];
+    logic signed [23:0] ask_best [256];
 
     // ========================================================================
     //  Messages and end of run
@@ -468,7 +475,24 @@ module cob_slice_tb;
         advance_report_order();
     endtask
 
+    function automatic void advance_book_order();
+        while (book_order < order_total && book_prefix[book_order + 1] <= book_index) begin
+            book_order++;
+        end
+    endfunction
+
+    // The two sides of an order can change in two words, so a book is
+    // judged only once every word of the order has arrived.
+    task automatic check_book_crossed(input int order, input logic [7:0] signature);
+        if (bid_live[signature] && ask_live[signature] && bid_best[signature] >= ask_best[signature]) begin
+            report_fatal($sformatf("book of signature %0d crossed after the top-of-book words of order %0d: best bid %0d, best ask %0d",
+                                   signature, order, bid_best[signature], ask_best[signature]));
+        end
+    endtask
+
     task automatic check_book_word();
+        int order;
+
         if (book_owed >= TOB_CREDITS) begin
             report_error($sformatf("top-of-book word %h sent with no credit: %0d words outstanding", tob_data, book_owed));
         end
@@ -480,6 +504,15 @@ module cob_slice_tb;
         end
         quiet_cycles = 0;
 
+        // book as received
+        if (tob_data[8]) begin
+            ask_live[tob_data[7:0]] = !tob_data[9];
+            ask_best[tob_data[7:0]] = tob_data[33:10];
+        end else begin
+            bid_live[tob_data[7:0]] = !tob_data[9];
+            bid_best[tob_data[7:0]] = tob_data[33:10];
+        end
+
         if (book_index >= book_prefix[orders_accepted]) begin
             report_error($sformatf("top-of-book word %h (%s) with no word expected: %0d words of %0d accepted orders all received",
                                    tob_data, book_fields(tob_data), book_index, orders_accepted));
@@ -490,7 +523,12 @@ module cob_slice_tb;
                                    book_index, book_expected[book_index], book_fields(book_expected[book_index]),
                                    tob_data, book_fields(tob_data)));
         end
+        advance_book_order();
+        order = book_order;
         book_index++;
+        if (book_index == book_prefix[order + 1]) begin
+            check_book_crossed(order, tob_data[7:0]);
+        end
     endtask
 
     task automatic accept_order();
@@ -604,8 +642,10 @@ module cob_slice_tb;
                                    ord_ready, rpt_valid, tob_valid, rpt_data, tob_data, scan_out));
         end
 
-        // receiver reset with the core
+        // receiver reset with the core, which empties every book
         if (rst_n !== 1'b1) begin
+            bid_live         = '0;
+            ask_live         = '0;
             book_owed        = 0;
             credit_pending   = 0;
             credit_stale    += credit_withheld;
