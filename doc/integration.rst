@@ -272,85 +272,188 @@ scan ports carry their chains only in the placed netlist.
 7. Hand-off views
 =================
 
-Each outline is handed over as its GDS and a set of views written from
-its routed database. The views of both outlines carry the same file
-names and are built by the targets listed below.
+Each outline is handed over as one folder, which make writes from its
+routed database and checks at the end of the same target. Both folders
+carry the same file names, except the bump file, which keeps the name of
+its outline. They are listed below.
 
-========= =============================== ======================== ===================
-Outline   Folder                          Views                    GDS
-========= =============================== ======================== ===================
+========= =============================== ======================== ==================
+Outline   Folder                          Package                  Routed layout
+========= =============================== ======================== ==================
 Base      ``build/pnr/base/views``        ``make views``           ``make final``
 Reduced   ``build/pnr/reduced/views``     ``make views-reduced``   ``make reduced``
-========= =============================== ======================== ===================
+========= =============================== ======================== ==================
 
-The files of one outline are listed below. The GDS lies one folder above
-the views.
+7.1 Files
+---------
 
-========================= ================================================ =================================
-File                      Contents                                         Written by
-========================= ================================================ =================================
-``final.gds``             Layout with the kit's cells merged in            GDS merge, ``flow/gds.py``
-``cob_slice.lef``         Abstract with the die size, the signal pins on   Views stage, ``flow/views.tcl``
-                          their layers, the supply pins and obstructions
-``cob_slice.v``           Routed netlist without fill, decap and tap cells Views stage
-``cob_slice.spef``        Parasitics of the routed signal nets             Views stage
-``cob_slice.sdc``         Functional mode constraints as the block was     Views stage
-                          timed after its clock tree
-``cob_slice_slow.lib``    Timing model at SS, 0.63 V, 100 C                Views stage, slow corner run
-``cob_slice_fast.lib``    Timing model at FF, 0.77 V, 0 C                  Views stage, fast corner run
-``cob_slice_typical.lib`` Timing model at TT, 0.70 V, 25 C                 Views stage, typical corner run
-========================= ================================================ =================================
+The files of one package are listed below with the target and the step
+that write them. The targets are those of the base outline, and the
+reduced outline's are named in the table above. ``flow/views.tcl``
+writes the package in five runs: one for the layout views and the
+functional constraints, one for the scan shift constraints and one for
+each corner's model.
 
-7.1 Abstract and netlist
-------------------------
+====================================== ========================================== ============== ====================
+File                                   Contents                                   Target         Step
+====================================== ========================================== ============== ====================
+``cob_slice.gds``                      Layout with the kit's cells merged in      ``make final`` GDS merge, copied
+                                                                                                 by ``make views``
+``cob_slice.lef``                      Abstract with the die size, the pins and   ``make views`` Layout run
+                                       the obstructions
+``cob_slice.v``                        Routed netlist without fill, decap and     ``make views`` Layout run
+                                       tap cells
+``cob_slice.spef``                     Parasitics of the routed signal nets       ``make views`` Layout run
+``cob_slice.func.sdc``                 Functional mode constraints, written flat  ``make views`` Layout run
+``cob_slice.shift.sdc``                Scan shift constraints, written flat       ``make views`` Shift run
+``cob_slice_slow.lib``                 Timing model at SS, 0.63 V, 100 C          ``make views`` Slow corner run
+``cob_slice_fast.lib``                 Timing model at FF, 0.77 V, 0 C            ``make views`` Fast corner run
+``cob_slice_typical.lib``              Timing model at TT, 0.70 V, 25 C           ``make views`` Typical corner run
+``constraints/cob_slice.func.sdc``     Committed functional mode constraints      ``make views`` Copied
+``constraints/cob_slice.shift.sdc``    Committed scan shift constraints           ``make views`` Copied
+``constraints/cob_slice.common.sdc``   Committed margins, loads and exceptions    ``make views`` Copied
+                                       that both modes source
+``cob_slice.pin_order``                West pin order recorded at RTL freeze      ``make views`` Copied from ``flow/``
+``cob_slice.bumps.toml``               Supply bump feed points of the outline,    ``make views`` Copied from ``flow/``
+                                       ``cob_slice_reduced.bumps.toml`` in the
+                                       reduced outline
+``cob_slice.manifest``                 Size and SHA-256 of every other file, and  ``make views`` Written last
+                                       the commit
+====================================== ========================================== ============== ====================
 
-The abstract obstructs M1 to M8 over the whole die. The block's M9 metal
-is only the straps of the supply mesh, which stand in the abstract as the
-pins ``VDD`` and ``VSS``, so M9 carries no obstruction and the chip's
-bumps land on the straps (section 5.1). The signal pins keep the layers
-and positions of the layout.
+The manifest names the commit that the package was built from, with
+``-dirty`` added when tracked files differ from it. The figures in this
+section were measured on the routed databases of the release run.
+
+7.2 Corners and modes
+---------------------
+
+The timing models cover the functional mode at the three corners listed
+below. The memories have a typical view only, which every corner uses
+with the 10% derate of the constraints.
+
+======== ====== ==============
+Corner   Cells  Conditions
+======== ====== ==============
+slow     SS     0.63 V, 100 C
+fast     FF     0.77 V, 0 C
+typical  TT     0.70 V, 25 C
+======== ====== ==============
+
+Both modes of section 6 are handed over as constraints, each in two
+forms. The written file (``cob_slice.func.sdc``,
+``cob_slice.shift.sdc``) is read back from the routed block after its
+parasitics, with each port delay counted from the clock pin of one
+register. That register is the one nearest the mean clock arrival at the
+slow and fast corners together. The port drivers name their cell without
+a library, so the file reads at any corner and in any timer that takes
+``-reference_pin``. The committed files under ``constraints/`` are the
+ones that the sign-off configuration lists for each mode. They choose
+the register at each corner through the sign-off command's helper, which
+they source from its installation, and they read only where that command
+is installed.
+
+The two forms time the block alike. In the release run, each outline was
+timed in the router on its routed database with the package's parasitics
+under each form, at the slow and fast corners and in both modes. The
+worst setup and hold slack agreed within 2.5 ps and the slack of each
+port path checked within 5 ps, the difference coming mostly from the
+clock path that the chosen register shares with each port's register.
+
+7.3 What each view leaves out
+-----------------------------
+
+Each view is complete for its use except as listed below.
+
+====================== ================================================================
+View                   Leaves out
+====================== ================================================================
+GDS                    The memories' layout. The kit has none, so the three memory
+                       masters are empty cells under their own names, and the chip's
+                       merge must bring the memory compiler's layout.
+Abstract               Routing room over the block on M1 to M8, which are obstructed
+                       over the whole die, the signal pins included.
+Netlist                Fill, decap and tap cells, and supply connections.
+Parasitics             Corners. The kit has one set of extraction rules, so one
+                       file serves every corner. Nets that reach a single pin have
+                       no wires and are not in it.
+Written constraints    The reference register of each corner. One register serves
+                       both corners (section 7.2).
+Committed constraints  The sign-off command's helper, which they source from its
+                       installation.
+Timing models          Scan shift timing, and the arcs of ``scan_en`` and
+                       ``scan_mode``, which the functional mode holds low. Memory
+                       corners, since every arc through a memory rests on its
+                       typical view. Hold arcs of ``rst_n`` and ``ctl_rst_n``,
+                       whose one-period bound into their synchronizers stands as a
+                       setup arc against their clock. Path exceptions with
+                       ``-to`` or ``-through``, which the model leaves out, so it
+                       may be tighter than the block.
+====================== ================================================================
+
+7.4 Abstract and layout
+-----------------------
+
+The abstract's size is the die. The signal pins keep the layers, shapes
+and positions of the routed layout, on M4 on the west and east edges and
+on M5 on the south edge, each 84 nm deep from the edge. The obstruction
+covers M1 to M8 over the whole die and the pins with it, so a router
+reaches each pin along its layer from outside the edge. The block's M9
+metal is only the straps of the supply mesh, which stand in the abstract
+as the pins ``VDD`` and ``VSS``, so M9 carries no obstruction and the
+chip's bumps land on the straps (section 5.1). A top that placed each
+outline's abstract and routed nets to pins on all three edges gave no
+violation, in the router as well as in OpenROAD's detailed router.
 
 The netlist holds the block's cells and memories with the scan chains
-stitched (section 6). Fill, decap and tap cells are left out because
-they hold no logic. The GDS contains them.
+stitched (section 6). The GDS contains the fill, decap and tap cells
+that the netlist leaves out, and spans exactly the die.
 
-7.2 Parasitics and constraints
-------------------------------
-
-The platform has one set of extraction rules, which serves every timing
-corner, so each outline has one SPEF file. A net that reaches only one
-pin, such as an unused output of a cell, has no wires and is not in it.
-
-The constraints are those of the functional mode, written flat from the
-routed block. Port delays count from the register nearest the mean clock
-arrival through ``-reference_pin``, as in the block's own timing. The
-port drivers name their cell without a library, so the file reads at any
-corner. The scan shift mode's constraints are not among the views.
-
-7.3 Timing models
+7.5 Timing models
 -----------------
 
 Each model is written in a run that loads only its own corner's cells.
 With several corners loaded, the fast model takes the slow corner's
 delays and hides hold misses at the top. The models are written from the
-hand-off constraints without the port drivers, since a driving cell
-would be counted into every arc of its port and the chip adds its own.
-Clock-to-output arcs include the clock tree's insertion delay.
+functional constraints of section 7.2 without the port drivers, since a
+driving cell would be counted into every arc of its port and the chip
+adds its own. The cell's area is the die's, as in the abstract.
 
-``scan_en`` and ``scan_mode``, held by the functional mode, and the
-inputs that the logic does not read, such as bits 1 and 0 of
-``ctl_addr``, have no arcs. The memories have a typical view only, which
-every corner uses with the derate of the constraints, so an arc whose
-path passes through a memory is an estimate.
+The setup and hold arcs of the inputs carry the block's derates, 5% on
+cells and nets and 10% on the memories. The delay arcs, which are the
+clock-to-output arcs and the clock tree arcs of ``clk`` and ``ctl_clk``,
+are nominal, so the chip derates them as its own cells. At the slow
+corner of the release run, the base model's clock-to-output of
+``rpt_data[7]`` is 436 ps against 457 ps in the block's own timing with
+its derates and 436 ps without them, and the setup arc of
+``ord_data[5]`` equals the derated block's to 0.01 ps. Both were
+measured in the router on the routed database with the package's
+parasitics, with port delays of zero from the clock port.
 
-7.4 Check
+Clock-to-output arcs include the clock tree's insertion delay. The early
+arcs stand in the timing groups with an ``sdf_cond``, so a timer that
+takes the smaller arc for hold and the larger for setup reads them as
+intended. Inputs that the logic does not read, such as bits 1 and 0 of
+``ctl_addr`` and the reserved bits of ``ord_data``, have no arcs.
+
+7.6 Check
 ---------
 
-``scripts/check_views.py`` runs at the end of each views target and
-fails it unless every file is present and not empty, the abstract's size
-equals the routed die, every port of the netlist is a pin of the
-abstract and of each model, and every net that joins two pins or more
-is in the SPEF.
+``scripts/check_views.py`` runs at the end of each views target. It
+fails the target unless each of the following holds:
+
+- Every file of section 7.1 is present and not empty, and each copy
+  equals its committed file.
+- Each SDC file that the outline's sign-off configuration lists for a
+  mode is in the package, with the files that it sources.
+- The manifest names a commit and lists every file with its size and
+  hash.
+- The abstract's size equals the routed die, and every port of the
+  netlist is a pin of the abstract and of each model.
+- The GDS has the single top cell ``cob_slice`` and spans the die.
+- Each model's area is the die's, and the fast model's clock-to-output
+  lies below the slow model's at every output.
+- Every net that joins two pins or more is in the SPEF.
 
 8. Closure
 ==========

@@ -4,9 +4,13 @@
 # ============================================================================
 
 import argparse
+import hashlib
 import os
 import re
 import sys
+import tomllib
+
+import klayout.db as db
 
 from check_floorplan import Checker
 
@@ -119,6 +123,84 @@ def read_spef(path):
     return design, nets
 
 
+def read_modes(path):
+    """Modes of a sign-off configuration and its includes, with their SDC files."""
+    config = tomllib.load(open(path, "rb"))
+    modes = {}
+    includes = config.get("include", [])
+    for include in [includes] if isinstance(includes, str) else includes:
+        modes.update(read_modes(include))
+    for mode in config.get("mode", []):
+        modes[mode["name"]] = mode.get("sdc", [])
+    return modes
+
+
+def read_sources(path):
+    """Files that an SDC file sources, found beside it or by their own path."""
+    sources = []
+    for line in open(path):
+        match = re.match(r"\s*source\s+(.+?)\s*$", line)
+        if not match:
+            continue
+        target = match.group(1)
+        beside = re.search(r"\[info script\]\]\s+(\S+?)\]", target)
+        if beside:
+            sources.append(os.path.join(os.path.dirname(path), beside.group(1)))
+        else:
+            sources.append(target.strip("{}\""))
+    return sources
+
+
+def read_gds(path):
+    """Top cells and the extent of the first in um."""
+    layout = db.Layout()
+    layout.read(path)
+    tops = layout.top_cells()
+    box = tops[0].dbbox() if tops else None
+    extent = tuple(round(value, 4) for value in (box.left, box.bottom, box.right, box.top)) if box else None
+    return [cell.name for cell in tops], extent
+
+
+def read_manifest(path):
+    """Commit and the size and hash of each file listed."""
+    commit = None
+    files = {}
+    for line in open(path):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "commit" and len(words) == 2:
+            commit = words[1]
+        elif len(words) == 3 and words[0].isdigit():
+            files[words[2]] = (int(words[0]), words[1])
+    return commit, files
+
+
+def read_model(path):
+    """Area of the design's cell and the latest clock-to-output of each output."""
+    text = open(path).read()
+    area = re.search(r"cell\s*\(\s*\"?" + DESIGN + r"\"?\s*\)\s*\{\s*area\s*:\s*([0-9.]+)", text)
+    delays = {}
+    starts = list(re.finditer(r"^\s*pin\s*\(\s*\"?([^\")]+)\"?\s*\)", text, re.M))
+    for index, start in enumerate(starts):
+        end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
+        body = text[start.end():end]
+        if not re.search(r"direction\s*:\s*output", body):
+            continue
+        firsts = [float(value) for value in re.findall(r"cell_(?:rise|fall)\s*\(\w+\)\s*\{\s*values\s*\(\s*\"\s*([-0-9.]+)", body)]
+        if firsts:
+            delays[start.group(1)] = max(firsts)
+    return float(area.group(1)) if area else None, delays
+
+
+def digest(path):
+    hashed = hashlib.sha256()
+    with open(path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 20), b""):
+            hashed.update(block)
+    return hashed.hexdigest()
+
+
 def listed(names, limit=8):
     names = sorted(names)
     text = ", ".join(names[:limit])
@@ -130,17 +212,26 @@ def listed(names, limit=8):
 # ============================================================================
 
 def main():
-    parser = argparse.ArgumentParser(description="Check that the hand-off views are whole and agree.")
-    parser.add_argument("--views", required=True, help="folder of the views")
+    parser = argparse.ArgumentParser(description="Check that the hand-off package is whole and agrees.")
+    parser.add_argument("--views", required=True, help="folder of the package")
     parser.add_argument("--def", dest="def_path", required=True, help="the routed DEF the views were written from")
     parser.add_argument("--corners", nargs="+", required=True, help="corners of the timing models")
+    parser.add_argument("--config", required=True, help="sign-off configuration of the outline, which lists the modes")
+    parser.add_argument("--copies", nargs="*", default=[], help="committed files that the package holds by name")
     arguments = parser.parse_args()
     check = Checker()
 
     # Files
-    views = {kind: os.path.join(arguments.views, f"{DESIGN}.{kind}") for kind in ("lef", "v", "spef", "sdc")}
+    modes = read_modes(arguments.config)
+    views = {kind: os.path.join(arguments.views, f"{DESIGN}.{kind}") for kind in ("lef", "v", "spef", "gds")}
     models = {corner: os.path.join(arguments.views, f"{DESIGN}_{corner}.lib") for corner in arguments.corners}
-    for path in [arguments.def_path] + list(views.values()) + list(models.values()):
+    written = {mode: os.path.join(arguments.views, f"{DESIGN}.{mode}.sdc") for mode in modes}
+    copies = {os.path.join(arguments.views, os.path.basename(source)): source for source in arguments.copies}
+    listed_sdc = {os.path.join(arguments.views, name): name for files in modes.values() for name in files}
+    manifest = os.path.join(arguments.views, f"{DESIGN}.manifest")
+    expected = ([arguments.def_path] + list(views.values()) + list(models.values()) + list(written.values())
+                + list(copies) + list(listed_sdc) + [manifest])
+    for path in expected:
         present = os.path.isfile(path) and os.path.getsize(path) > 0
         size = os.path.getsize(path) if present else 0
         check.result(present, f"{path} {'holds ' + format(size, ',') + ' bytes' if present else 'is missing or empty'}")
@@ -148,10 +239,38 @@ def main():
         print(f"{check.passes} passed, {check.failures} failed")
         return 1
 
+    # Copies of committed files, and what the mode constraints source
+    for path, source in sorted(copies.items()) + sorted(listed_sdc.items()):
+        check.result(digest(path) == digest(source), f"{path} equals the committed {source}")
+    for path in sorted(listed_sdc):
+        for source in read_sources(path):
+            inside = os.path.relpath(source, arguments.views)
+            if inside.startswith(".."):
+                check.result(os.path.isfile(source), f"{path} sources {source}, outside the package"
+                             + ("" if os.path.isfile(source) else ", which is missing"))
+            else:
+                check.result(os.path.isfile(source) and os.path.isfile(inside) and digest(source) == digest(inside),
+                             f"{path} sources {source}, equal to the committed {inside}")
+
+    # Manifest
+    commit, files = read_manifest(manifest)
+    check.result(commit is not None and re.fullmatch(r"[0-9a-f]{40}(-dirty)?", commit) is not None,
+                 f"manifest names commit {commit}")
+    held = {os.path.relpath(os.path.join(folder, name), arguments.views)
+            for folder, _, names in os.walk(arguments.views) for name in names} - {os.path.basename(manifest)}
+    wrong = {name for name, (size, hashed) in files.items()
+             if name not in held or os.path.getsize(os.path.join(arguments.views, name)) != size
+             or digest(os.path.join(arguments.views, name)) != hashed}
+    unlisted = held - set(files)
+    check.result(bool(files) and not wrong and not unlisted,
+                 f"manifest lists the {len(files)} files of the package with their sizes and hashes"
+                 + (f", wrong for {listed(wrong)}" if wrong else "")
+                 + (f", not listing {listed(unlisted)}" if unlisted else ""))
+
     ports, connections = read_netlist(views["v"])
     check.result(len(ports) > 0, f"netlist has {len(ports)} port bits")
 
-    # Abstract
+    # Abstract and layout
     die = read_die(arguments.def_path)
     size, lef_pins = read_lef(views["lef"])
     check.result(die is not None and size is not None
@@ -166,8 +285,13 @@ def main():
                  + (f", missing {listed(missing)}" if missing else "")
                  + (f", not in the netlist {listed(extra)}" if extra else ""))
     check.result(supply_pins == {"VDD", "VSS"}, f"LEF supply pins {listed(supply_pins) or 'none'}")
+    tops, extent = read_gds(views["gds"])
+    check.result(tops == [DESIGN] and die is not None and extent is not None
+                 and all(abs(a - b) < TOLERANCE_UM for a, b in zip(extent, (0.0, 0.0) + tuple(die))),
+                 f"GDS top cell {listed(tops) or 'none'} spans {extent}, the DEF's die {die}")
 
     # Timing models
+    delays = {}
     for corner, path in models.items():
         cells, pins = read_liberty(path)
         missing = set(ports) - pins
@@ -176,6 +300,15 @@ def main():
                      f"{corner} model has cell {listed(cells) or 'none'} with a pin for each port"
                      + (f", missing {listed(missing)}" if missing else "")
                      + (f", not in the netlist {listed(extra)}" if extra else ""))
+        area, delays[corner] = read_model(path)
+        check.result(area is not None and die is not None and abs(area - die[0] * die[1]) < 0.01,
+                     f"{corner} model's area {area} um2 is the die's")
+    if "slow" in delays and "fast" in delays:
+        slower = {name for name in delays["slow"]
+                  if name not in delays["fast"] or delays["fast"][name] >= delays["slow"][name]}
+        check.result(bool(delays["slow"]) and not slower,
+                     f"fast model's clock-to-output is below the slow one's at each of {len(delays['slow'])} outputs"
+                     + (f", not at {listed(slower)}" if slower else ""))
 
     # Parasitics, where a net joins two pins or more
     design, nets = read_spef(views["spef"])
