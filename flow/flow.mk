@@ -12,7 +12,7 @@ SDC_FILES   := $(FUNC_SDC) constraints/cob_slice.common.sdc
 FLOW_COMMON = flow/settings.tcl flow/libraries.tcl $(FLOW_HOOKS)
 
 .PHONY: floorplan scan place cts route final reduced picture check-floorplan check-outline bumps bumps-reduced pin-order \
-        early FORCE
+        early clock-report hold-report FORCE
 
 # $(call content_stamp,FILE,INPUTS,WORDS): FILE holds the hashes of the
 # inputs' contents and the words, and is rewritten only when they change,
@@ -164,6 +164,30 @@ bumps-reduced: $(BUILD)/pnr/reduced/4_cts/cts.odb
 # West pin order, recorded once at RTL freeze into the committed file
 pin-order: $(PNR_DIR)/1_floorplan/floorplan.odb
 	$(PYTHON) scripts/write_pin_order.py --def $(PNR_DIR)/1_floorplan/floorplan.def --out flow/cob_slice.pin_order
+
+# Clock tree figures of the routed layout at the slow and fast corners
+CLOCK_REPORT_DB  ?= $(PNR_DIR)/5_route/route.odb
+CLOCK_REPORT_DIR ?= $(PNR_DIR)/6_checks/clock
+
+clock-report: $(CLOCK_REPORT_DB) flow/clock_report.tcl $(FLOW_COMMON) $(SDC_FILES)
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	@rm -f $(CLOCK_REPORT_DIR)/clock.rpt $(CLOCK_REPORT_DIR)/clock.txt
+	FLOW_IN=$(CLOCK_REPORT_DB) FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(CLOCK_REPORT_DIR) $(PNR_RUN) flow/clock_report.tcl \
+	    > $(CLOCK_REPORT_DIR)/clock.log 2>&1 || (tail -20 $(CLOCK_REPORT_DIR)/clock.log; exit 1)
+	@cat $(CLOCK_REPORT_DIR)/clock.rpt
+
+# Hold cells of the routed layout by endpoint class, and hold at each mode
+# and corner with the cells removed
+HOLD_REPORT_DB  ?= $(PNR_DIR)/5_route/route.odb
+HOLD_REPORT_DIR ?= $(PNR_DIR)/6_checks/hold
+SHIFT_SDC       := constraints/cob_slice.shift.sdc
+
+hold-report: $(HOLD_REPORT_DB) flow/hold_report.tcl $(FLOW_COMMON) $(SDC_FILES) $(SHIFT_SDC)
+	@mkdir -p $(HOLD_REPORT_DIR)
+	@rm -f $(HOLD_REPORT_DIR)/hold.rpt
+	FLOW_IN=$(HOLD_REPORT_DB) FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_OUT=$(HOLD_REPORT_DIR) \
+	    $(PNR_RUN) flow/hold_report.tcl > $(HOLD_REPORT_DIR)/hold.log 2>&1 || (tail -20 $(HOLD_REPORT_DIR)/hold.log; exit 1)
+	@cat $(HOLD_REPORT_DIR)/hold.rpt
 
 # Constraints and taps before routing
 early: $(PNR_DIR)/3_place/place.odb
