@@ -8,12 +8,22 @@
 set_effort high
 
 # The tree builder spends skew on timing unless bounded. Registers at the
-# ports must sit within 30 ps of the clock's mean arrival.
-set ::clock_tree_options {-max_skew 30}
+# ports must sit within 30 ps of the clock's mean arrival. The latency that
+# the tree script sets on the memories' clock pins is built as skew, and
+# the pins are then timed through the tree.
+set ::clock_tree_options {-max_skew 30 -latency_as_skew}
 
 # The scan controls are held by case analysis, and their nets are left
 # unbuffered unless named here.
 set ::repair_design_options {-case_ports}
+
+# Setup and hold repair on the extracted routes, which reroutes what it
+# changes and keeps a round only when it gains
+proc repair_routed {} {
+    unset_dont_use $::hold_cells
+    repair_routed_timing -hold_margin $::hold_margin -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+    set_dont_use $::hold_cells
+}
 
 # Worst path of each register, with where its time goes
 proc report_paths_by_register {file} {
