@@ -73,7 +73,7 @@ check-vt: $(PNR_DIR)/final.gds
 
 CHECKS := model-test cases-check bench mutants xcheck final check-floorplan check-vt early route-check \
           scan-shift scan-shift-cut equiv reduced check-outline check-floorplan-reduced route-check-reduced \
-          equiv-reduced views views-reduced
+          equiv-reduced views views-reduced clock-report clock-report-reduced hold-report hold-report-reduced
 
 test:
 	$(PYTHON) scripts/run_checks.py --keep-going $(CHECKS)
@@ -85,9 +85,10 @@ test:
 # Rebuilds both outlines from the committed files, runs the sign-off command
 # on each and then the project's own scripts; each miss stands in
 # signoff/pending. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-OWN_CHECKS         := check-floorplan check-vt route-check scan-shift scan-shift-cut xcheck equiv
+OWN_CHECKS         := check-floorplan check-vt route-check scan-shift scan-shift-cut xcheck equiv \
+                      clock-report hold-report
 OWN_CHECKS_REDUCED := check-outline check-floorplan-reduced check-vt-reduced route-check-reduced \
-                      scan-shift-reduced equiv-reduced
+                      scan-shift-reduced equiv-reduced clock-report-reduced hold-report-reduced
 
 signoff: final reduced views views-reduced
 	$(SIGNOFF) run signoff/cob_slice.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cob_slice; \

@@ -741,11 +741,8 @@ at 55 ps. These macro figures are estimates. Every macro input also has a
 50 ps hold check, and its hold buffers go on the register side of any
 address multiplexer.
 
-The clock enters on the south edge. The tree balances the macros' clock
-pins with the registers that capture their outputs, and the port registers
-with each other. At the outline change the standard cells move, so the
-reduced outline's tree is built again after its placement, to the same
-skew bound, while the netlist's logic stays frozen. The paths expected to bind are listed below.
+The clock enters on the south edge, and section 10.1 gives the plan of
+its tree. The paths expected to bind are listed below.
 
 =============================== ===============================================
 Path                            Plan
@@ -767,3 +764,40 @@ Control port, 4 ns outside      Register to port and port to register
 
 Synthesis uses LVT and SLVT cells, with SLVT at most 28% of cells. Paths
 with slack are swapped back to LVT.
+
+10.1 Clock tree
+---------------
+
+Both clocks get a tree of LVT buffers from their pins on the south edge,
+built after placement. The plan is given below.
+
+======================= =====================================================
+Item                    Plan
+======================= =====================================================
+Root cell               ``BUFx12f_ASAP7_75t_L`` at the clock pin
+Tree cells              LVT buffers ``BUFx2`` to ``BUFx24``, no inverters
+Sinks                   Register and memory clock pins, clustered by place
+                        under leaf buffers, up to the fanout limit
+Clock gates             The 23 gates of the core sit inside the tree, and the
+                        branches behind them are balanced with the free ones
+Layers                  M4 to M7. The upper half of the levels takes a
+                        non-default rule of twice the spacing
+Skew bound              30 ps over the registers, so that the port registers
+                        stay within the 30 ps that sign-off allows around the
+                        mean arrival
+Memories                Clock pins 60 ps ahead of the registers, set as a
+                        latency on the pins that the tree builds as skew
+Reduced outline         Tree taken out and built again to the same plan after
+                        the cells are placed in the smaller core
+======================= =====================================================
+
+Every memory input has a 50 ps hold check, while a memory's data leaves
+240 ps after its edge. With the memories' clock pins placed with the
+registers, about 3,200 hold cells stood in front of the memory inputs
+(run record 014). The pins are therefore clocked ahead of the registers
+that launch into them and capture from them. A register's path into a
+memory loses the lead from its setup slack, and a memory read gains it.
+The lead is set at 60 ps and is built as 50 to 70 ps at SS and 25 to
+45 ps at FF. The figures of each outline's tree are given in the
+integration notes, section 9.
+

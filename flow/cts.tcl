@@ -17,8 +17,10 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLO
 # above, at 19.
 set_wire_rc -clock -layer M5
 
-# Clock trees
-clock_tree_synthesis {*}$clock_tree_options
+# Clock trees. The memories' lead is built into the tree as skew, with the
+# trunk's upper half on the wide rule.
+set_clock_latency -$macro_clock_lead [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_tree_cells -apply_ndr half {*}$clock_tree_options
 
 # The chains are stitched again, neighbours now on one leaf of the tree
 source $flow_dir/scan_stitch.tcl
@@ -31,7 +33,7 @@ read_sdc $::env(FLOW_SDC)
 # Timing repair
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement
 

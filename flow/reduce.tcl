@@ -113,7 +113,8 @@ foreach inst [$block getInsts] {
 
 unset ::clock_tree_built
 read_sdc $::env(FLOW_SDC)
-clock_tree_synthesis {*}$clock_tree_options
+set_clock_latency -$macro_clock_lead [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_tree_cells -apply_ndr half {*}$clock_tree_options
 
 # Port budgets count from the new tree's mean arrival.
 set ::clock_tree_built 1
@@ -126,7 +127,7 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_design {*}$repair_design_options
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 
 detailed_placement
 check_placement

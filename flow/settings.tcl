@@ -39,10 +39,26 @@ set ::dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* 
 
 set ::MIN_CLOCK_LAYER M4
 
+# Tree cells, LVT. The root drives the trunk from the south edge's clock pin.
+set ::clock_root_cell  BUFx12f_ASAP7_75t_L
+set ::clock_tree_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                        BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+                        BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# Every memory input has a 50 ps hold check, and the memories' data comes
+# 240 ps after their edge, so their clock pins are placed 60 ps ahead of
+# the registers around them. This took the hold buffers after the tree from
+# 8,217 to 3,526 (run record 014).
+set ::macro_clock_lead 60
+
 # Hold is repaired to 16 ps. At 10 ps the reduced outline signed off at
 # +6.3 ps (run 012), and the chip's flat timing can read a block's hold a
 # few picoseconds worse than the block's own timing does.
 set ::hold_margin     16
+
+# Hold delay cells. The weak-cell pattern above bars them from every other
+# repair, so hold repair alone lifts it.
+set ::hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ============================================================================
 #  Routing
@@ -66,6 +82,13 @@ set ::clock_tree_options    {}
 set ::repair_design_options {}
 if {[info exists ::env(FLOW_HOOKS)]} {
     source $::env(FLOW_HOOKS)
+}
+
+# Hold repair with the delay cells
+proc repair_hold {} {
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $::hold_margin
+    set_dont_use $::hold_cells
 }
 
 # Slack, clock skew, worst paths and electrical misses of a stage from the
