@@ -96,3 +96,46 @@ C6    Pool full is reported while the only free    Serious  That macro is the la
       entries are in the macro of the level's last          excluded. Pool full only when no macro has
       entry                                                 a free entry
 ===== ============================================ ======== ========================================== ============================================
+
+4. Review of the clock plan
+===========================
+
+The change of specification section 10.1, which clocks the memories
+ahead of their registers and repairs hold with delay cells and on the
+routed wires, was reviewed in the same way after the release run, from
+the requirements, the plan and the run records. No case found makes a
+path fail. The findings below stand for release 1.0 as it was signed
+off, and those without a fix in place are open items of the next change.
+
+===== ============================================ ======== ========================================== ============================================
+ID    Failing case                                 Severity Fix                                        Covered by
+===== ============================================ ======== ========================================== ============================================
+K1    The plan budgets 55 ps of memory setup, but  Minor    Open. A ``-cell_check`` derate of 10% on   Sign-off timing of runs 037 and 038. A
+      the constraints derate only the memories'             the memories would bring the checks to the timer run with the check derated read the
+      delays. Their setup and hold checks are               plan. The reviewer's run gave +35.7 ps of  figures in the fix column
+      timed at the library's 50 ps                          memory-input setup in the reduced outline
+                                                            and 13.8 ps of memory-input hold
+K2    The table of binding paths had no row for    Minor    Row added to section 10                    ``make worst-paths`` (record 015)
+      register to memory input, which loses the
+      lead and lies within 0.1 ps of the reduced
+      outline's worst setup
+K3    The integration notes named no balance       Minor    Section 8.3 names the registers' mean      None
+      target. The models' clock tree arcs start at          insertion delay and says where the least
+      the memories' early pins, so a chip that              arc lies
+      balanced to the middle of the arcs would
+      clock the registers 27 ps late at SS
+K4    On plain OpenROAD the memories' latency of   Minor    Open. The latency is to move into the      CI and the release run, which use the hooks
+      -60 ps stays on the pins, which are then              hooks beside the option, or be removed
+      timed as ideal clocks                                 after the tree
+K5    The router violations that CI reads are      Minor    Open. The report is to be written again    Sign-off routing check (no violation in
+      written before the repair on the extracted            after the repair                           runs 037 and 038)
+      routes changes cells and wires
+K6    Section 10.1 gave sign-off's bound on the    Minor    Section 10.1 gives 30 ps as the tree's own Sign-off port skew, 12.8 and 11.1 ps
+      port registers as 30 ps, where sign-off               bound under sign-off's 42.6 ps
+      allows 5% of the period (42.6 ps)
+K7    The double spacing of the trunk's rule is    Minor    Listed as unchecked in record 015. The     None
+      not checked, since the sign-off holds such            count of section 10.1 corrected
+      nets to the default spacing. Section 10.1
+      gave about 3,200 memory-input hold cells
+      where record 014 gives 3,295
+===== ============================================ ======== ========================================== ============================================

@@ -754,6 +754,9 @@ Report and top-of-book outputs  Register within about 50 um of the pin
                                 the queue's read pointer, about 400 ps
 Directory compare               Macro output, 110-bit compare of four ways
                                 and way select into a register
+Register to macro input         Address, data and enables from a register,
+                                about 700 ps after the launch edge, less the
+                                memories' lead of section 10.1
 Row update loop                 New-row register, forwarding multiplexer, 16
                                 price compares, fill, insert or remove shift,
                                 back to the register
@@ -782,9 +785,9 @@ Clock gates             The 23 gates of the core sit inside the tree, and the
                         branches behind them are balanced with the free ones
 Layers                  M4 to M7. The upper half of the levels takes a
                         non-default rule of twice the spacing
-Skew bound              30 ps over the registers, so that the port registers
-                        stay within the 30 ps that sign-off allows around the
-                        mean arrival
+Skew bound              30 ps over the registers, the tree's own bound, under
+                        the 5% of the period (42.6 ps) that sign-off allows
+                        the port registers around the mean arrival
 Memories                Clock pins 60 ps ahead of the registers, set as a
                         latency on the pins that the tree builds as skew
 Reduced outline         Tree taken out and built again to the same plan after
@@ -793,11 +796,12 @@ Reduced outline         Tree taken out and built again to the same plan after
 
 Every memory input has a 50 ps hold check, while a memory's data leaves
 240 ps after its edge. With the memories' clock pins placed with the
-registers, about 3,200 hold cells stood in front of the memory inputs
+registers, 3,295 hold cells stood in front of the memory inputs alone
 (run record 014). The pins are therefore clocked ahead of the registers
 that launch into them and capture from them. A register's path into a
 memory loses the lead from its setup slack, and a memory read gains it.
-The lead is set at 60 ps and is built as 50 to 70 ps at SS and 25 to
-45 ps at FF. The figures of each outline's tree are given in the
-integration notes, section 9.
+The lead is set at 60 ps, and the routed trees of release 1.0 hold each
+memory group 43 to 71 ps ahead of its capture registers at SS and 25 to
+50 ps at FF. The integration notes give the figures of each outline's
+tree in section 8.3.
 

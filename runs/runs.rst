@@ -13,8 +13,10 @@ Every run that reached a stage worth keeping is listed below, oldest first.
 Slack is in picoseconds at the slow corner, area in square micrometres of
 standard cells, and a dash marks a figure that the stage does not give. The
 record of each run that decided something is the file named in the last
-column. Runs 015, 016, 018, 020, 022, 024 and 026 are of the reduced outline,
-all others of the base. The RTL was frozen at commit c3a3be7 before run 013, and the base
+column. Runs 015, 016, 018, 020, 022, 024, 026 and the even runs from 028
+on are of the reduced outline, all others of the base. Runs 027 to 036 are
+trials in a separate checkout, with changes on top of the commit named
+(record 014). The RTL was frozen at commit c3a3be7 before run 013, and the base
 outline with it.
 
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================
@@ -46,4 +48,16 @@ Run  Commit  Stage        WNS      TNS      Hold     Overflow DRC   Area     Rec
 024  ff70116 Route        53.3     0        14.5     0        0     -        013-hold-margin.rst
 025  ff70116 Sign-off     70.1     0        13.2     -        0     12998    013-hold-margin.rst
 026  ff70116 Sign-off     60.7     0        13.6     -        0     13312    013-hold-margin.rst
+027  3e30dec Route        28.9     0        5.2      0        0     -        014-hold-cost.rst
+028  3e30dec Route        28.0     0        13.6     0        0     -        014-hold-cost.rst
+029  3e30dec Slack only   33.4     0        3.9      -        -     -        014-hold-cost.rst
+030  3e30dec Slack only   40.6     0        12.7     -        -     -        014-hold-cost.rst
+031  3e30dec Route        63.4     0        8.4      0        0     -        014-hold-cost.rst
+032  3e30dec Route        42.7     0        13.0     0        0     -        014-hold-cost.rst
+033  ad58f2a Route        28.9     0        16.0     0        0     -        014-hold-cost.rst
+034  ad58f2a Route        28.0     0        16.0     0        0     -        014-hold-cost.rst
+035  ad58f2a Route        35.2     0        17.9     0        0     -        014-hold-cost.rst
+036  ad58f2a Route        32.5     0        16.0     0        0     -        014-hold-cost.rst
+037  ad58f2a Sign-off     33.4     0        15.4     -        0     12404    015-release.rst
+038  ad58f2a Sign-off     40.6     0        12.7     -        0     12594    015-release.rst
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================
