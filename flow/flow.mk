@@ -11,7 +11,7 @@ FUNC_SDC    := constraints/cob_slice.func.sdc
 SDC_FILES   := $(FUNC_SDC) constraints/cob_slice.common.sdc
 FLOW_COMMON = flow/settings.tcl flow/libraries.tcl $(FLOW_HOOKS)
 
-.PHONY: floorplan scan place cts route final reduced picture check-floorplan check-outline bumps bumps-reduced pin-order \
+.PHONY: floorplan scan place cts route final reduced picture picture-final check-floorplan check-outline bumps bumps-reduced pin-order \
         early clock-report hold-report FORCE
 
 # $(call content_stamp,FILE,INPUTS,WORDS): FILE holds the hashes of the
@@ -138,6 +138,14 @@ picture: $(PNR_DIR)/$(PLACED_STAGE).png
 
 $(PNR_DIR)/$(PLACED_STAGE).png: $(PNR_DIR)/$(PLACED_STAGE).odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/$(PLACED_STAGE).def PICTURE_PNG=$(@:.png=_full.png) \
+	    openroad -no_splash -exit flow/picture.tcl > $(@:.png=_picture.log) 2>&1
+	magick $(@:.png=_full.png) -resize 560x -colors 32 $@
+
+# Picture of the routed layout
+picture-final: $(PNR_DIR)/final.png
+
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=$(@:.png=_full.png) \
 	    openroad -no_splash -exit flow/picture.tcl > $(@:.png=_picture.log) 2>&1
 	magick $(@:.png=_full.png) -resize 560x -colors 32 $@
 
