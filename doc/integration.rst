@@ -239,9 +239,9 @@ VSS    6       9    29.0 to 204.0, 35 apart          as VDD
 ====== ======= ==== ================================ =====================
 
 The pitch of 35 um on each rail serves the level grid's density of about
-2 W/mm2. The whole sign-off of runs 025 and 026 read a static drop of
-2.20% of the supply in the base outline and 2.22% in the reduced one,
-against the slice's share of 3%. The VDD
+2 W/mm2. The whole sign-off of release 1.0 (runs 037 and 038) read a
+static drop of 2.19% of the supply in each outline, against the slice's
+share of 3%. The VDD
 column at 221.5 um lies in the east strip that the reduced outline gives
 up. The reduced outline is fed by the other six VDD and six VSS columns at
 the same positions, listed in ``flow/cob_slice_reduced.bumps.toml``.
@@ -322,8 +322,10 @@ File                                   Contents                                 
 ====================================== ========================================== ============== ====================
 
 The manifest names the commit that the package was built from, with
-``-dirty`` added when tracked files differ from it. The figures in this
-section were measured on the routed databases of the release run.
+``-dirty`` added when tracked files differ from it. The release 1.0
+packages were built from commit ad58f2a. The pins, layers and
+obstructions described in this section were read on the routed databases
+of runs 025 and 026, whose pins, outline and grid release 1.0 keeps.
 
 7.2 Corners and modes
 ---------------------
@@ -353,8 +355,8 @@ the register at each corner through the sign-off command's helper, which
 they source from its installation, and they read only where that command
 is installed.
 
-The two forms time the block alike. In the release run, each outline was
-timed in the router on its routed database with the package's parasitics
+The two forms time the block alike. On the layouts of runs 025 and 026,
+each outline was timed in the router on its routed database with the package's parasitics
 under each form, at the slow and fast corners and in both modes. The
 worst setup and hold slack agreed within 2.5 ps and the slack of each
 port path checked within 5 ps, the difference coming mostly from the
@@ -422,13 +424,29 @@ adds its own. The cell's area is the die's, as in the abstract.
 The setup and hold arcs of the inputs carry the block's derates, 5% on
 cells and nets and 10% on the memories. The delay arcs, which are the
 clock-to-output arcs and the clock tree arcs of ``clk`` and ``ctl_clk``,
-are nominal, so the chip derates them as its own cells. At the slow
-corner of the release run, the base model's clock-to-output of
-``rpt_data[7]`` is 436 ps against 457 ps in the block's own timing with
-its derates and 436 ps without them, and the setup arc of
-``ord_data[5]`` equals the derated block's to 0.01 ps. Both were
-measured in the router on the routed database with the package's
-parasitics, with port delays of zero from the clock port.
+are nominal, so the chip derates them as its own cells. The figures
+below were measured on the layouts of release 1.0 (commit ad58f2a, the
+release run), each in the router on its routed database with the
+package's parasitics. Port delays were zero from the clock port, the
+output carried the constraints' 10 fF load, and each figure is that of
+the worse edge.
+
+================================== ========================== ============ ============
+Figure                             Timing                     Base         Reduced
+================================== ========================== ============ ============
+Clock-to-output of ``rpt_data[7]`` Slow model                 511.2 ps     578.7 ps
+Clock-to-output of ``rpt_data[7]`` Block with derates, SS     536.1 ps     607.2 ps
+Clock-to-output of ``rpt_data[7]`` Block without derates, SS  510.6 ps     578.3 ps
+Clock-to-output of ``rpt_data[7]`` Fast model                 289.8 ps     338.6 ps
+Clock-to-output of ``rpt_data[7]`` Block without derates, FF  289.6 ps     338.4 ps
+Setup arc of ``ord_data[5]``       Slow model                 -120.14 ps   -178.21 ps
+Setup arc of ``ord_data[5]``       Block with derates, SS     -120.14 ps   -178.21 ps
+================================== ========================== ============ ============
+
+Each model's clock-to-output lies within 1 ps of the block's timing
+without derates, the difference coming from interpolation in the
+model's load table, and its setup arc equals the derated block's to
+0.01 ps.
 
 Clock-to-output arcs include the clock tree's insertion delay. The early
 arcs stand in the timing groups with an ``sdf_cond``, so a timer that
@@ -458,23 +476,27 @@ fails the target unless each of the following holds:
 8. Closure
 ==========
 
-Both outlines were signed off by the whole sign-off of runs 025 and 026
-(record ``runs/013-hold-margin.rst``), on the RTL frozen at commit c3a3be7
-and flow commit ff70116. The figures below come from that run and from
-the project's own scripts in it.
+Release 1.0 of both outlines was signed off from a fresh clone of commit
+ad58f2a, with an empty build folder and the installed tools, by ``make
+test``, ``make signoff`` with ``--record`` (runs 037 and 038) and the
+sign-off under the release bars (runs 039 and 040). The record is
+``runs/015-release.rst``. The RTL is the one frozen at commit c3a3be7.
+The figures below come from runs 037 and 038 and from the project's own
+scripts in that run.
 
 8.1 Threshold voltage mix
 -------------------------
 
 The mix of each routed layout is given below. Fill, decap and tap cells
 are not counted. Synthesis and repair use LVT and SLVT cells only, and
-the specification allows at most 28% SLVT.
+the specification allows at most 28% SLVT. The clock tree and all hold
+cells but one are LVT.
 
 ======= =============== ================ ==============
 Outline Standard cells  LVT              SLVT
 ======= =============== ================ ==============
-Base    89,022          86,852 (97.6%)   2,170 (2.4%)
-Reduced 93,205          90,956 (97.6%)   2,249 (2.4%)
+Base    83,093          80,229 (96.6%)   2,864 (3.4%)
+Reduced 86,731          82,038 (94.6%)   4,693 (5.4%)
 ======= =============== ================ ==============
 
 8.2 Margins
@@ -485,28 +507,97 @@ The margins that the chip inherits are listed below.
 ============================== ============= ============= =============
 Figure                         Base          Reduced       Limit
 ============================== ============= ============= =============
-Setup slack, SS                +70.1 ps      +60.7 ps      0
-Hold slack, FF                 +13.2 ps      +13.6 ps      0
-Port register skew, SS         12.7 ps       13.5 ps       42.6 ps
-Static drop                    2.20%         2.22%         3%
+Setup slack, SS                +33.4 ps      +40.6 ps      0
+Hold slack, FF                 +15.4 ps      +12.7 ps      0
+Port register skew             12.8 ps       11.1 ps       42.6 ps
+Static drop                    2.19%         2.19%         3%
+Power over the workload        217.7 mW      218.2 mW      not limited
 Throughput                     1.994 cycles  1.994 cycles  2.0 cycles
 First report                   15 cycles     15 cycles     15 cycles
 ============================== ============= ============= =============
 
-8.3 Open risks
+The power is an estimate, because 178 mW of it are the memories' figures
+of the specification. The throughput and latency are the bench's, on the
+RTL.
+
+8.3 Clock tree
 --------------
 
-- The memories have typical-only timing views, which the block's timing
-  derates by 10%, and no power view beyond the specification's figures.
+The chip balances its own tree against the block's insertion delay at the
+``clk`` pin, and the figure to balance to is the mean insertion delay at
+the registers, 354 ps at SS in the base outline and 433 ps in the reduced
+one. The timing models' clock tree arcs start at the memories' clock
+pins, which lead the registers, so the least arc lies near the memories'
+insertion delay and is not the target. The figures below were read on the routed databases by
+``make clock-report`` in runs 037 and 038, with rising-edge arrivals
+midway between early and late. The memories' clock pins lead the
+registers on purpose (specification, section 10.1).
+
+=============================================== =============== ===============
+Figure                                          Base, SS / FF   Reduced, SS / FF
+=============================================== =============== ===============
+Insertion delay at registers, least             344.8 / 199.7   424.2 / 256.5
+Insertion delay at registers, greatest          364.3 / 224.8   443.5 / 276.1
+Insertion delay at registers, mean              354.2 / 212.6   433.4 / 267.2
+Insertion delay at memories, mean               298.3 / 180.2   378.5 / 230.5
+Skew over registers                             19.6 / 25.1     19.3 / 19.6
+Memories ahead of capture registers             46.1 to 70.6 /  43.4 to 65.2 /
+                                                24.5 to 46.6    25.1 to 50.1
+Port registers, greatest from the mean          10.1 / 11.5     9.2 / 10.7
+Largest slew at register and memory pins        38.9 / 27.1     39.8 / 29.2
+``ctl_clk`` insertion delay, mean               120.7 / 70.6    99.1 / 56.8
+Tree buffers of ``clk``, and depth              812, 7 to 10    629, 9 to 13
+=============================================== =============== ===============
+
+The reduced outline's tree is built again after the outline change and is
+deeper, so its insertion delay is about 80 ps longer than the base's at SS.
+The chip must balance each outline to its own figure. The timing models
+include the insertion delay in their clock-to-output arcs (section 7.5).
+
+8.4 Hold cells
+--------------
+
+Hold is repaired to 16 ps in every stage, and once more on the extracted
+routes. The hold cells of each layout, from ``make hold-report``, are
+given below by the class of endpoint that they serve.
+
+=================================== ============ ============
+Class                               Base         Reduced
+=================================== ============ ============
+Scan input in shift                 2,867        5,278
+Port input                          349          824
+Memory input                        221          238
+Register to register                855          1,029
+Other and mixed                     53           80
+Total                               4,345        7,449
+Cell area (um2)                     269.2        459.5
+=================================== ============ ============
+
+Before the memories were clocked ahead and the delay cells were used
+(runs 025 and 026), the base held 10,226 hold cells and the reduced
+outline 13,488 (record 014).
+
+8.5 Open risks
+--------------
+
+- The memories have typical-only timing views, whose delays the block's
+  timing derates by 10%, and no power view beyond the specification's
+  figures. Their setup and hold checks are timed at the library's 50 ps
+  without that derate (design review, finding K1).
   Every memory path, the power and the static drop are estimates until
   the memory compiler's corner views are read.
-- Hold is repaired to 16 ps and signed off at about 13 ps at FF. The
-  chip's own input slews and clock arrival can read hold inside the block
-  a few picoseconds worse than the block's timing does, so hold at the
-  block's ports should be checked in the chip's flat timing with the
-  routed netlist and SPEF.
-- The timing models carry the block's 5% derates and the memories' 10%
-  derate. The chip must not derate the model arcs again.
+- Hold is signed off at 15.4 ps (base) and 12.7 ps (reduced) at FF. The chip's own input slews
+  and clock arrival can read hold inside the block a few picoseconds
+  worse than the block's timing does, so hold at the block's ports should
+  be checked in the chip's flat timing with the routed netlist and SPEF.
+- The setup and hold arcs of the timing models carry the block's 5%
+  derates and the memories' 10% derate, but the clock-to-output and clock
+  tree arcs are nominal, so the chip derates those arcs as its own cells
+  (section 7.5).
+- The clock insertion delay differs by about 80 ps between the outlines,
+  and the memories' clock pins lead the registers by 25 to 70 ps. A chip
+  that times the block flat sees the same lead; one that replaces the
+  block's tree must keep it, or the memory inputs lose their hold margin.
 - The kit has one set of extraction rules, so the slow and fast corners
   use the same parasitics.
 - The kit has no DRC deck beyond the flow's rules and no LVS deck. The
@@ -518,10 +609,10 @@ First report                   15 cycles     15 cycles     15 cycles
   breaks a requirement.
 - The scan chains were shifted in simulation only. No test patterns were
   generated.
-- Two mutants of the sign-off's draw survive. One is proved equivalent.
-  The other needs a crossed book, which the matching never leaves, but
-  that invariant was checked only in simulation (verification notes,
-  section 4).
+- Two mutants of the sign-off's draw survive. Mutant 7 is proved
+  equivalent by ``make proofs``. Mutant 104 needs a crossed book, which
+  the matching never leaves. That was not proved, but every bench run on
+  RTL and netlists now fails on a crossed book (verification notes,
+  section 4.4).
 - The reduced outline depends on the neighbouring publisher's new outline,
   which is still under that team's review, so both outlines are delivered.
-

@@ -60,4 +60,6 @@ Run  Commit  Stage        WNS      TNS      Hold     Overflow DRC   Area     Rec
 036  ad58f2a Route        32.5     0        16.0     0        0     -        014-hold-cost.rst
 037  ad58f2a Sign-off     33.4     0        15.4     -        0     12404    015-release.rst
 038  ad58f2a Sign-off     40.6     0        12.7     -        0     12594    015-release.rst
+039  ad58f2a Release      33.4     0        15.4     -        0     12404    015-release.rst
+040  ad58f2a Release      40.6     0        12.7     -        0     12594    015-release.rst
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================

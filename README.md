@@ -7,47 +7,59 @@ its book through a hashed directory of 256 signatures, and matches it by price
 and time against the opposite side of that book. Fills and acknowledgements
 leave on a 128-bit report link, and changes of each book's best level on a
 64-bit top-of-book link. The block is built flat in ASAP7 at 1.175 GHz
-(0.851 ns), with about 72,000 cells and 23 SRAM macros, and is taken from RTL
+(0.851 ns), with about 72,000 logic cells and 23 SRAM macros, and is taken from RTL
 to GDS in two outlines: the base, and one reduced by an 8% east strip.
 
-![Placed layout of the base outline](runs/009-freeze-placed.png)
+![Routed layout of the base outline, release 1.0](runs/015-release-base.png)
 
-## Targets and results
+## Release 1.0
 
-The table gives each target of the specification against the figures
-measured on the base outline and on the reduced outline by the whole
-sign-off recorded in `runs/013-hold-margin.rst` (runs 025 and 026 of the
-runs table, `make signoff` at flow commit ff70116), on the RTL frozen at
-commit c3a3be7.
+Release 1.0 is commit ad58f2a. Its figures come from one run on a fresh
+clone of that commit with an empty build folder: `make test`, then
+`make signoff SIGNOFF_FLAGS=--record` (runs 037 and 038), then the
+sign-off of each outline under the release bars (runs 039 and 040). The
+record is `runs/015-release.rst`. The RTL is frozen at commit c3a3be7,
+with the west pin order recorded in `flow/cob_slice.pin_order`.
 
 | Target | Limit | Base | Reduced |
 |---|---|---|---|
-| Clock `clk`, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 0.851 ns, slack at least 0 | setup +70.1 ps | setup +60.7 ps |
-| Hold, SS and FF, 8 ps uncertainty | slack at least 0 | +13.2 ps (FF) | +13.6 ps (FF) |
-| Skew of the port registers | at most 5% of the period (42.6 ps) | 12.7 ps | 13.5 ps |
+| Clock `clk`, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 0.851 ns, slack at least 0 | setup +33.4 ps | setup +40.6 ps |
+| Hold, SS and FF, 8 ps uncertainty | slack at least 0 | +15.4 ps (FF) | +12.7 ps (FF) |
+| Skew of the port registers | at most 5% of the period (42.6 ps) | 12.8 ps | 11.1 ps |
 | Throughput | at most 2.0 cycles per order | 1.994 | 1.994 |
 | First report on an idle slice | at most 15 cycles | 15 | 15 |
-| Size | about 80,000 cells (160,000 at most) | 72,053 logic cells, `LEVELS` = 16 | 72,053 |
-| SLVT share | at most 28% of cells | 2.4% | 2.4% |
-| Static IR drop | at most 3% a rail | 2.20% | 2.22% |
-| Utilization of the reduced outline | 58% | 53.2% of the base core | 58.15% routed, 57.9% placed |
-| DRC and LVS | clean | no marker outside the stock rules, LVS clean | same |
+| Size | about 80,000 cells (160,000 at most) | 72,053 logic cells, 83,093 placed, `LEVELS` = 16 | 72,053 logic, 86,731 placed |
+| SLVT share | at most 28% of cells | 3.4% | 5.4% |
+| Static IR drop | at most 3% a rail | 2.19% | 2.19% |
+| Outline | 232.956 x 348.570 um, and 8% less in width | 81,201 um2 | 74,708 um2 |
+| Utilization of the reduced outline | 58% | 52.4% of the base core | 57.2% routed, 57.0% placed |
+| DRC and LVS | clean | no marker outside the stock cells' own, LVS clean | same |
 | Router violations | none | 0 | 0 |
 | Pins and memories kept at the outline change | unchanged, east pins with the edge | | 537 pins kept, 34 moved, 23 memories kept |
 | Mutants | 85% of 30, 70% of 20 | 96.7%, 95% | 96.7%, 95% |
 | Coverage | 90% of lines and branches | 100%, 99.6% | 100%, 99.6% |
-| Power over the workload | not limited | 218.0 mW, 178.2 mW of it in memories (estimate) | 218.4 mW (estimate) |
+| Power over the workload | not limited | 217.7 mW, 178.2 mW of it in memories (estimate) | 218.2 mW (estimate) |
+| Clock insertion delay, mean at registers | not limited | 354 ps SS, 213 ps FF | 433 ps SS, 267 ps FF |
 
-**Status.** Both outlines are signed off: runs 025 and 026 gave SIGNOFF PASS for
-`cob_slice` and `cob_slice_reduced`, and the project's own scripts passed
-13 of 13. The RTL is frozen at commit c3a3be7, with the west pin order
-recorded in `flow/cob_slice.pin_order` and the base outline of 232.956 by
-348.570 um derived in section 9.1 of the specification. The reduced
-outline is 214.326 um wide. The hand-off views of each outline (GDS, LEF,
-Liberty at three corners, netlist, SPEF and SDC) are built by `make views`
-and `make views-reduced` and listed in section 7 of the integration notes,
-with the closure note in section 8. Memory timing, power and drop figures
-rest on the memories' typical-only views and are estimates.
+**Closed.** Both outlines give SIGNOFF PASS in the whole sign-off and
+under the release bars, and the project's own scripts pass 17 of 17
+(utilization, SLVT share, pin sides and order, memory orientation and
+keep-outs, routing layers, the outline change, scan shift through every
+chain, four-state reset runs, equivalence of each routed netlist, and the
+clock and hold reports). `signoff/pending` is empty. The hand-off package
+of each outline (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the
+constraints of both modes, the pin order and the bump feed points) is
+built by `make views` and `make views-reduced` and listed in section 7 of
+the integration notes, with the closure note in section 8.
+
+**Open.** Memory timing, power and drop rest on the memories' typical-only
+views and are estimates. The first report leaves exactly at its 15-cycle
+bound. No test patterns were generated. Mutant 104 survives on the
+reasoning that no book is ever crossed, which every bench run now checks
+but nothing proves. The reduced outline's utilization is 57.2%, under the
+58% that it was derived for, because the hold cells fell after the
+freeze. The other risks are listed in section 8.5 of the integration
+notes.
 
 ## Layout of the repository
 
@@ -81,6 +93,15 @@ pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make reduced` | The reduced outline, placed and routed again from the base's database after its clock tree |
 | `make views`, `make views-reduced` | Hand-off views of each outline, written from its routed database and checked |
 | `make signoff` | Rebuilds both outlines and their views from a clean checkout and runs the whole sign-off of each and the project's scripts |
+| `make proofs` | The equivalence proofs of the two surviving mutants and the crossed-book fault run (outside CI) |
+| `make worst-paths` | The worst setup and hold endpoints of both outlines' last sign-off, after `make signoff` |
+| `make picture-final` | A picture of the routed base layout (`OUTLINE=reduced` for the other) |
+
+To rebuild release 1.0 from nothing, clone the repository, check out
+commit ad58f2a, and run `make test` and then `make signoff`. The release
+bars are then applied with `signoff run signoff/cob_slice.toml --release`
+and `signoff run signoff/cob_slice_reduced.toml --release`. On 15 cores
+with the default 8 threads the whole sequence took about 2.5 hours.
 
 The build folder `build/` holds every generated result and is not committed.
 Open items stand in `signoff/pending`, each with its figure.
