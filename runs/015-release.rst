@@ -81,6 +81,22 @@ pins with the edge. The reduced outline's utilization fell under the 58%
 that the outline was derived for, because it lost 6,474 cells, most of
 them hold cells. Its placed utilization is 57.0% in the project's script.
 
+The clock tree's figures from ``make clock-report`` are compared below,
+on the routed databases of runs 025 and 026 and of this run, at SS with
+FF after the slash.
+
+==================================== ============= ============= ============= =============
+Figure (ps)                          Base 025      Base 037      Reduced 026   Reduced 038
+==================================== ============= ============= ============= =============
+Insertion delay at registers, mean   321.7 / 191.5 354.2 / 212.6 266.3 / 168.7 433.4 / 267.2
+Insertion delay at memories, mean    322.9 / 191.2 298.3 / 180.2 269.0 / 172.9 378.5 / 230.5
+Capture after memories, SS          -14.2 to 34.6 46.1 to 70.6  -17.3 to 17.3 43.4 to 65.2
+Skew over registers                  42.0 / 33.5   19.6 / 25.1   29.5 / 21.8   19.3 / 19.6
+Port registers from the mean         13.2 / 6.7    10.1 / 11.5   14.9 / 11.2   9.2 / 10.7
+Largest slew at sink pins            34.3 / 24.9   38.9 / 27.1   34.2 / 23.6   39.8 / 29.2
+Tree buffers, depth                  928, 7 to 8   812, 7 to 10  807, 6 to 7   629, 9 to 13
+==================================== ============= ============= ============= =============
+
 Setup slack fell by 37 ps in the base and 20 ps in the reduced outline,
 for the reasons given in record 014. The SLVT share rose because setup
 repair had less slack to work with, and it stays far under its limit.
