@@ -90,7 +90,7 @@ Figure (ps)                          Base 025      Base 037      Reduced 026   R
 ==================================== ============= ============= ============= =============
 Insertion delay at registers, mean   321.7 / 191.5 354.2 / 212.6 266.3 / 168.7 433.4 / 267.2
 Insertion delay at memories, mean    322.9 / 191.2 298.3 / 180.2 269.0 / 172.9 378.5 / 230.5
-Capture after memories, SS          -14.2 to 34.6 46.1 to 70.6  -17.3 to 17.3 43.4 to 65.2
+Capture after memories, SS           -14.2 to 34.6 46.1 to 70.6  -17.3 to 17.3 43.4 to 65.2
 Skew over registers                  42.0 / 33.5   19.6 / 25.1   29.5 / 21.8   19.3 / 19.6
 Port registers from the mean         13.2 / 6.7    10.1 / 11.5   14.9 / 11.2   9.2 / 10.7
 Largest slew at sink pins            34.3 / 24.9   38.9 / 27.1   34.2 / 23.6   39.8 / 29.2
