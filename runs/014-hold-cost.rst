@@ -107,10 +107,9 @@ detailed routing, took hold back to 16.0 ps with 143 more cells, in 23 s.
 
 Setup lost about 35 ps in the base. The latency on the memories' pins
 stops the tree builder from spending skew of its own on setup, as its
-log says,
-and the longer tree costs more derate. The worst paths are now register
-to register in the level engine, and the slack stays above the 25 ps
-uncertainty.
+log says, and the longer tree costs more derate. The worst paths are now
+register to register in the level engine, and the slack stays above the
+25 ps uncertainty.
 
 The scan chains were also tried in a new order, each leaf's flops from the
 farthest from its buffer to the nearest, so that each hop would run from
