@@ -106,6 +106,7 @@ routed wires, was reviewed in the same way after the release run, from
 the requirements, the plan and the run records. No case found makes a
 path fail. The findings below stand for release 1.0 as it was signed
 off, and those without a fix in place are open items of the next change.
+The fix of K5 came after the release and changes no layout.
 
 ===== ============================================ ======== ========================================== ============================================
 ID    Failing case                                 Severity Fix                                        Covered by
@@ -127,9 +128,9 @@ K3    The integration notes named no balance       Minor    Section 8.3 names th
 K4    On plain OpenROAD the memories' latency of   Minor    Open. The latency is to move into the      CI and the release run, which use the hooks
       -60 ps stays on the pins, which are then              hooks beside the option, or be removed
       timed as ideal clocks                                 after the tree
-K5    The router violations that CI reads are      Minor    Open. The report is to be written again    Sign-off routing check (no violation in
-      written before the repair on the extracted            after the repair                           runs 037 and 038)
-      routes changes cells and wires
+K5    The router violations that CI reads are      Minor    ``make route-check`` also runs the         ``route-check`` on the release layouts (no
+      written before the repair on the extracted            router's design-rule check on the final    violation), seen failing on a report with
+      routes changes cells and wires                        routes and fails on any violation          one violation, sign-off routing check
 K6    Section 10.1 gave sign-off's bound on the    Minor    Section 10.1 gives 30 ps as the tree's own Sign-off port skew, 12.8 and 11.1 ps
       port registers as 30 ps, where sign-off               bound under sign-off's 42.6 ps
       allows 5% of the period (42.6 ps)

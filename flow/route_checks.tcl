@@ -48,6 +48,11 @@ foreach net [$block getNets] {
     }
 }
 
+# Design rules of the final routes, which the repair on the extracted
+# wires changed after the router's own report was written
+file delete -force $reports/final_drc.rpt
+drt::check_drc -output_file $reports/final_drc.rpt
+
 set out [open $reports/checks.rpt w]
 puts $out "placement_legal $placement_ok"
 puts $out "macros_unplaced $macros_unplaced"

@@ -51,11 +51,18 @@ def main():
         if found[name] != value:
             misses.append((f"route_{name}", f"{name} is {found[name]}, needs {value}"))
 
-    # Router violations and antennas
+    # Router violations, as detailed routing left them and on the final
+    # routes after the repair on the extracted wires
     drc = [line for line in (route / "route_drc.rpt").read_text().splitlines() if line.strip()]
     figures["router_violation_lines"] = len(drc)
     if drc:
         misses.append(("route_drc", f"the router's report holds {len(drc)} lines of violations"))
+    final_drc = [line for line in (checks / "final_drc.rpt").read_text().splitlines() if line.strip()]
+    figures["final_violation_lines"] = len(final_drc)
+    if final_drc:
+        misses.append(("route_final_drc", f"the final routes' check holds {len(final_drc)} lines of violations"))
+
+    # Antennas
     log = (route / "5_route.log").read_text(errors="replace")
     antenna = re.findall(r"ANT-0002\] Found (\d+) net violations", log)
     if not antenna:

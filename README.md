@@ -19,8 +19,8 @@ clone of that commit with an empty build folder: `make test`, then
 `make signoff SIGNOFF_FLAGS=--record` (runs 037 and 038), then the
 sign-off of each outline under the release bars (runs 039 and 040). The
 record is `runs/015-release.rst`. The commits after ad58f2a change only
-documents, run records and a picture target, not what the layouts are
-built from. The RTL is frozen at commit c3a3be7, with the west pin order
+documents, run records, a picture target and the routed-layout check,
+not what the layouts are built from. The RTL is frozen at commit c3a3be7, with the west pin order
 recorded in `flow/cob_slice.pin_order`.
 
 | Target | Limit | Base | Reduced |
@@ -60,7 +60,7 @@ bound. No test patterns were generated. Mutant 104 survives on the
 reasoning that no book is ever crossed, which every bench run now checks
 but nothing proves. The reduced outline's utilization is 57.2%, under the
 58% that it was derived for, because the hold cells fell after the
-freeze. The review of the clock plan left four minor findings open
+freeze. The review of the clock plan left three minor findings open
 (design review, section 4), among them the memories' setup and hold
 checks, which are timed without the 10% derate of their delays. The
 other risks are listed in section 8.5 of the integration notes.
