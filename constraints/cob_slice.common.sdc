@@ -15,6 +15,12 @@ set_timing_derate -late  1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 
+# Their setup and hold times come from the same typical view, so both are
+# lengthened by the same 10%. A check derate above 1 makes setup and hold
+# at the memory pins harder, early for hold and late for setup.
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram*]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram*]
+
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_inputs]

@@ -737,8 +737,10 @@ Every path is planned against 0.851 ns less 25 ps of setup uncertainty and
 5% OCV, at SS, 0.63 V and 100 C. Hold is checked at SS and FF with 8 ps of
 uncertainty. The macros have only a typical view, which sign-off derates by
 10%, so their clock-to-output is budgeted at 240 ps and their input setup
-at 55 ps. These macro figures are estimates. Every macro input also has a
-50 ps hold check, and its hold buffers go on the register side of any
+at 55 ps. The constraints derate the macros' setup and hold checks by the
+same 10% as their delays, since both come from that view. These macro
+figures are estimates. Every macro input also has a 50 ps hold check in
+the library, timed as 55 ps, and its hold buffers go on the register side of any
 address multiplexer.
 
 The clock enters on the south edge, and section 10.1 gives the plan of
@@ -794,8 +796,8 @@ Reduced outline         Tree taken out and built again to the same plan after
                         the cells are placed in the smaller core
 ======================= =====================================================
 
-Every memory input has a 50 ps hold check, while a memory's data leaves
-240 ps after its edge. With the memories' clock pins placed with the
+Every memory input has a 50 ps hold check (55 ps derated), while a
+memory's data leaves 240 ps after its edge. With the memories' clock pins placed with the
 registers, 3,295 hold cells stood in front of the memory inputs alone
 (run record 014). The pins are therefore clocked ahead of the registers
 that launch into them and capture from them. A register's path into a
