@@ -102,10 +102,19 @@ pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make picture-final` | A picture of the routed base layout (`OUTLINE=reduced` for the other) |
 
 To rebuild release 1.0 from nothing, clone the repository, check out
-commit ad58f2a, and run `make test` and then `make signoff`. The release
+commit 1907272, and run `make test` and then `make signoff`. The release
 bars are then applied with `signoff run signoff/cob_slice.toml --release`
 and `signoff run signoff/cob_slice_reduced.toml --release`. On 15 cores
 with the default 8 threads the whole sequence took about 2.5 hours.
+Commit ad58f2a itself builds the same layouts, but its `runs/signoff.csv`
+still holds runs 025 and 026, so a plain `make signoff` there ends in
+SIGNOFF FAIL on the record check alone (cell area 12,404 against 12,998
+um2 and setup slack 33.4 against 70.1 ps in the base, 12,594 against
+13,312 um2 and 40.6 against 60.7 ps in the reduced outline). The record of
+runs 037 and 038 was first committed at 1907272, whose other changes from
+ad58f2a are documents, run records and a picture target. A whole
+`make signoff` from 1907272 was not run as such: its record holds the
+figures that the release run of ad58f2a gave.
 
 The build folder `build/` holds every generated result and is not committed.
 Open items stand in `signoff/pending`, each with its figure.
