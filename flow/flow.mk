@@ -12,7 +12,7 @@ SDC_FILES   := $(FUNC_SDC) constraints/cob_slice.common.sdc
 FLOW_COMMON = flow/settings.tcl flow/libraries.tcl $(FLOW_HOOKS)
 
 .PHONY: floorplan scan place cts route final reduced picture picture-final check-floorplan check-outline bumps bumps-reduced pin-order \
-        early clock-report hold-report FORCE
+        early clock-report hold-report tree-paths FORCE
 
 # $(call content_stamp,FILE,INPUTS,WORDS): FILE holds the hashes of the
 # inputs' contents and the words, and is rewritten only when they change,
@@ -201,3 +201,14 @@ hold-report: $(HOLD_REPORT_DB) flow/hold_report.tcl $(FLOW_COMMON) $(SDC_FILES) 
 early: $(PNR_DIR)/3_place/place.odb
 	signoff run signoff/cob_slice.toml --early $(PNR_DIR)/3_place/place.def \
 	    --out $(BUILD)/signoff/early
+
+# Clock tree levels, fanouts and deepest path, and scan neighbours by tree
+# leaf, of the routed layout
+TREE_DIR ?= $(PNR_DIR)/6_checks/tree
+
+tree-paths: $(PNR_DIR)/5_route/route.odb flow/tree_paths.tcl scripts/scan_leaves.py
+	@mkdir -p $(TREE_DIR)
+	FLOW_IN=$(PNR_DIR)/5_route/route.odb FLOW_OUT=$(TREE_DIR) $(PNR_RUN) flow/tree_paths.tcl \
+	    > $(TREE_DIR)/tree.log 2>&1 || (tail -20 $(TREE_DIR)/tree.log; exit 1)
+	$(PYTHON) scripts/scan_leaves.py $(PNR_DIR)/5_route/route.def > $(TREE_DIR)/scan_leaves.rpt
+	@cat $(TREE_DIR)/tree_paths.rpt $(TREE_DIR)/scan_leaves.rpt
