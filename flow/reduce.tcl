@@ -25,6 +25,17 @@ set_wire_rc -clock -layer M5
 
 set block  [ord::get_db_block]
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# The base stitched its chains so that neighbours share a leaf of its
+# tree. Each register's leaf net is noted here, before the tree goes.
+set base_leaf [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+        dict lappend base_leaf [$net getName] [$inst getName]
+    }
+}
 set reduced_width [expr {$die_width - $strip_width}]
 
 # ============================================================================
@@ -95,6 +106,19 @@ detailed_placement
 #  Clock tree
 # ============================================================================
 
+# The base's hold cells were sized for the base's tree, which is built
+# again below, and repair never takes a cell out. They are removed first,
+# so that hold repair starts from the frozen logic alone (run record 016).
+set hold_cells_of_base {}
+foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+        lappend hold_cells_of_base [$inst getName]
+    }
+}
+if {[llength $hold_cells_of_base]} {
+    remove_buffers [get_cells $hold_cells_of_base]
+}
+
 # The base's tree, kept through placement, left the port registers 52.8 ps
 # apart at SS (run 010), so it is taken out and built again for the cells'
 # new places. Each tree buffer's loads go back onto its input net.
@@ -114,7 +138,50 @@ foreach inst [$block getInsts] {
 unset ::clock_tree_built
 read_sdc $::env(FLOW_SDC)
 set_clock_latency -$macro_clock_lead [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
-clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_tree_cells -apply_ndr half {*}$clock_tree_options
+# Leaves of at most 20 registers, the size of the base's leaves, so that
+# a base leaf's registers fit one new leaf.
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_tree_cells -apply_ndr half {*}$clock_tree_options \
+    -sink_clustering_size 20
+
+# The new tree clusters the registers afresh and parts chain neighbours
+# that shared a leaf in the base, which costs hold cells at their scan
+# inputs. The registers of each base leaf join the new leaf that holds
+# most of them, where its buffer is within 25 um and drives fewer than 64
+# pins, and no leaf is left without a register (run record 016).
+set leaf_reach    25.0
+set leaf_fanout   64
+foreach {old_leaf members} $base_leaf {
+    set counts [dict create]
+    foreach name $members {
+        dict incr counts [[[[$block findInst $name] findITerm CLK] getNet] getName]
+    }
+    if {[dict size $counts] < 2} continue
+    set target ""
+    set most   0
+    dict for {net count} $counts {
+        if {$count > $most} {
+            set most   $count
+            set target $net
+        }
+    }
+    set net    [$block findNet $target]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    foreach name $members {
+        set inst  [$block findInst $name]
+        set clock [$inst findITerm CLK]
+        if {[[$clock getNet] getName] eq $target} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $micron}]
+        if {$distance > $leaf_reach || $loads >= $leaf_fanout} continue
+        if {[llength [[$clock getNet] getITerms]] <= 2} continue
+        $clock disconnect
+        $clock connect $net
+        incr loads
+    }
+}
 
 # Port budgets count from the new tree's mean arrival.
 set ::clock_tree_built 1
