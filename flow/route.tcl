@@ -38,6 +38,16 @@ detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64
 # routes cost up to 11 ps of hold slack against the global routes' estimate.
 if {[llength [info commands repair_routed]]} {
     repair_routed
+
+    # The port budgets were read on placement parasitics, and sign-off
+    # finds the register at the clock's mean arrival on the routed wires,
+    # which can move a port's hold check by several picoseconds (run
+    # record 016). They are read again on the extracted routes, and the
+    # repair runs once more against them.
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    repair_routed
 }
 
 # Fill
