@@ -16,8 +16,10 @@ record of each run that decided something is the file named in the last
 column. Runs 015, 016, 018, 020, 022, 024, 026 and the even runs from 028
 on are of the reduced outline, all others of the base. Runs 027 to 036 are
 trials in a separate checkout, with changes on top of the commit named
-(record 014). The RTL was frozen at commit c3a3be7 before run 013, and the base
-outline with it.
+(record 014). Of runs 041 to 055, runs 041, 047 and 048 are of the base
+and the others of the reduced outline, and runs 043 to 047, 049 and 051 are
+trials in a separate checkout (record 016). The RTL was frozen at commit
+c3a3be7 before run 013, and the base outline with it.
 
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================
 Run  Commit  Stage        WNS      TNS      Hold     Overflow DRC   Area     Record
@@ -62,4 +64,19 @@ Run  Commit  Stage        WNS      TNS      Hold     Overflow DRC   Area     Rec
 038  ad58f2a Sign-off     40.6     0        12.7     -        0     12594    015-release.rst
 039  ad58f2a Release      33.4     0        15.4     -        0     12404    015-release.rst
 040  ad58f2a Release      40.6     0        12.7     -        0     12594    015-release.rst
+041  f948d54 Route        24.8     0        16.0     -        0     -        016-reduced-tree.rst
+042  f948d54 Route        30.0     0        17.9     -        0     -        016-reduced-tree.rst
+043  f948d54 Route        34.9     0        16.0     -        0     -        016-reduced-tree.rst
+044  f948d54 Route        41.0     0        16.0     -        0     -        016-reduced-tree.rst
+045  f948d54 Route        50.1     0        16.0     -        0     -        016-reduced-tree.rst
+046  f948d54 Route        34.1     0        16.0     -        0     -        016-reduced-tree.rst
+047  f948d54 Route        50.8     0        16.0     -        0     -        016-reduced-tree.rst
+048  f948d54 Slack only   38.7     0        13.6     -        -     -        016-reduced-tree.rst
+049  fd59b48 Route        25.8     0        17.5     -        0     -        016-reduced-tree.rst
+050  fd59b48 Route        55.8     0        16.0     -        0     -        016-reduced-tree.rst
+051  fd59b48 Route        42.9     0        17.5     -        0     -        016-reduced-tree.rst
+052  ace8a64 Route        55.8     0        16.0     -        0     -        016-reduced-tree.rst
+053  ace8a64 Slack only   67.3     0        9.2      -        -     -        016-reduced-tree.rst
+054  b3fe4ff Route        55.8     0        16.0     -        0     -        016-reduced-tree.rst
+055  b3fe4ff Slack only   67.3     0        14.8     -        -     -        016-reduced-tree.rst
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================
