@@ -792,8 +792,12 @@ Skew bound              30 ps over the registers, the tree's own bound, under
                         the port registers around the mean arrival
 Memories                Clock pins 60 ps ahead of the registers, set as a
                         latency on the pins that the tree builds as skew
-Reduced outline         Tree taken out and built again to the same plan after
-                        the cells are placed in the smaller core
+Reduced outline         Tree and the base's hold cells taken out after the
+                        cells are placed in the smaller core. The tree is
+                        built again with leaves of at most 20 registers, and
+                        the registers of each base leaf then join the new
+                        leaf that holds most of them, so that scan
+                        neighbours share a leaf again
 ======================= =====================================================
 
 Every memory input has a 50 ps hold check (55 ps derated), while a

@@ -240,8 +240,8 @@ count the port budgets from the register nearest the clock's mean
 arrival, which the routing stage found on placement parasitics, while
 sign-off finds it on the routed wires. ``flow/route.tcl`` now reads the
 constraints again on the extracted routes after the routed repair and
-repairs once more. On the reduced outline the flow then read +13.6 ps on
-that path and added one delay cell (run 054), and sign-off read +14.8 ps
+repairs once more. On the reduced outline the flow then read +13.6 ps of
+worst hold and added one delay cell (run 054), and sign-off read +14.8 ps
 of hold and +67.3 ps of setup (run 055). The base's budgets already held
 at 16 ps, and its layout did not change.
 
