@@ -146,10 +146,12 @@ clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_tree_cells -app
 # The new tree clusters the registers afresh and parts chain neighbours
 # that shared a leaf in the base, which costs hold cells at their scan
 # inputs. The registers of each base leaf join the new leaf that holds
-# most of them, where its buffer is within 25 um and drives fewer than 64
-# pins, and no leaf is left without a register (run record 016).
+# most of them, where its buffer is within 25 um and drives fewer than 32
+# pins, and no leaf is left without a register (run record 016). Leaves
+# past 32 pins took the registers' clock slew to 58 ps at TT, against the
+# 60 ps that sign-off allows.
 set leaf_reach    25.0
-set leaf_fanout   64
+set leaf_fanout   32
 foreach {old_leaf members} $base_leaf {
     set counts [dict create]
     foreach name $members {

@@ -44,7 +44,7 @@ if {[llength [info commands repair_routed]]} {
     # which can move a port's hold check by several picoseconds (run
     # record 016). They are read again on the extracted routes, and the
     # repair runs once more against them.
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
     read_sdc $::env(FLOW_SDC)
     set_propagated_clock [all_clocks]
     repair_routed
