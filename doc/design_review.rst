@@ -106,16 +106,16 @@ routed wires, was reviewed in the same way after the release run, from
 the requirements, the plan and the run records. No case found makes a
 path fail. The findings below stand for release 1.0 as it was signed
 off, and those without a fix in place are open items of the next change.
+K1 was fixed in release 1.1.
 The fix of K5 came after the release and changes no layout.
 
 ===== ============================================ ======== ========================================== ============================================
 ID    Failing case                                 Severity Fix                                        Covered by
 ===== ============================================ ======== ========================================== ============================================
-K1    The plan budgets 55 ps of memory setup, but  Minor    Open. A ``-cell_check`` derate of 10% on   Sign-off timing of runs 037 and 038. A
-      the constraints derate only the memories'             the memories would bring the checks to the timer run with the check derated read the
-      delays. Their setup and hold checks are               plan. The reviewer's run gave +35.7 ps of  figures in the fix column
-      timed at the library's 50 ps                          memory-input setup in the reduced outline
-                                                            and 13.8 ps of memory-input hold
+K1    The plan budgets 55 ps of memory setup, but  Minor    Fixed in release 1.1. The constraints      Sign-off timing of the release 1.1 runs, with
+      the constraints derate only the memories'             derate the memories' checks by 10% early   the memory checks at 55 ps
+      delays. Their setup and hold checks are               and late, and synthesis takes that off
+      timed at the library's 50 ps                          again to keep the frozen netlist
 K2    The table of binding paths had no row for    Minor    Row added to section 10                    ``make worst-paths`` (record 015)
       register to memory input, which loses the
       lead and lies within 0.1 ps of the reduced
@@ -140,3 +140,36 @@ K7    The double spacing of the trunk's rule is    Minor    Listed as unchecked 
       gave about 3,200 memory-input hold cells
       where record 014 gives 3,295
 ===== ============================================ ======== ========================================== ============================================
+
+5. Review of release 1.1
+========================
+
+The changes of release 1.1 (the memories' check derate, the reduced
+outline's tree and hold cells, and the port budgets read again on the
+routed wires) were reviewed in the same way, from the requirements, the
+specification, run record 016 and the routed databases. The first
+finding was made on the layout of run 054 and fixed before the release
+run.
+
+====== ============================================ ======== ========================================== ============================================
+ID     Failing case                                 Severity Fix                                        Covered by
+====== ============================================ ======== ========================================== ============================================
+R11-1  Joining base leaves let a leaf take up to    Serious  A leaf takes joined registers only while   ``make clock-report-reduced``, sign-off
+       64 registers while the tree sized leaves for          it drives fewer than 32 pins (record 016)  clock check of the release runs
+       20. A ``BUFx5`` leaf with 42 registers gave
+       83.3 ps of clock slew at SS and 57.6 ps at
+       TT, against sign-off's 60 ps
+R11-2  Skew over the registers rose to 49.0 ps at   Minor    Follows from R11-1. The tree's own 30 ps   ``make clock-report-reduced``
+       SS, over the tree's own 30 ps bound, from             bound no longer holds after the joins, and
+       the overloaded leaves and the one-register            sign-off bounds only the port registers
+       leaves that the joins leave
+R11-3  The routing stage read the constraints       Minor    The extraction before the second read now  Sign-off hold of the release runs
+       again on the routed repair's working                  uses ``-for_timing``
+       parasitics, not on a full extraction
+R11-4  Integration notes section 8 still gave       Minor    Section 8 rewritten for release 1.1        None
+       release 1.0's hold figures and said the
+       memories' checks were not derated
+R11-5  Record 016 gave 7,449 and 7,249 hold cells   Minor    Both counts explained in record 016; the   None
+       for one layout, and the hold-cell target              targets stand in specification section
+       stood in no document                                  10.1
+====== ============================================ ======== ========================================== ============================================

@@ -800,6 +800,12 @@ Reduced outline         Tree and the base's hold cells taken out after the
                         neighbours share a leaf again
 ======================= =====================================================
 
+The reduced outline's tree is held to the base's, as ``make
+clock-report`` and ``make hold-report`` read them on the routed databases:
+its greatest depth at most the base's, its mean insertion delay at the
+registers at SS at most the base's, and its hold cells at most 10% over
+the base's count.
+
 Every memory input has a 50 ps hold check (55 ps derated), while a
 memory's data leaves 240 ps after its edge. With the memories' clock pins placed with the
 registers, 3,295 hold cells stood in front of the memory inputs alone

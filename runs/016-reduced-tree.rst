@@ -2,9 +2,9 @@
 ..  016-reduced-tree.rst  Why the reduced outline's tree is deeper
 .. ============================================================================
 
-=====================================================
+========================================================
 Run 016: the reduced outline's clock tree and hold cells
-=====================================================
+========================================================
 
 1. Figures of release 1.0
 =========================
@@ -95,7 +95,10 @@ nothing by itself.
 ``flow/reduce.tcl`` starts from the base's database after its clock tree,
 which holds the 2,932 hold cells that the base's tree stage inserted for
 the base's tree. 2,886 of them are still in the reduced outline's routed
-netlist, and repair added 4,363 more on top of them (by instance names).
+netlist, and repair added 4,363 more on top of them. These counts go by
+the ``hold*`` instance names (7,249 in all). The hold report's 7,449 also
+counts the 200 delay cells of other names, such as input buffers that
+hold repair resized.
 They were sized for the base's skews, which the new tree does not keep,
 and repair inserts cells but never takes one out. With every hold cell
 taken out in memory, ``make hold-report`` counted 3,872 scan inputs below
