@@ -1,31 +1,31 @@
 name,figure,value
 cob_slice,bench_cycles_per_order,1.994
 cob_slice,bench_first_report_cycles,15
-cob_slice,cell_area_um2,12404.5
+cob_slice,cell_area_um2,12559.8
 cob_slice,core_area_um2,79950
 cob_slice,die_area_um2,81201.5
 cob_slice,excepted_endpoints,196
 cob_slice,exceptions,12
-cob_slice,hold_slack_ns,0.015426
+cob_slice,hold_slack_ns,0.013607
 cob_slice,max_delays_ns,0.851
 cob_slice,period_ns,0.851
-cob_slice,power_mw,217.707
-cob_slice,setup_slack_ns,0.033365
+cob_slice,power_mw,219.913
+cob_slice,setup_slack_ns,0.038664
 cob_slice,synth_cells,72286
 cob_slice,timed_endpoints,64478
-cob_slice,wire_length_um,1.02056e+06
+cob_slice,wire_length_um,1.01618e+06
 cob_slice_reduced,bench_cycles_per_order,1.994
 cob_slice_reduced,bench_first_report_cycles,15
-cob_slice_reduced,cell_area_um2,12594
+cob_slice_reduced,cell_area_um2,12526.5
 cob_slice_reduced,core_area_um2,73496.4
 cob_slice_reduced,die_area_um2,74707.6
 cob_slice_reduced,excepted_endpoints,196
 cob_slice_reduced,exceptions,12
-cob_slice_reduced,hold_slack_ns,0.012743
+cob_slice_reduced,hold_slack_ns,0.015212
 cob_slice_reduced,max_delays_ns,0.851
 cob_slice_reduced,period_ns,0.851
-cob_slice_reduced,power_mw,218.241
-cob_slice_reduced,setup_slack_ns,0.040648
+cob_slice_reduced,power_mw,218.966
+cob_slice_reduced,setup_slack_ns,0.041474
 cob_slice_reduced,synth_cells,72286
 cob_slice_reduced,timed_endpoints,64478
-cob_slice_reduced,wire_length_um,1.01658e+06
+cob_slice_reduced,wire_length_um,1.01357e+06
