@@ -239,9 +239,9 @@ VSS    6       9    29.0 to 204.0, 35 apart          as VDD
 ====== ======= ==== ================================ =====================
 
 The pitch of 35 um on each rail serves the level grid's density of about
-2 W/mm2. The whole sign-off of release 1.0 (runs 037 and 038) read a
-static drop of 2.19% of the supply in each outline, against the slice's
-share of 3%. The VDD
+2 W/mm2. The whole sign-off of release 1.1 (runs 061 and 062) read a
+static drop of 2.20% of the supply in the base and 2.19% in the reduced
+outline, against the slice's share of 3%. The VDD
 column at 221.5 um lies in the east strip that the reduced outline gives
 up. The reduced outline is fed by the other six VDD and six VSS columns at
 the same positions, listed in ``flow/cob_slice_reduced.bumps.toml``.
@@ -322,8 +322,9 @@ File                                   Contents                                 
 ====================================== ========================================== ============== ====================
 
 The manifest names the commit that the package was built from, with
-``-dirty`` added when tracked files differ from it. The release 1.0
-packages were built from commit ad58f2a. The pins, layers and
+``-dirty`` added when tracked files differ from it. The release 1.1
+packages were built from commit 0bf4cf3, and those of release 1.0 from
+ad58f2a. The pins, layers and
 obstructions described in this section were read on the routed databases
 of runs 025 and 026, whose pins, outline and grid release 1.0 keeps.
 
@@ -427,7 +428,8 @@ clock-to-output arcs and the clock tree arcs of ``clk`` and ``ctl_clk``,
 are nominal, so the chip derates them as its own cells. The figures
 below were measured on the layouts of release 1.0 (commit ad58f2a, the
 release run), each in the router on its routed database with the
-package's parasitics. Port delays were zero from the clock port, the
+package's parasitics. They were not measured again on release 1.1's
+layouts, whose insertion delays differ (section 8.3). Port delays were zero from the clock port, the
 output carried the constraints' 10 fF load, and each figure is that of
 the worse edge.
 
@@ -476,27 +478,28 @@ fails the target unless each of the following holds:
 8. Closure
 ==========
 
-Release 1.0 of both outlines was signed off from a fresh clone of commit
-ad58f2a, with an empty build folder and the installed tools, by ``make
-test``, ``make signoff`` with ``--record`` (runs 037 and 038) and the
-sign-off under the release bars (runs 039 and 040). The record is
-``runs/015-release.rst``. The RTL is the one frozen at commit c3a3be7.
-The figures below come from runs 037 and 038 and from the project's own
-scripts in that run.
+Release 1.1 of both outlines was signed off from fresh clones of commit
+0bf4cf3, with empty build folders and the installed tools, by ``make
+test``, ``make signoff`` (runs 061 and 062) and the sign-off under the
+release bars (runs 063 and 064). The record is
+``runs/017-release-1.1.rst``. The RTL is the one frozen at commit
+c3a3be7, and the synthesized netlist is the one of release 1.0. The
+figures below come from runs 061 and 062 and from the project's own
+scripts in that run. Release 1.0's figures stand in record 015.
 
 8.1 Threshold voltage mix
 -------------------------
 
 The mix of each routed layout is given below. Fill, decap and tap cells
 are not counted. Synthesis and repair use LVT and SLVT cells only, and
-the specification allows at most 28% SLVT. The clock tree and all hold
-cells but one are LVT.
+the specification allows at most 28% SLVT. The clock tree and the hold
+cells are LVT.
 
 ======= =============== ================ ==============
 Outline Standard cells  LVT              SLVT
 ======= =============== ================ ==============
-Base    83,093          80,229 (96.6%)   2,864 (3.4%)
-Reduced 86,731          82,038 (94.6%)   4,693 (5.4%)
+Base    83,604          82,524 (98.7%)   1,080 (1.3%)
+Reduced 84,726          82,107 (96.9%)   2,619 (3.1%)
 ======= =============== ================ ==============
 
 8.2 Margins
@@ -507,86 +510,90 @@ The margins that the chip inherits are listed below.
 ============================== ============= ============= =============
 Figure                         Base          Reduced       Limit
 ============================== ============= ============= =============
-Setup slack, SS                +33.4 ps      +40.6 ps      0
-Hold slack, FF                 +15.4 ps      +12.7 ps      0
-Port register skew             12.8 ps       11.1 ps       42.6 ps
-Static drop                    2.19%         2.19%         3%
-Power over the workload        217.7 mW      218.2 mW      not limited
+Setup slack, SS                +38.7 ps      +41.5 ps      0
+Hold slack, FF                 +13.6 ps      +15.2 ps      0
+Port register skew             8.8 ps        16.8 ps       42.6 ps
+Clock slew at registers, TT    22.7 ps       42.0 ps       60 ps
+Static drop                    2.20%         2.19%         3%
+Power over the workload        219.9 mW      219.0 mW      not limited
 Throughput                     1.994 cycles  1.994 cycles  2.0 cycles
 First report                   15 cycles     15 cycles     15 cycles
 ============================== ============= ============= =============
 
 The power is an estimate, because 178 mW of it are the memories' figures
 of the specification. The throughput and latency are the bench's, on the
-RTL.
+RTL. The memories' setup and hold checks are timed at 55 ps, the
+library's 50 ps with the 10% derate of their typical-only view.
 
 8.3 Clock tree
 --------------
 
 The chip balances its own tree against the block's insertion delay at the
 ``clk`` pin, and the figure to balance to is the mean insertion delay at
-the registers, 354 ps at SS in the base outline and 433 ps in the reduced
-one. The timing models' clock tree arcs start at the memories' clock
-pins, which lead the registers, so the least arc lies near the memories'
-insertion delay and is not the target. The figures below were read on the routed databases by
-``make clock-report`` in runs 037 and 038, with rising-edge arrivals
+the registers: 406.9 ps at SS and 245.5 ps at FF in the base outline,
+and 382.3 ps at SS and 234.1 ps at FF in the reduced one. The timing
+models' clock tree arcs start at the memories' clock pins, which lead the
+registers, so the least arc lies near the memories' insertion delay and
+is not the target. The figures below were read on the routed databases
+by ``make clock-report`` in runs 061 and 062, with rising-edge arrivals
 midway between early and late. The memories' clock pins lead the
 registers on purpose (specification, section 10.1).
 
 =============================================== =============== ===============
 Figure                                          Base, SS / FF   Reduced, SS / FF
 =============================================== =============== ===============
-Insertion delay at registers, least             344.8 / 199.7   424.2 / 256.5
-Insertion delay at registers, greatest          364.3 / 224.8   443.5 / 276.1
-Insertion delay at registers, mean              354.2 / 212.6   433.4 / 267.2
-Insertion delay at memories, mean               298.3 / 180.2   378.5 / 230.5
-Skew over registers                             19.6 / 25.1     19.3 / 19.6
-Memories ahead of capture registers             46.1 to 70.6 /  43.4 to 65.2 /
-                                                24.5 to 46.6    25.1 to 50.1
-Port registers, greatest from the mean          10.1 / 11.5     9.2 / 10.7
-Largest slew at register and memory pins        38.9 / 27.1     39.8 / 29.2
-``ctl_clk`` insertion delay, mean               120.7 / 70.6    99.1 / 56.8
-Tree buffers of ``clk``, and depth              812, 7 to 10    629, 9 to 13
+Insertion delay at registers, least             395.2 / 237.5   361.6 / 219.7
+Insertion delay at registers, greatest          425.6 / 258.6   401.8 / 246.4
+Insertion delay at registers, mean              406.9 / 245.5   382.3 / 234.1
+Insertion delay at memories, mean               352.8 / 213.2   325.9 / 198.7
+Skew over registers                             30.4 / 21.1     40.2 / 26.7
+Memories ahead of capture registers             38.4 to 74.2 /  35.8 to 75.6 /
+                                                24.5 to 42.3    25.0 to 50.6
+Port registers, greatest from the mean          6.9 / 7.1       15.5 / 14.5
+Largest slew at register and memory pins        31.4 / 20.8     63.2 / 38.0
+``ctl_clk`` insertion delay, mean               95.2 / 54.4     119.3 / 69.0
+Tree buffers of ``clk``, and depth              1,298, 10 to 15 1,010, 8 to 11
 =============================================== =============== ===============
 
-The reduced outline's tree is built again after the outline change and is
-deeper, so its insertion delay is about 80 ps longer than the base's at SS.
-The chip must balance each outline to its own figure. The timing models
-include the insertion delay in their clock-to-output arcs (section 7.5).
+The reduced outline's tree is built again after the outline change, with
+leaves of at most 20 registers, and the registers that shared a leaf in
+the base join one leaf again, so that scan neighbours keep their common
+clock (record 016). Its insertion delay is about 25 ps shorter than the
+base's at SS, and its skew over the registers is larger. The chip must
+balance each outline to its own figure. The timing models include the
+insertion delay in their clock-to-output arcs (section 7.5).
 
 8.4 Hold cells
 --------------
 
-Hold is repaired to 16 ps in every stage, and once more on the extracted
+Hold is repaired to 16 ps in every stage, and twice more on the extracted
 routes. The hold cells of each layout, from ``make hold-report``, are
 given below by the class of endpoint that they serve.
 
 =================================== ============ ============
 Class                               Base         Reduced
 =================================== ============ ============
-Scan input in shift                 2,867        5,278
-Port input                          349          824
-Memory input                        221          238
-Register to register                855          1,029
-Other and mixed                     53           80
-Total                               4,345        7,449
-Cell area (um2)                     269.2        459.5
+Scan input in shift                 2,625        3,731
+Port input                          367          252
+Memory input                        291          293
+Register to register                1,270        849
+Other and mixed                     108          131
+Total                               4,661        5,256
+Cell area (um2)                     294.4        331.3
 =================================== ============ ============
 
-Before the memories were clocked ahead and the delay cells were used
-(runs 025 and 026), the base held 10,226 hold cells and the reduced
-outline 13,488 (record 014).
+The reduced outline's count is 12.8% over the base's, against the 10% of
+its target, and the miss is listed in ``signoff/pending``. In release 1.0
+the base held 4,345 hold cells and the reduced outline 7,449.
 
 8.5 Open risks
 --------------
 
-- The memories have typical-only timing views, whose delays the block's
-  timing derates by 10%, and no power view beyond the specification's
-  figures. Their setup and hold checks are timed at the library's 50 ps
-  without that derate (design review, finding K1).
-  Every memory path, the power and the static drop are estimates until
-  the memory compiler's corner views are read.
-- Hold is signed off at 15.4 ps (base) and 12.7 ps (reduced) at FF. The chip's own input slews
+- The memories have typical-only timing views, whose delays and checks
+  the block's timing derates by 10%, and no power view beyond the
+  specification's figures. Every memory path, the power and the static
+  drop are estimates until the memory compiler's corner views are read.
+- Hold is signed off at 13.6 ps (base) and 15.2 ps (reduced) at FF. The chip's own input slews
   and clock arrival can read hold inside the block a few picoseconds
   worse than the block's timing does, so hold at the block's ports should
   be checked in the chip's flat timing with the routed netlist and SPEF.
@@ -594,8 +601,8 @@ outline 13,488 (record 014).
   derates and the memories' 10% derate, but the clock-to-output and clock
   tree arcs are nominal, so the chip derates those arcs as its own cells
   (section 7.5).
-- The clock insertion delay differs by about 80 ps between the outlines,
-  and the memories' clock pins lead the registers by 25 to 70 ps. A chip
+- The clock insertion delay differs by about 25 ps between the outlines,
+  and the memories' clock pins lead the registers by 25 to 76 ps. A chip
   that times the block flat sees the same lead; one that replaces the
   block's tree must keep it, or the memory inputs lose their hold margin.
 - The kit has one set of extraction rules, so the slow and fast corners
@@ -614,5 +621,12 @@ outline 13,488 (record 014).
   the matching never leaves. That was not proved, but every bench run on
   RTL and netlists now fails on a crossed book (verification notes,
   section 4.4).
+- The tree builder's result moves with small changes of its inputs
+  (record 016). A change anywhere ahead of the tree stage can give
+  another tree, with other insertion delays and hold cell counts, so
+  every figure of this section holds for release 1.1's layouts only.
+- The reduced outline's register clock slew is 42.0 ps at TT, against
+  sign-off's 60 ps, and its skew over the registers 40.2 ps at SS. Both
+  come from the registers that joined their base neighbours' leaves.
 - The reduced outline depends on the neighbouring publisher's new outline,
   which is still under that team's review, so both outlines are delivered.
