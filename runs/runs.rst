@@ -16,8 +16,8 @@ record of each run that decided something is the file named in the last
 column. Runs 015, 016, 018, 020, 022, 024, 026 and the even runs from 028
 on are of the reduced outline, all others of the base. Runs 027 to 036 are
 trials in a separate checkout, with changes on top of the commit named
-(record 014). Of runs 041 to 060, runs 041, 047, 048 and 059 are of the base
-and the others of the reduced outline, and runs 043 to 047, 049, 051 and 056 are
+(record 014). Of runs 041 to 064, runs 041, 047, 048, 059, 061 and 063 are of the
+base and the others of the reduced outline, and runs 043 to 047, 049, 051 and 056 are
 trials in a separate checkout (record 016). The RTL was frozen at commit
 c3a3be7 before run 013, and the base outline with it.
 
@@ -84,4 +84,8 @@ Run  Commit  Stage        WNS      TNS      Hold     Overflow DRC   Area     Rec
 058  a47236b Slack only   41.5     0        15.2     -        -     -        016-reduced-tree.rst
 059  dc72506 Sign-off     38.7     0        13.6     -        0     12560    017-release-1.1.rst
 060  dc72506 Sign-off     41.5     0        15.2     -        0     12526    017-release-1.1.rst
+061  0bf4cf3 Sign-off     38.7     0        13.6     -        0     12560    017-release-1.1.rst
+062  0bf4cf3 Sign-off     41.5     0        15.2     -        0     12526    017-release-1.1.rst
+063  0bf4cf3 Release      38.7     0        13.6     -        0     12560    017-release-1.1.rst
+064  0bf4cf3 Release      41.5     0        15.2     -        0     12526    017-release-1.1.rst
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================

@@ -10,60 +10,85 @@ leave on a 128-bit report link, and changes of each book's best level on a
 (0.851 ns), with about 72,000 logic cells and 23 SRAM macros, and is taken from RTL
 to GDS in two outlines: the base, and one reduced by an 8% east strip.
 
-![Routed layout of the base outline, release 1.0](runs/015-release-base.png)
+![Routed layout of the base outline, release 1.1](runs/017-release-1.1-base.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit ad58f2a. Its figures come from one run on a fresh
+Release 1.1 is commit 0bf4cf3. Its figures come from one run on a fresh
 clone of that commit with an empty build folder: `make test`, then
-`make signoff SIGNOFF_FLAGS=--record` (runs 037 and 038), then the
-sign-off of each outline under the release bars (runs 039 and 040). The
-record is `runs/015-release.rst`. The commits after ad58f2a change only
-documents, run records, a picture target and the routed-layout check,
-not what the layouts are built from. The RTL is frozen at commit c3a3be7, with the west pin order
-recorded in `flow/cob_slice.pin_order`.
+`make signoff` without `--record` (runs 061 and 062), then the sign-off of
+each outline under the release bars (runs 063 and 064). The record is
+`runs/017-release-1.1.rst`, and the cause and fix of the reduced
+outline's tree are in `runs/016-reduced-tree.rst`. The RTL is frozen at
+commit c3a3be7 and the testbench is locked; the synthesized netlist is the
+one of release 1.0. Against release 1.0, the memories' setup and hold
+checks now carry the 10% derate of their typical-only view, and the
+reduced outline's tree is rebuilt with the base's hold cells taken out
+and the registers of each base leaf joined on one leaf again. The commits
+after 0bf4cf3 change only documents and run records.
 
 | Target | Limit | Base | Reduced |
 |---|---|---|---|
-| Clock `clk`, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 0.851 ns, slack at least 0 | setup +33.4 ps | setup +40.6 ps |
-| Hold, SS and FF, 8 ps uncertainty | slack at least 0 | +15.4 ps (FF) | +12.7 ps (FF) |
-| Skew of the port registers | at most 5% of the period (42.6 ps) | 12.8 ps | 11.1 ps |
+| Clock `clk`, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 0.851 ns, slack at least 0 | setup +38.7 ps | setup +41.5 ps |
+| Hold, SS and FF, 8 ps uncertainty | slack at least 0 | +13.6 ps (FF) | +15.2 ps (FF) |
+| Skew of the port registers | at most 5% of the period (42.6 ps) | 8.8 ps | 16.8 ps |
 | Throughput | at most 2.0 cycles per order | 1.994 | 1.994 |
 | First report on an idle slice | at most 15 cycles | 15 | 15 |
-| Size | about 80,000 cells (160,000 at most) | 72,053 logic cells, 83,093 placed, `LEVELS` = 16 | 72,053 logic, 86,731 placed |
-| SLVT share | at most 28% of cells | 3.4% | 5.4% |
-| Static IR drop | at most 3% a rail | 2.19% | 2.19% |
+| Size | about 80,000 cells (160,000 at most) | 72,053 logic cells, 83,604 placed, `LEVELS` = 16 | 72,053 logic, 84,726 placed |
+| SLVT share | at most 28% of cells | 1.3% | 3.1% |
+| Static IR drop | at most 3% a rail | 2.20% | 2.19% |
 | Outline | 232.956 x 348.570 um, and 8% less in width | 81,201 um2 | 74,708 um2 |
-| Utilization of the reduced outline | 58% | 52.4% of the base core | 57.2% routed, 57.0% placed |
+| Utilization of the reduced outline | 58% | 52.6% of the base core | 57.1% routed, 56.9% placed |
 | DRC and LVS | clean | no marker outside the stock cells' own, LVS clean | same |
 | Router violations | none | 0 | 0 |
 | Pins and memories kept at the outline change | unchanged, east pins with the edge | | 537 pins kept, 34 moved, 23 memories kept |
 | Mutants | 85% of 30, 70% of 20 | 96.7%, 95% | 96.7%, 95% |
 | Coverage | 90% of lines and branches | 100%, 99.6% | 100%, 99.6% |
-| Power over the workload | not limited | 217.7 mW, 178.2 mW of it in memories (estimate) | 218.2 mW (estimate) |
-| Clock insertion delay, mean at registers | not limited | 354 ps SS, 213 ps FF | 433 ps SS, 267 ps FF |
+| Power over the workload | not limited | 219.9 mW, 178.2 mW of it in memories (estimate) | 219.0 mW (estimate) |
+| Clock tree of `clk`, buffers and depth | reduced: no deeper than the base | 1,298, 10 to 15 | 1,010, 8 to 11 |
+| Clock insertion delay, mean at registers | reduced: no longer than the base at SS | 407 ps SS, 246 ps FF | 382 ps SS, 234 ps FF |
+| Hold cells | reduced: at most 10% over the base | 4,661 | 5,256 (12.8% over, pending) |
 
 **Closed.** Both outlines give SIGNOFF PASS in the whole sign-off and
-under the release bars, and the project's own scripts pass 17 of 17
-(utilization, SLVT share, pin sides and order, memory orientation and
-keep-outs, routing layers, the outline change, scan shift through every
-chain, four-state reset runs, equivalence of each routed netlist, and the
-clock and hold reports). `signoff/pending` is empty. The hand-off package
-of each outline (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the
-constraints of both modes, the pin order and the bump feed points) is
-built by `make views` and `make views-reduced` and listed in section 7 of
-the integration notes, with the closure note in section 8.
+under the release bars, and the project's own scripts pass 17 of 17. The
+memories' checks are derated (design review finding K1). The reduced
+outline's tree is no deeper than the base's and its mean insertion delay
+at SS is 25 ps shorter; against release 1.0 it lost 2 to 4 levels, 51 ps
+of insertion delay at SS, 2,193 hold cells and 68 um2 of cell area. Each
+outline's setup slack at SS and hold slack at FF is within 2 ps of
+release 1.0's or better, and the hold repair margin stays 16 ps. The
+hand-off package of each outline is rebuilt by `make views` and
+`make views-reduced` and listed in section 7 of the integration notes,
+with the closure note and the insertion delays that the chip balances to
+in section 8.
 
-**Open.** Memory timing, power and drop rest on the memories' typical-only
-views and are estimates. The first report leaves exactly at its 15-cycle
-bound. No test patterns were generated. Mutant 104 survives on the
-reasoning that no book is ever crossed, which every bench run now checks
-but nothing proves. The reduced outline's utilization is 57.2%, under the
-58% that it was derived for, because the hold cells fell after the
-freeze. The review of the clock plan left three minor findings open
-(design review, section 4), among them the memories' setup and hold
-checks, which are timed without the 10% derate of their delays. The
-other risks are listed in section 8.5 of the integration notes.
+**Open.** The reduced outline's hold cells stay 12.8% over the base's,
+against the 10% of its target: the miss stands in `signoff/pending` with
+its cause. The base did not gain: with the memories' check derate the
+tree builder built it a tree of 1,298 buffers and 10 to 15 levels where
+release 1.0 had 812 and 7 to 10, with 53 ps more insertion delay, 2.3 mW
+more clock power and 156 um2 more cell area (record 016, section 5). The
+reduced outline's skew over the registers is 40.2 ps at SS, above the
+30 ps bound given to the tree builder, and its register clock slew
+42.0 ps at TT. Memory timing, power and drop rest on the memories'
+typical-only views and are estimates. The first report leaves exactly at
+its 15-cycle bound. No test patterns were generated. Mutant 104 survives
+on the reasoning that no book is ever crossed, which every bench run
+checks but nothing proves. The reduced outline's utilization is under the
+58% that it was derived for. Two minor findings of the clock plan's
+review stay open (design review, section 4). The timing models' arcs in
+section 7.5 of the integration notes were measured on release 1.0's
+layouts and not again. The other risks are listed in section 8.5 of the
+integration notes.
+
+## Release 1.0
+
+Release 1.0 is commit ad58f2a (runs 037 to 040, record
+`runs/015-release.rst`), with setup slack +33.4 and +40.6 ps and hold
+slack +15.4 and +12.7 ps in the base and reduced outlines. Its
+`runs/signoff.csv` still holds runs 025 and 026, so a plain `make signoff`
+there fails on the record check alone; it rebuilds to SIGNOFF PASS from
+commit 1907272, as the section on building says.
 
 ## Layout of the repository
 
@@ -100,6 +125,18 @@ pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make proofs` | The equivalence proofs of the two surviving mutants and the crossed-book fault run (outside CI) |
 | `make worst-paths` | The worst setup and hold endpoints of both outlines' last sign-off, after `make signoff` |
 | `make picture-final` | A picture of the routed base layout (`OUTLINE=reduced` for the other) |
+| `make clock-report`, `make hold-report` | The routed layout's clock tree figures at SS and FF, and its hold cells by endpoint class (`-reduced` for the other outline) |
+| `make tree-paths` | The routed tree's levels, fanouts and deepest paths, and how many scan hops join two leaves |
+
+To rebuild release 1.1 from nothing, clone the repository, check out
+commit 0bf4cf3 (or any later one, whose changes are documents), and run
+`make test`, then `make signoff`, then
+`signoff run signoff/cob_slice.toml --release` and
+`signoff run signoff/cob_slice_reduced.toml --release`, each with an
+`--out` folder of its own. On 15 cores with the default 8 threads and 8
+jobs the whole sequence took about 4.9 hours in the release run (record 017), against 2.5 hours for release 1.0 on an earlier machine.
+The layouts repeat exactly at the same thread count; the clock tree
+builder's result changes with it.
 
 To rebuild release 1.0 from nothing, clone the repository, check out
 commit 1907272, and run `make test` and then `make signoff`. The release
