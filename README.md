@@ -25,7 +25,7 @@ one of release 1.0. Against release 1.0, the memories' setup and hold
 checks now carry the 10% derate of their typical-only view, and the
 reduced outline's tree is rebuilt with the base's hold cells taken out
 and the registers of each base leaf joined on one leaf again. The commits
-after 0bf4cf3 change only documents and run records.
+after 0bf4cf3 change only documents, run records and the list of open items.
 
 | Target | Limit | Base | Reduced |
 |---|---|---|---|
