@@ -7,6 +7,7 @@ SIM_MODELS  := models/fakeram_256x128.sv models/fakeram_256x64.sv models/fakeram
                tb/cells/ICGx1_ASAP7_75t_L.sv
 BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 XCHECK_RUNS ?= control core_reset ctl_reset
+XCHECK_ARGS ?=
 
 .PHONY: xcheck
 
@@ -17,7 +18,7 @@ xcheck:
 	@printf '%s\n' $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(SIM_DIR)/files.f
 	@for run in $(XCHECK_RUNS); do \
 	    $(SIM_TOOL) sim -f $(SIM_DIR)/files.f --top cob_slice_tb --timescale 1ns/1ps \
-	        --build-threads 4 +test=$$run +period_ns=0.851 > $(SIM_DIR)/xcheck_$$run.log 2>&1; \
+	        --build-threads 4 +test=$$run $(XCHECK_ARGS) +period_ns=0.851 > $(SIM_DIR)/xcheck_$$run.log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -ne 0 ] || [ "$$(tail -1 $(SIM_DIR)/xcheck_$$run.log)" != "BENCH PASS" ]; then \
 	        echo "four-state run $$run failed (exit $$status), see $(SIM_DIR)/xcheck_$$run.log"; \
