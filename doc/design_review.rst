@@ -173,3 +173,56 @@ R11-5  Record 016 gave 7,449 and 7,249 hold cells   Minor    Both counts explain
        for one layout, and the hold-cell target              targets stand in specification section
        stood in no document                                  10.1
 ====== ============================================ ======== ========================================== ============================================
+
+6. Review of release 1.2
+========================
+
+The plan of release 1.2, which adds the cancel-only mode of specification
+section 4.5 as an ECO on the routed layouts of release 1.1, was reviewed in
+the same way, from the requirements, the plan and the built design of
+release 1.1 (specification, interface, RTL, flow scripts and sign-off
+configurations). Each finding below is settled in the plan. Bench cases are
+named by their function in the patched case generator, with the run that
+holds them, and ``cob_slice_eco`` and ``cob_slice_reduced_eco`` are the
+sign-off configurations of the two ECO layouts.
+
+====== ============================================ ======== ========================================== ============================================
+ID     Failing case                                 Severity Fix                                        Covered by
+====== ============================================ ======== ========================================== ============================================
+E1     With the mode acting only while intake was   Serious  Reason 11 depends on ``CANCEL_ONLY``       Bench case ``block_intake_stopped`` of the
+       enabled, a host sets the mode and then                alone, and ``ENABLE`` plays no part in it  ``cancel_only`` run (crossing orders in
+       clears ``ENABLE``. Up to five new orders                                                         flight when ``ENABLE`` is cleared, each
+       already in the skid buffer and the                                                               rejected with reason 11)
+       canonicalizer reach the reject priority with
+       intake off, get no reason 11 and trade
+E2     The control port carries only data bits 0    Serious  The mode is bit 0 of a new register        Bench case ``block_mode_rows`` of the
+       and 2 across the crossing, so a mode bit at           ``MODE`` at 0x018, written through the     ``cancel_only`` run and the ``control`` run
+       ``ENABLE`` bit 1 could never be written, and          existing bit 0 path                        (``MODE`` written and read back). Sign-off
+       adding it would add a crossing                                                                   ``crossings`` of ``cob_slice_eco`` and
+                                                                                                        ``cob_slice_reduced_eco``
+E3     The shared settings of the release 1.1       Serious  Each ECO configuration includes its        Sign-off runs of ``cob_slice_eco`` and
+       sign-off configurations name the frozen               outline's locked limits and settings of    ``cob_slice_reduced_eco``, whose ``rtl``,
+       design and bench, and an included value               its own that name the patched copy         ``equiv`` and ``bench`` logs must name the
+       cannot be set again. An ECO configuration                                                        patched copy
+       that included them would hold the ECO layout
+       to the release 1.1 RTL and run the release
+       1.1 bench
+E4     The 33 new core flops sit together in the    Serious  The new flops are spread over chains 0 to  The project's chain check and the scan shift
+       control block, in one scan band, so                   14, 2 or 3 to a chain, by moving flops at  simulation on the layouts of
+       stitching by nearest chain puts all of them           band boundaries one chain over and         ``cob_slice_eco`` and
+       on one chain, and the chain check, which              stitching again only scan-input nets       ``cob_slice_reduced_eco``
+       holds the core chains within 2 flops, fails
+E5     A leaf near the canonicalizer is usually a   Minor    New flops join ungated leaves of ``clk``   Sign-off ``equiv`` of ``cob_slice_eco`` and
+       gated leaf of the skid buffer or the report           that stay under 32 pins. The insertion     ``cob_slice_reduced_eco``, and the clock
+       queue. A new flop on it is clocked only when          delay of every touched leaf is measured    report of each outline before and after the
+       that gate opens, which equivalence rejects            before and after the ECO                   ECO
+       against the patched RTL. Added sinks also
+       make their leaf later, so insertion delay
+       does change
+E6     Host software of release 1.1 resumes intake  Minor    Settled by E2, since the mode has its own  Bench case ``block_intake_stopped`` of the
+       by writing ``ENABLE`` with 1. With the mode           register                                   ``cancel_only`` run (``ENABLE`` written with
+       in ``ENABLE``, that write clears it during a                                                     1 while the mode is set, then a new order
+       halt, and new orders trade                                                                       rejected with reason 11) and the ``control``
+                                                                                                        run
+====== ============================================ ======== ========================================== ============================================
+

@@ -35,7 +35,8 @@ book after the order word that caused it and after every earlier one.
 ---------------------
 
 The figures below hold with ``rpt_ready`` high, credits returned at once
-and intake enabled.
+and intake enabled. From release 1.2 they also hold while
+``MODE.CANCEL_ONLY`` is 1.
 
 ================================= ===========================================
 Quantity                          Value
@@ -143,6 +144,42 @@ A request in the first ``ctl_clk`` cycle    Served normally
 after a control reset
 =========================================== ========================================================
 
+3.4 Cancel-only mode
+--------------------
+
+From release 1.2, ``MODE.CANCEL_ONLY`` refuses new orders with reason 11
+(specification section 4.5). It is read once for each order word, in the
+order of acceptance, so one switch point in the order sequence divides the
+words that saw its old value from those that saw the new one. Only a new
+order that passes the checks of reasons 1 to 4 shows which value it saw.
+The cases below involve the mode.
+
+=========================================== ========================================================
+Requests that meet                          Outcome
+=========================================== ========================================================
+``MODE`` written with a new value during    Every order word accepted at a ``clk`` edge after
+traffic                                     ``ctl_ack`` rises for the write sees the new value.
+                                            Every order word whose acknowledgement or reject was
+                                            transferred before ``ctl_req`` rose for the write saw
+                                            the old value. Between these bounds the switch point
+                                            may fall anywhere, but only once
+``ENABLE`` cleared while ``CANCEL_ONLY`` is ``ord_ready`` falls as in section 3.3. Every new order
+1 and new orders are in flight              already accepted that passes the checks of reasons 1
+                                            to 4 is rejected with reason 11 and none trades
+``ENABLE`` written with 1 while             ``MODE`` keeps its value. New orders are still
+``CANCEL_ONLY`` is 1                        rejected with reason 11
+A new order that fails a check of reasons 1 The lowest failing reason of 1 to 4 is given, not 11.
+to 4 while ``CANCEL_ONLY`` is 1             An off-tick price gives reason 2
+A new strategy of a set with four valid     Rejected with reason 11, not 5. The directory is
+ways while ``CANCEL_ONLY`` is 1             unchanged
+A new order that would cross resting orders Rejected with reason 11. No fill, no top-of-book word,
+while ``CANCEL_ONLY`` is 1                  and the book, pool and signature word are unchanged
+A new strategy rejected with reason 11, and It takes a directory way then, as any new strategy
+sent again after ``CANCEL_ONLY`` is cleared does, because the reject allocated none
+A cancel or a malformed word while          Handled as with the mode at 0
+``CANCEL_ONLY`` is 1
+=========================================== ========================================================
+
 4. Resets seen at the ports
 ===========================
 
@@ -156,7 +193,9 @@ Reset         Seen at the ports
               ``clk`` edge of the reset. Words in flight are dropped without
               reports. After release, the sweep takes 256 cycles, then
               ``ord_ready`` rises. Registers read their reset values, and the
-              order sequence number restarts at zero
+              order sequence number restarts at zero. From release 1.2 this
+              includes ``MODE``, which reads 0
 ``ctl_rst_n`` ``ctl_ack`` low from the second ``ctl_clk`` edge of the reset. The
-              order, report and top-of-book links are unaffected
+              order, report and top-of-book links are unaffected. From
+              release 1.2, ``MODE`` keeps its value
 ============= ===================================================================

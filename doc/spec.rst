@@ -237,6 +237,8 @@ A reject carries more fields as its reason allows. Reasons 1 to 4 carry no
 more. Reason 5 adds side and price. Reasons 6 to 8 add signature, side,
 price and the canonical quantity that was not executed. Reasons 9 and 10
 add signature (zero if the directory missed), side, price and the handle.
+From release 1.2, reason 11 adds side and price as reason 5 does, and its
+signature and handle are zero.
 
 Every order word yields its fills, in the order that they happen, followed
 by exactly one acknowledgement or reject. Reports leave in the order in
@@ -269,7 +271,9 @@ reset and is incremented before each word, so the first word carries 1.
 ------------------
 
 A rejected order word changes no book, except as its reason says. Where
-several reasons apply, the lowest number is given.
+several reasons apply, the lowest number is given. From release 1.2, reason
+11 is the one exception. It is decided after reasons 1 to 4 and before the
+directory, so the order of precedence is 1 to 4, then 11, then 5 to 10.
 
 ====== ======================= ============================================
 Reason Name                    Condition
@@ -292,6 +296,9 @@ Reason Name                    Condition
                                not live
 10     Tag mismatch            Cancel whose handle is live with another
                                client tag
+11     Cancel-only             From release 1.2. New order (opcode 0) that
+                               passes the checks of reasons 1 to 4 while
+                               ``MODE.CANCEL_ONLY`` is 1 (section 4.5)
 ====== ======================= ============================================
 
 A cancel is checked in this order: malformed, off-tick, price range,
@@ -386,8 +393,9 @@ The following details complete sections 3 and 4.
   numbers of a freed signature continue with the next strategy that takes
   its way.
 - Orders rejected with reasons 1 to 4 allocate no way. A new strategy whose
-  first order is rejected with reason 8 keeps the way that it took.
-- ACK_DONE, ACK_CANCEL and rejects 5 to 10 carry the incoming word's
+  first order is rejected with reason 8 keeps the way that it took. From
+  release 1.2, an order rejected with reason 11 allocates no way either.
+- ACK_DONE, ACK_CANCEL and rejects 5 to 11 carry the incoming word's
   canonical price. The top-of-book words of fills that came before a reject
   6 to 8 are still sent.
 - A cancel's handle is live when its pool entry is allocated.
@@ -397,9 +405,54 @@ The following details complete sections 3 and 4.
 - A cancel that misses the directory is rejected with reason 9, signature 0,
   and its canonical side and price.
 - ``ENABLE`` holds bit 0 only. A write to ``STATUS`` acts on bit 2 only.
+  From release 1.2, ``MODE`` holds bit 0 only, and a write to ``ENABLE``
+  leaves it unchanged.
 - Unused legs, the handle field of a new order and the reserved bits are
   ignored.
 - Top-of-book sequence numbers wrap from 255 to 0.
+
+4.5 Cancel-only mode
+--------------------
+
+From release 1.2, the slice can refuse new orders while it still takes
+cancels, as an exchange does when it halts a product. The mode is set by
+bit 0 of ``MODE`` (section 5), named ``CANCEL_ONLY``.
+
+While ``CANCEL_ONLY`` is 1, a new order (opcode 0) that passes the checks
+of reasons 1 to 4 is rejected with reason 11. ``ENABLE`` plays no part in
+this, so order words accepted before intake stops are refused as well.
+Cancels and malformed words are handled as with the mode at 0. A reason-11
+reject has the following effects.
+
+- Its report carries the sequence number, reason 11, the client tag and the
+  canonical side and price, with signature and handle zero (section 3.3).
+- No directory way is allocated, no book, pool entry or signature word
+  changes, and no top-of-book word is sent.
+- The word is counted in ``ORDERS``, ``REPORTS_5`` and ``REJECTS_11``.
+
+``CANCEL_ONLY`` is read once for each order word, in stage CF (section 7.1),
+where the reject reason is chosen. Order words reach CF in the order of
+acceptance, so one switch point in that order divides the words that saw
+the old value from those that saw the new one. Only a new order that
+passes the checks of reasons 1 to 4 shows which value it saw. For a write
+to ``MODE`` that changes the value, the switch point is bounded as follows.
+
+- Every order word accepted at a ``clk`` edge after ``ctl_ack`` rises for
+  the write sees the new value.
+- Every order word whose acknowledgement or reject was transferred before
+  ``ctl_req`` rose for the write saw the old value.
+- Between these bounds the switch point may fall anywhere, but only once.
+  Every order word accepted after one that saw the new value sees the new
+  value too.
+
+Host software halts new orders by writing ``MODE`` with 1 and resumes them
+by writing it with 0. ``ENABLE`` is not used for this, because it stops
+cancels too, and a write of 1 to ``ENABLE``, with which software of release
+1.1 resumes intake, leaves the mode set. Software tells a slice that has
+the mode by its ``ID`` of 434F4202. A core reset returns ``MODE`` to 0 and a
+control reset alone leaves it unchanged (section 6.2). After a core reset,
+software that keeps the halt must write ``MODE`` again, and new orders
+accepted before that write are not refused.
 
 5. Registers
 ============
@@ -411,7 +464,8 @@ read-only registers are ignored.
 ========= ============== ====== ======== ====================================
 Address   Name           Access Reset    Function
 ========= ============== ====== ======== ====================================
-0x000     ID             RO     434F4201 Identity of the slice
+0x000     ID             RO     434F4201 Identity of the slice. From
+                                         release 1.2 it reads 434F4202
 0x004     ENABLE         RW     1        Bit 0: order intake enabled
 0x008     CONTROL        WO     0        Bit 0: write 1 to clear the
                                          directory (section 4.1)
@@ -420,10 +474,14 @@ Address   Name           Access Reset    Function
                                          bit 2 credit error (W1C)
 0x010     TOB_CREDITS    RO     8        Bits 3:0: credits held
 0x014     ORDERS         RO     0        Order words accepted
+0x018     MODE           RW     0        From release 1.2. Bit 0:
+                                         ``CANCEL_ONLY`` (section 4.5).
+                                         Other bits read 0
 0x020+4k  REPORTS_k      RO     0        Report words of kind k (1 to 5)
                                          transferred
 0x040+4r  REJECTS_r      RO     0        Rejects of reason r (1 to 10)
-                                         transferred
+                                         transferred. From release 1.2 also
+                                         reason 11 (``REJECTS_11`` at 0x06C)
 ========= ============== ====== ======== ====================================
 
 Counters are 32 bits wide and wrap. All registers belong to the core
@@ -471,6 +529,8 @@ A core reset alone does the following.
   entry freed. Order words in flight are dropped without reports, and the
   report and top-of-book queues are emptied.
 - The registers return to their reset values, and the credit count to 8.
+  From release 1.2 this includes ``MODE``, so new orders are taken again
+  once the sweep ends.
 - When the reset is released, an initialization sweep of 256 cycles writes
   every level, signature and directory row. ``ord_ready`` stays low and
   ``STATUS.initializing`` high until the sweep ends. Credits returned in
@@ -481,10 +541,11 @@ A core reset alone does the following.
   delivered. Its write is then repeated into the reset registers.
 
 A control reset alone resets the handshake in the control domain and
-nothing else. ``ctl_ack`` is low from the first ``ctl_clk`` edge of the
-synchronized reset. A request in flight may or may not have been
-performed, never twice, and its acknowledge is not delivered. The host is
-reset with the control port and repeats the request.
+nothing else. From release 1.2, ``MODE`` keeps its value through it.
+``ctl_ack`` is low from the first ``ctl_clk`` edge of the synchronized
+reset. A request in flight may or may not have been performed, never
+twice, and its acknowledge is not delivered. The host is reset with the
+control port and repeats the request.
 
 The top-of-book receiver must be reset with the slice's core, because the
 words and credits in flight belong to books that the reset empties.
@@ -522,7 +583,9 @@ Cycle  Stage    Work
 0      IN       Order word lands in the two-entry skid buffer
 1      CS       Leg sort and ratio divisor g, in parallel
 2 - 3  CD       Price times reciprocal of g, remainder test, quantity times g
-4      CF       Side flip, canonical key, hash
+4      CF       Side flip, canonical key, hash, reject reasons 1 to 4 by
+                priority. From release 1.2 also reason 11, with
+                ``CANCEL_ONLY`` read once
 5      DR       Directory read of the set (both macros)
 6      DC       Tag compare of four ways, with the pending row forwarded
 7      DA       Hit or allocation, directory write data
@@ -630,7 +693,9 @@ With ``rpt_ready`` high, credits returned at once and ``ENABLE`` set, the
 slice accepts one order word every two cycles, also when every order goes
 to one signature. Each fill beyond the first of an order adds one cycle.
 On an idle slice the first report of an order is transferred at most 15
-cycles after the order word.
+cycles after the order word. From release 1.2, both figures also hold with
+``CANCEL_ONLY`` set, because a reason-11 reject takes the slot of a reason 1
+to 4 reject.
 
 The testbench measures both. ``FIGURE cycles_per_order`` is the number of
 core cycles between the first and the last accepted order word, less one
