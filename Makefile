@@ -25,6 +25,7 @@ include tools/sim.mk
 include tools/proofs.mk
 include flow/flow.mk
 include flow/views.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 #  Reference model and cases

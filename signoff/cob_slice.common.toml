@@ -2,8 +2,6 @@
 #  cob_slice.common.toml  Sign-off settings shared by both outlines
 # ------------------------------------------------------------------
 
-design = "design.json"
-
 # ------------------------------------------------------------------
 #  Modes
 # ------------------------------------------------------------------

@@ -4,6 +4,8 @@
 
 include = ["signoff/cob_slice.limits.toml", "signoff/cob_slice.common.toml", "flow/cob_slice.bumps.toml"]
 
+design = "design.json"
+
 [files]
 synth = "build/synth/cob_slice.v"
 def   = "build/pnr/base/final.def"

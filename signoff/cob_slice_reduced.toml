@@ -4,6 +4,8 @@
 
 include = ["signoff/cob_slice_reduced.limits.toml", "signoff/cob_slice.common.toml", "flow/cob_slice_reduced.bumps.toml"]
 
+design = "design.json"
+
 [files]
 synth = "build/synth/cob_slice.v"
 def   = "build/pnr/reduced/final.def"
