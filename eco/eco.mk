@@ -61,3 +61,47 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 
 eco-synth: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL)"
+
+# ----------------------------------------------------------------------------
+#  Layout ECO
+# ----------------------------------------------------------------------------
+
+# The added logic, synthesized alone, with its registers named as in the
+# patched synthesis
+ECO_LOGIC_DIR := $(ECO_DIR)/logic
+ECO_LOGIC     := eco/cancel_only_logic.sv
+ECO_REGISTERS := --register 'reject_count[{i}]=u_control.reject_count[11][{i}]' \
+                 --register 'mode_cancel_only=u_control.mode_cancel_only'
+
+# Remade at every call, after the patched synthesis, which itself runs only
+# when its inputs change; the stage below reads the list's content.
+$(ECO_LOGIC_DIR)/cells.tcl: eco-synth $(SYNTH_DIR)/cob_slice.v
+	@mkdir -p $(ECO_LOGIC_DIR)
+	$(SYNTH_TOOL) tools/synth_patch.tcl $(ECO_LOGIC_DIR) cob_eco_cancel_only eco/cancel_only_logic.sdc $(ECO_LOGIC) \
+	    > $(ECO_LOGIC_DIR)/synth.log 2>&1 || (tail -20 $(ECO_LOGIC_DIR)/synth.log; exit 1)
+	$(PYTHON) scripts/eco_logic.py --logic $(ECO_LOGIC_DIR)/cob_eco_cancel_only.v --design $(ECO_SYNTH_DIR)/cob_slice.v \
+	    --frozen $(SYNTH_DIR)/cob_slice.v $(ECO_REGISTERS) --prefix eco_cancel_only_ --out $@
+
+# The ECO stage on an outline's routed database, into its own folder
+ECO_PNR    := $(BUILD)/pnr/$(OUTLINE)_eco
+ECO_INPUTS  = $(FLOW_COMMON) $(SDC_FILES) flow/eco.tcl $(ECO_LOGIC_DIR)/cells.tcl $(PNR_DIR)/5_route/route.odb
+
+.PHONY: eco eco-final
+
+eco: $(ECO_PNR)/7_eco/eco.odb
+eco-final: $(ECO_PNR)/final.gds
+
+$(ECO_PNR)/7_eco/eco.odb: $(ECO_PNR)/7_eco/inputs.sha256
+	@mkdir -p $(ECO_PNR)/7_eco
+	FLOW_IN=$(PNR_DIR)/5_route/route.odb FLOW_SDC=$(FUNC_SDC) ECO_CELLS=$(ECO_LOGIC_DIR)/cells.tcl \
+	FLOW_OUT=$(ECO_PNR)/7_eco $(PNR_RUN) flow/eco.tcl > $(ECO_PNR)/7_eco/7_eco.log 2>&1 \
+	    || (tail -20 $(ECO_PNR)/7_eco/7_eco.log; exit 1)
+
+$(ECO_PNR)/7_eco/inputs.sha256: $(ECO_LOGIC_DIR)/cells.tcl $(PNR_DIR)/5_route/route.odb FORCE
+	$(call content_stamp,$@,$(ECO_INPUTS),$(TOOL_VERSIONS))
+
+$(ECO_PNR)/final.def: $(ECO_PNR)/7_eco/eco.odb
+	cp $(ECO_PNR)/7_eco/eco.def $@
+
+$(ECO_PNR)/final.gds: $(ECO_PNR)/final.def flow/gds.py
+	$(PYTHON) flow/gds.py $(ECO_PNR)/final.def $@
