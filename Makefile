@@ -26,6 +26,7 @@ include tools/proofs.mk
 include flow/flow.mk
 include flow/views.mk
 include eco/eco.mk
+include eco/checks.mk
 
 # ----------------------------------------------------------------------------
 #  Reference model and cases
@@ -74,7 +75,8 @@ check-vt: $(PNR_DIR)/final.gds
 
 CHECKS := model-test cases-check bench mutants xcheck final check-floorplan check-vt early route-check \
           scan-shift scan-shift-cut equiv reduced check-outline check-floorplan-reduced route-check-reduced \
-          equiv-reduced views views-reduced clock-report clock-report-reduced hold-report hold-report-reduced
+          equiv-reduced views views-reduced clock-report clock-report-reduced hold-report hold-report-reduced \
+          eco-model-test eco-bench eco-xcheck
 
 test:
 	$(PYTHON) scripts/run_checks.py --keep-going $(CHECKS)
@@ -83,27 +85,30 @@ test:
 #  Whole sign-off
 # ----------------------------------------------------------------------------
 
-# Rebuilds both outlines from the committed files, runs the sign-off command
-# on each and then the project's own scripts; each miss stands in
+# Rebuilds both outlines of release 1.1 from the committed files, then both
+# ECOs of release 1.2 on their routed databases, runs the sign-off command
+# on all four and then the project's own scripts; each miss stands in
 # signoff/pending. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 OWN_CHECKS         := check-floorplan check-vt route-check scan-shift scan-shift-cut xcheck equiv \
                       clock-report hold-report
 OWN_CHECKS_REDUCED := check-outline check-floorplan-reduced check-vt-reduced route-check-reduced \
                       scan-shift-reduced equiv-reduced clock-report-reduced hold-report-reduced
 
-signoff: final reduced views views-reduced
-	$(SIGNOFF) run signoff/cob_slice.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cob_slice; \
-	base=$$?; \
-	$(SIGNOFF) run signoff/cob_slice_reduced.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cob_slice_reduced; \
-	reduced=$$?; \
-	$(PYTHON) scripts/run_checks.py --keep-going --logs $(BUILD)/checks-signoff $(OWN_CHECKS) $(OWN_CHECKS_REDUCED); \
-	checks=$$?; \
-	test $$base -eq 0 -a $$reduced -eq 0 -a $$checks -eq 0
+SIGNOFF_CONFIGS    := cob_slice cob_slice_reduced cob_slice_eco cob_slice_reduced_eco
 
-# Worst setup and hold endpoints of both outlines' last sign-off
+signoff: final reduced views views-reduced eco-final eco-final-reduced eco-views eco-views-reduced
+	failed=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    $(SIGNOFF) run signoff/$$config.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config || failed=1; \
+	done; \
+	$(PYTHON) scripts/run_checks.py --keep-going --logs $(BUILD)/checks-signoff $(OWN_CHECKS) $(OWN_CHECKS_REDUCED) \
+	    $(ECO_OWN_CHECKS) $(ECO_OWN_CHECKS_REDUCED) || failed=1; \
+	test $$failed -eq 0
+
+# Worst setup and hold endpoints of the last sign-off of each configuration
 worst-paths:
 	$(PYTHON) scripts/worst_paths.py --out $(BUILD)/signoff/worst_paths.rst \
-	    $(BUILD)/signoff/cob_slice $(BUILD)/signoff/cob_slice_reduced
+	    $(addprefix $(BUILD)/signoff/,$(SIGNOFF_CONFIGS))
 
 # Any target on the reduced outline, as check-vt-reduced
 %-reduced:

@@ -105,3 +105,22 @@ $(ECO_PNR)/final.def: $(ECO_PNR)/7_eco/eco.odb
 
 $(ECO_PNR)/final.gds: $(ECO_PNR)/final.def flow/gds.py
 	$(PYTHON) flow/gds.py $(ECO_PNR)/final.def $@
+
+# ----------------------------------------------------------------------------
+#  Hand-off views of the ECO layouts
+# ----------------------------------------------------------------------------
+
+# The view rules read a routed folder, which the ECO's database fills
+ECO_CONFIG_NAME = $(if $(filter reduced,$(OUTLINE)),cob_slice_reduced_eco,cob_slice_eco)
+
+.PHONY: eco-views
+
+$(ECO_PNR)/5_route/route.odb: $(ECO_PNR)/7_eco/eco.odb
+	@mkdir -p $(ECO_PNR)/5_route
+	cp $(ECO_PNR)/7_eco/eco.def $(ECO_PNR)/5_route/route.def
+	cp $(ECO_PNR)/7_eco/eco.v $(ECO_PNR)/5_route/route.v
+	cp $(ECO_PNR)/7_eco/eco.odb $@
+
+eco-views: $(ECO_PNR)/5_route/route.odb $(ECO_PNR)/final.gds
+	$(MAKE) --no-print-directory views PNR_DIR=$(ECO_PNR) VIEWS_CONFIG=signoff/$(ECO_CONFIG_NAME).toml \
+	    -o $(ECO_PNR)/5_route/route.odb

@@ -39,6 +39,7 @@ set registers    {}
 set start_status {}
 foreach inst [$block getInsts] {
     dict set start_status [$inst getName] [$inst getPlacementStatus]
+    dict set start_master [$inst getName] [[$inst getMaster] getName]
     $inst setPlacementStatus LOCKED
     incr start_count
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -132,8 +133,8 @@ foreach pass $eco_passes {
 # ============================================================================
 
 # Plain flops become the scan flop of the same drive, as in the flow's scan
-# stage, and the logic keeps to the threshold of most of the slice.
-set scan_en [[$block findBTerm scan_en] getNet]
+# stage, and the logic keeps to the threshold of most of the slice. Scan
+# inputs and enables are joined with the chains below.
 set added   {}
 set flops   {}
 set nets    {}
@@ -171,9 +172,6 @@ foreach cell $eco_cells {
         $iterm connect $net
         touch $net
     }
-    if {[string match SDFH* $master]} {
-        [$inst findITerm SE] connect $scan_en
-    }
 }
 
 dict for {port data} $outputs {
@@ -204,7 +202,7 @@ for {set round 0} {$round < 8} {incr round} {
         set ys {}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || $net eq $scan_en || [$net getSigType] ne "SIGNAL"} continue
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
             foreach other [$net getITerms] {
                 set other_inst [$other getInst]
                 if {$other_inst eq $inst} continue
@@ -510,6 +508,11 @@ foreach inst $flops {
     }
     lassign $best distance chain i
     dict set chains $chain [linsert [dict get $chains $chain] [expr {$i + 1}] [$inst getName]]
+
+    # The scan enable comes from the branch of the flop before it
+    set enable [[[$block findInst [lindex [dict get $chains $chain] $i]] findITerm SE] getNet]
+    [$inst findITerm SE] connect $enable
+    touch $enable
 }
 
 # The chains are evened by moving flops at band boundaries one chain over:
@@ -580,6 +583,34 @@ foreach join $joins {
     touch $path
     incr restitched
 }
+
+# A join straight from one flop's output to a flop on another leaf gets a
+# delay cell, since repair can't buffer between two untouchable cells and
+# such a hop can stand within a few picoseconds of the hold margin.
+set delay_cell [$db findMaster HB2xp67_ASAP7_75t_L]
+set delays 0
+foreach join $joins {
+    lassign $join pin path
+    if {[[$pin getMTerm] getName] ne "SI"} continue
+    set driver {}
+    foreach iterm [$path getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq {} || ![string match SDFH* [[$driver getMaster] getName]]} continue
+    if {[[$driver findITerm CLK] getNet] eq [[[$pin getInst] findITerm CLK] getNet]} continue
+    set delay [odb::dbInst_create $block $delay_cell "eco_scan_hold_$delays"]
+    set net [odb::dbNet_create $block "eco_scan_hold_net_$delays"]
+    $pin disconnect
+    [$delay findITerm A] connect $path
+    [$delay findITerm Y] connect $net
+    $pin connect $net
+    touch $net
+    dict set is_added [$delay getName] 1
+    lassign [centre [$pin getInst]] x y
+    place_near $delay $x $y
+    incr delays
+}
+note "scan: $delays delay cells ahead of scan inputs that join two leaves"
 note "scan: $restitched scan pins joined again"
 
 # ============================================================================
@@ -643,7 +674,26 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 unset_dont_use $hold_cells
 repair_timing -setup -skip_pin_swap
+
+# Hold buffers go in front of a rejoined scan input only where repair may
+# touch the flops at both ends of the join. They are freed for this step
+# alone, and must keep their size.
+set freed {}
+foreach join $joins {
+    lassign $join pin path
+    lappend freed [$pin getInst]
+    foreach iterm [$path getITerms] {
+        if {[$iterm isOutputSignal]} { lappend freed [$iterm getInst] }
+    }
+}
+foreach inst $freed { $inst setDoNotTouch 0 }
 repair_timing -hold -hold_margin $hold_margin
+foreach inst $freed {
+    $inst setDoNotTouch 1
+    if {[dict exists $start_master [$inst getName]] && [dict get $start_master [$inst getName]] ne [[$inst getMaster] getName]} {
+        error "eco: hold repair resized the start cell [$inst getName]"
+    }
+}
 set_dont_use $hold_cells
 set repaired [place_repair_cells]
 note "repair on the routes: $repaired cells placed or placed again"

@@ -26,17 +26,24 @@ reason = "the ECO adds the cancel-only logic in free sites and moves no cell of 
 figure = "cells_moved"
 max    = 0
 
+# Only fill and decap cells give way, under the added cells (263 in the
+# base and 274 in the reduced outline, by the ECO stage's report)
 [[goal]]
 figure = "cells_removed"
-max    = 0
+max    = 300
 
+# The added logic's 232 cells, at most 15 delay cells ahead of rejoined
+# scan inputs, at most 20 repair buffers, and at most 200 fill cells in the
+# gaps that the added cells leave
 [[goal]]
 figure = "cells_added"
-max    = 400
+max    = 467
 
+# The ECO joins or changes 372 nets; the router may rewire as many
+# neighbours again
 [[goal]]
 figure = "nets_rerouted"
-max    = 600
+max    = 744
 
 # Release 1.1's slack less 5 ps (runs 061 and 062)
 [[goal]]
