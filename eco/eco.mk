@@ -124,3 +124,11 @@ $(ECO_PNR)/5_route/route.odb: $(ECO_PNR)/7_eco/eco.odb
 eco-views: $(ECO_PNR)/5_route/route.odb $(ECO_PNR)/final.gds
 	$(MAKE) --no-print-directory views PNR_DIR=$(ECO_PNR) VIEWS_CONFIG=signoff/$(ECO_CONFIG_NAME).toml \
 	    -o $(ECO_PNR)/5_route/route.odb
+
+# Worst setup and hold paths through the ECO's logic, on the flow's timer
+.PHONY: eco-paths
+
+eco-paths: $(ECO_PNR)/7_eco/eco.odb flow/eco_paths.tcl
+	FLOW_IN=$(ECO_PNR)/7_eco/eco.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(ECO_PNR)/7_eco $(PNR_RUN) flow/eco_paths.tcl \
+	    > $(ECO_PNR)/7_eco/eco_paths.log 2>&1 || (tail -20 $(ECO_PNR)/7_eco/eco_paths.log; exit 1)
+	@grep -A1 "^==\|slack" $(ECO_PNR)/7_eco/eco_paths.rpt | grep "^==\|slack"
