@@ -46,6 +46,10 @@ foreach inst [$block getInsts] {
         dict set registers [string map {\\ {}} [lindex [split [$inst getName] "\$"] 0]] $inst
     }
 }
+set start_nets {}
+foreach net [$block getNets] {
+    dict set start_nets [$net getName] 1
+}
 note "start layout: $start_count cells, [dict size $registers] scan flops"
 
 # The global routes stand from here, so that the router sees each change
@@ -58,11 +62,11 @@ proc register {name} {
     return [dict get $::registers $name]
 }
 
-# Net behind a port's input buffer
+# Net behind a port's input buffer, which may also be a repair buffer
 proc port_net {name} {
     set net [[$::block findBTerm $name] getNet]
     set loads [$net getITerms]
-    if {[llength $loads] == 1 && [string match input* [[[lindex $loads 0] getInst] getName]]} {
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
     }
     return $net
@@ -661,8 +665,23 @@ proc place_repair_cells {} {
     return $count
 }
 
+# Electrical repair keeps to the nets that the ECO made: the placement
+# estimate of a routed start net is no guide, and a buffer on one would
+# slow its paths.
+proc repair_new_nets {} {
+    set held {}
+    dict for {name net} $::touched {
+        if {[dict exists $::start_nets $name]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    repair_design {*}$::repair_design_options
+    foreach net $held { $net setDoNotTouch 0 }
+}
+
 estimate_parasitics -placement
-repair_design {*}$repair_design_options
+repair_new_nets
 note "repair before routing: [place_repair_cells] cells placed or placed again"
 route_touched
 
@@ -672,6 +691,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 global_route -start_incremental
+repair_new_nets
 unset_dont_use $hold_cells
 repair_timing -setup -skip_pin_swap
 
