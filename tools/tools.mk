@@ -65,15 +65,24 @@ EQUIV_LIBS := $(foreach vt,LVT SLVT,\
                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
               $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(LIB_DIR)/$(macro).lib)
 
+# Netlist under check and its synthesis stages
+EQUIV_DB      ?= $(PNR_DIR)/5_route/route.odb
+EQUIV_NETLIST ?= $(PNR_DIR)/5_route/route.v
+EQUIV_STAGES  ?= $(SYNTH_DIR)/stages
+
+# The job's own thread count stands unless EQUIV_THREADS is given.
+EQUIV_THREADS ?=
+EQUIV_JOB      = $(if $(EQUIV_THREADS),sed 's/^threads: .*/threads: $(EQUIV_THREADS)/',cat) tools/equiv_job.yaml
+
 .PHONY: equiv
 
-equiv: $(PNR_DIR)/5_route/route.odb tools/equiv_job.yaml tools/remove_port.py
+equiv: $(EQUIV_DB) tools/equiv_job.yaml tools/remove_port.py
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH_TOOL) ref --top cob_slice $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	    -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
-	$(PYTHON) tools/remove_port.py scan_out $(PNR_DIR)/5_route/route.v $(EQUIV_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	{ cat tools/equiv_job.yaml; echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; } \
+	$(PYTHON) tools/remove_port.py scan_out $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
+	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
+	{ $(EQUIV_JOB); echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; } \
 	    > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml
