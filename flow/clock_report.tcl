@@ -148,6 +148,7 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
         dict set memories $name $times
     } else {
         dict set registers $name $times
+        dict set register_leaf $name [get_full_name [get_nets -of_objects $pin]]
     }
 }
 if {![dict size $registers]} {
@@ -192,6 +193,79 @@ proc mean {values} {
 
 proc spread {values} {
     expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
+}
+
+# ============================================================================
+#  Registers left out and their leaves
+# ============================================================================
+
+# Names in a file, one to a line, with escapes dropped
+proc read_names {path} {
+    if {[catch {open $path} file]} {
+        fail "cannot read $path"
+    }
+    set names {}
+    foreach line [split [read $file] \n] {
+        set name [string map {\\ {}} [string trim $line]]
+        if {$name ne "" && ![string match #* $name]} {
+            lappend names $name
+        }
+    }
+    close $file
+    return $names
+}
+
+# Registers named in the file CLOCK_REPORT_EXCLUDE are left out of the mean
+# at existing registers, and the leaves that clock them are reported apart.
+# The file CLOCK_REPORT_LEAVES names the leaves instead, so that a layout
+# from before the registers were added is reported on the same leaves.
+set excluding [expr {[info exists ::env(CLOCK_REPORT_EXCLUDE)] && $::env(CLOCK_REPORT_EXCLUDE) ne ""}]
+set leaf_file [expr {[info exists ::env(CLOCK_REPORT_LEAVES)] ? $::env(CLOCK_REPORT_LEAVES) : ""}]
+set excluded {}
+set existing [dict keys $registers]
+set leaves {}
+if {$excluding} {
+    set left_out {}
+    foreach name [read_names $::env(CLOCK_REPORT_EXCLUDE)] {
+        dict set left_out $name 1
+    }
+    set existing {}
+    dict for {name times} $registers {
+        if {[dict exists $left_out [string map {\\ {}} $name]]} {
+            lappend excluded $name
+        } else {
+            lappend existing $name
+        }
+    }
+    if {![llength $existing]} {
+        fail "every register of clk is left out"
+    }
+    set leaves [lsort -unique [lmap name $excluded { dict get $register_leaf $name }]]
+}
+if {$leaf_file ne ""} {
+    set leaves [read_names $leaf_file]
+}
+
+# Existing and added registers of each leaf
+set leaf_registers {}
+set leaf_added {}
+foreach leaf $leaves {
+    dict set leaf_registers $leaf {}
+    dict set leaf_added $leaf 0
+}
+foreach name $existing {
+    set leaf [dict get $register_leaf $name]
+    if {[dict exists $leaf_registers $leaf]} {
+        dict lappend leaf_registers $leaf $name
+    }
+}
+foreach name $excluded {
+    dict incr leaf_added [dict get $register_leaf $name]
+}
+foreach leaf $leaves {
+    if {![llength [dict get $leaf_registers $leaf]]} {
+        fail "leaf $leaf clocks no existing register"
+    }
 }
 
 # ============================================================================
@@ -321,6 +395,12 @@ foreach corner $timing_corners {
     figure register_insertion_min  $corner [tcl::mathfunc::min {*}$at_registers]
     figure register_insertion_max  $corner [tcl::mathfunc::max {*}$at_registers]
     figure register_insertion_mean $corner [mean $at_registers]
+    if {$excluding} {
+        figure existing_register_insertion_mean $corner [mean [arrivals $registers $existing $corner]]
+    }
+    foreach leaf $leaves {
+        figure ${leaf}_insertion_mean $corner [mean [arrivals $registers [dict get $leaf_registers $leaf] $corner]]
+    }
     figure memory_insertion_min    $corner [tcl::mathfunc::min {*}$at_memories]
     figure memory_insertion_max    $corner [tcl::mathfunc::max {*}$at_memories]
     figure memory_insertion_mean   $corner [mean $at_memories]
@@ -363,6 +443,13 @@ foreach {group title master pattern count} $memory_groups {
     figure ${group}_captures tree [dict get $group_captures $group]
 }
 figure port_registers tree [dict size $port_registers]
+if {$excluding} {
+    figure excluded_registers tree [llength $excluded]
+}
+foreach leaf $leaves {
+    figure ${leaf}_registers tree [llength [dict get $leaf_registers $leaf]]
+    figure ${leaf}_added     tree [dict get $leaf_added $leaf]
+}
 
 # Key and value file
 set out [open $reports/clock.txt w]
@@ -384,6 +471,9 @@ set rows {
     "Insertion delay at memories, mean"            memory_insertion_mean
     "Skew over all sinks"                          skew_sinks
     "Skew over registers"                          skew_registers
+}
+if {$excluding} {
+    set rows [linsert $rows 6 "Insertion delay at existing registers, mean" existing_register_insertion_mean]
 }
 foreach {group title master pattern count} $memory_groups {
     lappend rows "$title, capture minus memory, least"    ${group}_capture_min
@@ -434,6 +524,9 @@ foreach {group title master pattern count} $memory_groups {
     puts $out [format "%-48s %9d" "$title, capture" [expr {int([dict get $figures ${group}_captures tree])}]]
 }
 puts $out [format "%-48s %9d" "Link ports" [expr {int([dict get $figures port_registers tree])}]]
+if {$excluding} {
+    puts $out [format "%-48s %9d" "Left out of existing registers" [llength $excluded]]
+}
 puts $out ""
 puts $out [format "%-38s %-6s %s" "Largest slew" Corner Pin]
 puts $out [format "%-38s %-6s %s" [string repeat - 38] ------ [string repeat - 40]]
@@ -443,4 +536,25 @@ foreach {label key} $rows {
         puts $out [format "%-38s %-6s %s" $label [dict get {slow SS fast FF} $corner] [dict get $slew_pins $key $corner]]
     }
 }
+
+# Leaves of the left-out registers, with the mean at their existing
+# registers
+if {[llength $leaves]} {
+    puts $out ""
+    puts $out [format "%-28s %9s %9s %9s %9s" "Leaf, existing registers" Registers Added "SS (ps)" "FF (ps)"]
+    puts $out [format "%-28s %9s %9s %9s %9s" [string repeat - 28] [string repeat - 9] [string repeat - 9] \
+        [string repeat - 9] [string repeat - 9]]
+    foreach leaf $leaves {
+        puts $out [format "%-28s %9d %9d %9.1f %9.1f" $leaf [llength [dict get $leaf_registers $leaf]] \
+            [dict get $leaf_added $leaf] [dict get $figures ${leaf}_insertion_mean slow] \
+            [dict get $figures ${leaf}_insertion_mean fast]]
+    }
+}
 close $out
+
+file delete -force $reports/leaves.txt
+if {[llength $leaves]} {
+    set out [open $reports/leaves.txt w]
+    puts $out [join $leaves \n]
+    close $out
+}

@@ -150,14 +150,20 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/final.def flow/picture.tcl
 	magick $(@:.png=_full.png) -resize 560x -colors 32 $@
 
 # Floorplan and scan targets on the placed layout
-check-floorplan: $(PNR_DIR)/$(PLACED_STAGE).odb
-	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/$(PLACED_STAGE).def --settings flow/settings.tcl \
+FLOORPLAN_DB  ?= $(PNR_DIR)/$(PLACED_STAGE).odb
+FLOORPLAN_DEF ?= $(PNR_DIR)/$(PLACED_STAGE).def
+
+check-floorplan: $(FLOORPLAN_DB)
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --settings flow/settings.tcl \
 	    --pin-order flow/cob_slice.pin_order --outline $(OUTLINE)
 
 # Pins off the east edge and every memory unchanged by the outline change
-check-outline: $(BUILD)/pnr/base/final.def $(BUILD)/pnr/reduced/final.def
-	$(PYTHON) scripts/check_outline.py --base $(BUILD)/pnr/base/final.def \
-	    --reduced $(BUILD)/pnr/reduced/final.def --settings flow/settings.tcl
+OUTLINE_BASE_DEF    ?= $(BUILD)/pnr/base/final.def
+OUTLINE_REDUCED_DEF ?= $(BUILD)/pnr/reduced/final.def
+
+check-outline: $(OUTLINE_BASE_DEF) $(OUTLINE_REDUCED_DEF)
+	$(PYTHON) scripts/check_outline.py --base $(OUTLINE_BASE_DEF) \
+	    --reduced $(OUTLINE_REDUCED_DEF) --settings flow/settings.tcl
 
 # Supply bump feed points for the sign-off of the power grid, written from
 # the floorplan's mesh into the committed file

@@ -298,6 +298,8 @@ def check_chains(check, layout):
             net_of[(inst, pin)] = net
 
     # Follows a net through buffers and inverters to the scan inputs and port it reaches
+    # Repair on the extracted routes can put a clock inverter (CKINVDC) on a
+    # scan path, so a routed layout needs the clock cells followed too.
     def next_stop(net):
         stops, seen, todo = [], set(), [net]
         while todo:
@@ -310,7 +312,7 @@ def check_chains(check, layout):
                     stops.append(("PIN", pin))
                 elif inst in scan_flops and pin == "SI":
                     stops.append((inst, pin))
-                elif re.match(r"(BUF|INV|HB)", masters.get(inst, "")) and pin == "A":
+                elif re.match(r"(BUF|INV|HB|CKBUF|CKINV)", masters.get(inst, "")) and pin == "A":
                     output = net_of.get((inst, "Y"))
                     if output:
                         todo.append(output)

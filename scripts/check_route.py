@@ -23,6 +23,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--route", required=True, help="folder of the routing stage's reports")
     parser.add_argument("--checks", required=True, help="folder of the layout checks' reports")
+    parser.add_argument("--log", default="5_route.log", help="the routing stage's log in its folder")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
@@ -63,7 +64,7 @@ def main():
         misses.append(("route_final_drc", f"the final routes' check holds {len(final_drc)} lines of violations"))
 
     # Antennas
-    log = (route / "5_route.log").read_text(errors="replace")
+    log = (route / args.log).read_text(errors="replace")
     antenna = re.findall(r"ANT-0002\] Found (\d+) net violations", log)
     if not antenna:
         sys.exit("FAIL antenna: no antenna count in the routing log")
