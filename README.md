@@ -12,6 +12,31 @@ to GDS in two outlines: the base, and one reduced by an 8% east strip.
 
 ![Routed layout of the base outline, release 1.1](runs/017-release-1.1-base.png)
 
+## Release 1.2, in progress
+
+Release 1.2 adds a cancel-only mode (specification section 4.5): a new
+register `MODE` at 0x018 whose bit 0 makes the slice reject new orders
+with reason 11 while cancels go through, a counter `REJECTS_11` at
+0x06C, and the `ID` 0x434F4202. It is made as an ECO on both routed
+layouts of release 1.1, which stay as they are and rebuild from the
+frozen RTL and scripts. The RTL, model and testbench changes are the
+patch `eco/cancel_only.patch`, which make applies to a copy under the
+build folder. The layout change is the stage `flow/eco.tcl` (`make eco`,
+`make eco OUTLINE=reduced`), which joins 232 cells (33 scan flops) to each
+routed database without moving a start cell, and routes the joined nets
+again with no router violation. The sign-off configurations are
+`signoff/cob_slice_eco.toml` and `signoff/cob_slice_reduced_eco.toml`.
+The record is `runs/018-eco-cancel-only.rst`.
+
+Release 1.2 is not declared yet. The patched bench passes its 11 runs,
+and the first sign-off runs of the ECO layouts passed equivalence with
+the patched synthesis and RTL, the frozen-layout check, crossings, slack,
+LVS and DRC; they failed on slew at the added cells, which the stage now
+avoids. The whole sign-off of the final ECO layouts, the record of their
+figures in `runs/signoff.csv`, the hand-off views rebuilt from the ECO
+databases, the timing-model arcs measured again on them, and the release
+run from a fresh clone are still to come.
+
 ## Release 1.1
 
 Release 1.1 is commit 0bf4cf3. Its figures come from one run on a fresh
@@ -25,7 +50,10 @@ one of release 1.0. Against release 1.0, the memories' setup and hold
 checks now carry the 10% derate of their typical-only view, and the
 reduced outline's tree is rebuilt with the base's hold cells taken out
 and the registers of each base leaf joined on one leaf again. The commits
-after 0bf4cf3 change only documents, run records and the list of open items.
+after 0bf4cf3 and up to 2ca3b33 change only documents, run records and
+the list of open items. Later commits add release 1.2's ECO; they leave
+the RTL, testbench and flow scripts of release 1.1 as they are, and
+build the same 1.1 layouts.
 
 | Target | Limit | Base | Reduced |
 |---|---|---|---|
@@ -100,7 +128,8 @@ commit 1907272, as the section on building says.
 | `model/` | Python reference model and the generator of the bench's cases |
 | `tests/cases/` | Case files written by the generator |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | Floorplan, power grid, scan, placement, clock tree, routing and GDS scripts |
+| `flow/` | Floorplan, power grid, scan, placement, clock tree, routing, ECO and GDS scripts |
+| `eco/` | Release 1.2's patch of the RTL, model and testbench, the logic that the layout ECO adds, and its make rules |
 | `tools/` | What names the project's synthesis, place-and-route, simulation and equivalence tools, and their versions (`tools/README.rst`) |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
@@ -121,7 +150,10 @@ pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make final` | Synthesis, floorplan, scan, placement, clock tree, routing and GDS of the base outline |
 | `make reduced` | The reduced outline, placed and routed again from the base's database after its clock tree |
 | `make views`, `make views-reduced` | Hand-off views of each outline, written from its routed database and checked |
-| `make signoff` | Rebuilds both outlines and their views from a clean checkout and runs the whole sign-off of each and the project's scripts |
+| `make signoff` | Rebuilds both outlines of release 1.1, then both ECO layouts of release 1.2, and their views, from a clean checkout, and runs the four sign-off configurations and the project's scripts |
+| `make eco-src`, `make eco-bench`, `make eco-mutants` | The patched copy of release 1.2, and its bench, mutants and coverage under sign-off |
+| `make eco`, `make eco-final`, `make eco-views` | The ECO stage on the routed base database, its GDS and its hand-off views (`OUTLINE=reduced` or `-reduced` for the other outline) |
+| `make eco-paths` | The worst setup and hold paths through the ECO's logic |
 | `make proofs` | The equivalence proofs of the two surviving mutants and the crossed-book fault run (outside CI) |
 | `make worst-paths` | The worst setup and hold endpoints of both outlines' last sign-off, after `make signoff` |
 | `make picture-final` | A picture of the routed base layout (`OUTLINE=reduced` for the other) |
@@ -129,7 +161,7 @@ pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make tree-paths` | The routed tree's levels, fanouts and deepest paths, and how many scan hops join two leaves |
 
 To rebuild release 1.1 from nothing, clone the repository, check out
-commit 0bf4cf3 (or any later one, whose changes are documents), and run
+commit 0bf4cf3 (or 2ca3b33, whose changes are documents), and run
 `make test`, then `make signoff`, then
 `signoff run signoff/cob_slice.toml --release` and
 `signoff run signoff/cob_slice_reduced.toml --release`, each with an
