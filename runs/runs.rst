@@ -18,7 +18,9 @@ on are of the reduced outline, all others of the base. Runs 027 to 036 are
 trials in a separate checkout, with changes on top of the commit named
 (record 014). Of runs 041 to 064, runs 041, 047, 048, 059, 061 and 063 are of the
 base and the others of the reduced outline, and runs 043 to 047, 049, 051 and 056 are
-trials in a separate checkout (record 016). The RTL was frozen at commit
+trials in a separate checkout (record 016). Runs 065 and 066 are the
+sign-off of the first ECO layouts of release 1.2, base and reduced, both
+stopped once their slew failures were known (record 018). The RTL was frozen at commit
 c3a3be7 before run 013, and the base outline with it.
 
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================
@@ -88,4 +90,6 @@ Run  Commit  Stage        WNS      TNS      Hold     Overflow DRC   Area     Rec
 062  0bf4cf3 Sign-off     41.5     0        15.2     -        0     12526    017-release-1.1.rst
 063  0bf4cf3 Release      38.7     0        13.6     -        0     12560    017-release-1.1.rst
 064  0bf4cf3 Release      41.5     0        15.2     -        0     12526    017-release-1.1.rst
+065  6db08d3 Sign-off     34.2     0        13.6     -        0     -        018-eco-cancel-only.rst
+066  35e4341 Sign-off     -        -        -        -        -     -        018-eco-cancel-only.rst
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================

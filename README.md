@@ -28,14 +28,19 @@ again with no router violation. The sign-off configurations are
 `signoff/cob_slice_eco.toml` and `signoff/cob_slice_reduced_eco.toml`.
 The record is `runs/018-eco-cancel-only.rst`.
 
-Release 1.2 is not declared yet. The patched bench passes its 11 runs,
-and the first sign-off runs of the ECO layouts passed equivalence with
-the patched synthesis and RTL, the frozen-layout check, crossings, slack,
-LVS and DRC; they failed on slew at the added cells, which the stage now
-avoids. The whole sign-off of the final ECO layouts, the record of their
-figures in `runs/signoff.csv`, the hand-off views rebuilt from the ECO
-databases, the timing-model arcs measured again on them, and the release
-run from a fresh clone are still to come.
+Release 1.2 is not declared yet, and no ECO configuration has reached
+SIGNOFF PASS. The patched bench passes its 11 runs, and the project's own
+checks pass on both ECO layouts, among them the chain check (core chains
+964 to 965 flops), the scan shift, the equivalence with the patched RTL
+and the clock report (mean insertion at existing registers within 0.1 ps
+of release 1.1's). The first sign-off runs of the ECO layouts passed
+equivalence with the patched synthesis and RTL, the frozen-layout check,
+crossings, slack, LVS and DRC, and failed on slew at the added cells,
+which the stage now avoids. The sign-off of the final layouts was stopped
+without a verdict (record 018). Its whole run with `--record`, the
+hand-off views rebuilt from the ECO databases, the timing-model arcs
+measured again on them, and the release run from a fresh clone are still
+to come.
 
 ## Release 1.1
 
