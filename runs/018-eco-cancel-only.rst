@@ -86,6 +86,12 @@ The whole flow of release 1.1 takes about 11 minutes for the two
 outlines' layouts on this machine (404 s for the base to GDS and 235 s
 for the reduced outline in the last CI run), and synthesis another 30 s.
 
+The routed ECO layouts of both outlines are pictured below.
+
+.. image:: 018-eco-cancel-only-base.png
+
+.. image:: 018-eco-cancel-only-reduced.png
+
 The worst paths through the added logic, from ``make eco-paths`` on the
 final ECO databases (flow's timer, setup at SS and hold at FF), are listed
 below.
@@ -216,7 +222,7 @@ that matter are copied below.
 The whole sign-off of the final ECO layouts, runs 067 (``cob_slice_eco``)
 and 068 (``cob_slice_reduced_eco``), was started from commit ebf2db9
 with 5 jobs each, side by side, and stopped without a verdict at the end
-of the session, after about 48 minutes. By then run 067 had passed
+of the session, after about 55 minutes. By then run 067 had passed
 ``lock``, ``placement``, ``size``, ``structure``, ``design``, ``grid``,
 ``frozen`` and ``crossings``. Run 068 had also passed ``lvs``, ``rtl``,
 ``equiv``, ``parasitics``, ``electrical``, ``slack``, ``corners``,
