@@ -94,12 +94,27 @@ OWN_CHECKS         := check-floorplan check-vt route-check scan-shift scan-shift
 OWN_CHECKS_REDUCED := check-outline check-floorplan-reduced check-vt-reduced route-check-reduced \
                       scan-shift-reduced equiv-reduced clock-report-reduced hold-report-reduced
 
-SIGNOFF_CONFIGS    := cob_slice cob_slice_reduced cob_slice_eco cob_slice_reduced_eco
+SIGNOFF_CONFIGS    := cob_slice_eco cob_slice_reduced_eco cob_slice cob_slice_reduced
+
+# The configurations run two at a time, the ECOs first, at SIGNOFF_JOBS jobs
+# each, since two whole runs side by side fit in this machine's memory. The
+# two runs of a pair end minutes apart, so each renews its own rows of the
+# record.
+SIGNOFF_JOBS       ?= 6
+SIGNOFF_PAIRS      := "cob_slice_eco cob_slice_reduced_eco" "cob_slice cob_slice_reduced"
 
 signoff: final reduced views views-reduced eco-final eco-final-reduced eco-views eco-views-reduced
+	@mkdir -p $(BUILD)/signoff
 	failed=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	    $(SIGNOFF) run signoff/$$config.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config || failed=1; \
+	for pair in $(SIGNOFF_PAIRS); do \
+	    pids=; \
+	    for config in $$pair; do \
+	        $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config \
+	            > $(BUILD)/signoff/$$config.log 2>&1 & \
+	        pids="$$pids $$!"; \
+	    done; \
+	    for pid in $$pids; do wait $$pid || failed=1; done; \
+	    for config in $$pair; do tail -n 1 $(BUILD)/signoff/$$config.log; done; \
 	done; \
 	$(PYTHON) scripts/run_checks.py --keep-going --logs $(BUILD)/checks-signoff $(OWN_CHECKS) $(OWN_CHECKS_REDUCED) \
 	    $(ECO_OWN_CHECKS) $(ECO_OWN_CHECKS_REDUCED) || failed=1; \
