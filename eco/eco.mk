@@ -125,6 +125,13 @@ eco-views: $(ECO_PNR)/5_route/route.odb $(ECO_PNR)/final.gds
 	$(MAKE) --no-print-directory views PNR_DIR=$(ECO_PNR) VIEWS_CONFIG=signoff/$(ECO_CONFIG_NAME).toml \
 	    -o $(ECO_PNR)/5_route/route.odb
 
+# Model arcs of the ECO's package against its routed database
+.PHONY: eco-model-arcs
+
+eco-model-arcs: $(ECO_PNR)/5_route/route.odb $(ECO_PNR)/final.gds
+	$(MAKE) --no-print-directory model-arcs PNR_DIR=$(ECO_PNR) VIEWS_CONFIG=signoff/$(ECO_CONFIG_NAME).toml \
+	    -o $(ECO_PNR)/5_route/route.odb
+
 # Worst setup and hold paths through the ECO's logic, on the flow's timer
 .PHONY: eco-paths
 

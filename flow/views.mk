@@ -107,3 +107,30 @@ $(MANIFEST): $(PACKAGE) FORCE
 	      printf '%12d  %s  %s\n' $$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1) $$file; \
 	  done; } > $@.new
 	mv $@.new $@
+
+# ============================================================================
+#  Model arcs
+# ============================================================================
+
+# The clock-to-output of one report bit and the setup of one order bit, in
+# the block on its routed database and in each model, one run a corner and
+# part. The figures stand in the integration notes.
+ARCS_DIR     = $(VIEWS_WORK)/arcs
+ARCS_CORNERS = slow fast
+ARCS_PARTS   = block model
+
+.PHONY: model-arcs
+
+model-arcs: $(TIMING_VIEWS) $(LAYOUT_OUTPUTS) flow/model_arcs.tcl
+	@mkdir -p $(ARCS_DIR)
+	rm -f $(ARCS_DIR)/*.txt
+	for corner in $(ARCS_CORNERS); do \
+	    for part in $(ARCS_PARTS); do \
+	        FLOW_IN=$(PNR_DIR)/5_route/route.odb FLOW_SDC=$(VIEWS_WORK)/cob_slice.model.sdc FLOW_VIEWS=$(VIEWS_DIR) \
+	        FLOW_CORNER=$$corner FLOW_PART=$$part FLOW_PERIOD=851 FLOW_LOAD=10 \
+	        FLOW_OUTPUT=$(ARCS_DIR)/$$corner.$$part.txt $(PNR_RUN) flow/model_arcs.tcl \
+	            > $(ARCS_DIR)/$$corner.$$part.log 2>&1 || { tail -20 $(ARCS_DIR)/$$corner.$$part.log; exit 1; }; \
+	        test -s $(ARCS_DIR)/$$corner.$$part.txt || { echo "no figures from $$corner $$part"; exit 1; }; \
+	    done; \
+	done
+	cat $(addprefix $(ARCS_DIR)/,$(foreach corner,$(ARCS_CORNERS),$(foreach part,$(ARCS_PARTS),$(corner).$(part).txt)))
