@@ -121,16 +121,19 @@ $(ECO_PNR)/5_route/route.odb: $(ECO_PNR)/7_eco/eco.odb
 	cp $(ECO_PNR)/7_eco/eco.v $(ECO_PNR)/5_route/route.v
 	cp $(ECO_PNR)/7_eco/eco.odb $@
 
+# The inner make takes the ECO's database and GDS as made, since with its
+# PNR_DIR the ECO's own rules would read the ECO's database as their start.
+ECO_VIEWS_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) VIEWS_CONFIG=signoff/$(ECO_CONFIG_NAME).toml \
+                 -o $(ECO_PNR)/5_route/route.odb -o $(ECO_PNR)/final.gds
+
 eco-views: $(ECO_PNR)/5_route/route.odb $(ECO_PNR)/final.gds
-	$(MAKE) --no-print-directory views PNR_DIR=$(ECO_PNR) VIEWS_CONFIG=signoff/$(ECO_CONFIG_NAME).toml \
-	    -o $(ECO_PNR)/5_route/route.odb
+	$(ECO_VIEWS_MAKE) views
 
 # Model arcs of the ECO's package against its routed database
 .PHONY: eco-model-arcs
 
 eco-model-arcs: $(ECO_PNR)/5_route/route.odb $(ECO_PNR)/final.gds
-	$(MAKE) --no-print-directory model-arcs PNR_DIR=$(ECO_PNR) VIEWS_CONFIG=signoff/$(ECO_CONFIG_NAME).toml \
-	    -o $(ECO_PNR)/5_route/route.odb
+	$(ECO_VIEWS_MAKE) model-arcs
 
 # Worst setup and hold paths through the ECO's logic, on the flow's timer
 .PHONY: eco-paths
