@@ -209,6 +209,38 @@ pending then is performed once, and a write that was not acknowledged
 before the reset is repeated into the reset registers. The registers are
 readable during the rest of the sweep, with ``STATUS`` bit 0 high.
 
+4.1 Register changes of release 1.2
+-----------------------------------
+
+Release 1.2 adds the cancel-only mode (specification, section 4.5) and
+changes the register map as listed below. Every other register keeps its
+address, reset value and function.
+
+========= ============== ====== ======== =======================================
+Address   Name           Access Reset    Change
+========= ============== ====== ======== =======================================
+0x000     ID             RO     434F4202 Was 434F4201
+0x018     MODE           RW     0        New. Bit 0 ``CANCEL_ONLY``, other bits
+                                         read 0
+0x06C     REJECTS_11     RO     0        New. Rejects of reason 11 transferred
+========= ============== ====== ======== =======================================
+
+Host software halts new orders on a slice by writing ``MODE`` with 1, and
+resumes them by writing it with 0. Cancels go on through the halt, and
+each new order is answered by a reject of reason 11. ``ENABLE`` keeps its
+release 1.1 meaning, so a driver of release 1.1 that writes ``ENABLE``
+with 1 leaves the mode as it stands. Software must read ``ID`` to tell a
+slice that has the mode from one that has not, since a write to ``MODE``
+on release 1.1 is ignored and reads back 0.
+
+A core reset clears ``MODE``, and a control reset alone keeps it.
+Software that keeps a halt across a core reset must write ``MODE`` again.
+``ord_ready`` stays low while ``STATUS`` bit 0 is high, so a write that is
+acknowledged by then holds the halt from the first order on, and new
+orders accepted before a later write are not refused. Every order word
+accepted after ``ctl_ack`` rises for the write sees the new value
+(specification, section 4.5).
+
 5. Power
 ========
 
@@ -273,16 +305,20 @@ scan ports carry their chains only in the placed netlist.
 =================
 
 Each outline is handed over as one folder, which make writes from its
-routed database and checks at the end of the same target. Both folders
-carry the same file names, except the bump file, which keeps the name of
-its outline. They are listed below.
+routed database and checks at the end of the same target. Release 1.2's
+packages are written from the ECO databases, and release 1.1's from the
+routed databases that the ECO starts from. All folders carry the same
+file names, except the bump file, which keeps the name of its outline.
+They are listed below.
 
-========= =============================== ======================== ==================
-Outline   Folder                          Package                  Routed layout
-========= =============================== ======================== ==================
-Base      ``build/pnr/base/views``        ``make views``           ``make final``
-Reduced   ``build/pnr/reduced/views``     ``make views-reduced``   ``make reduced``
-========= =============================== ======================== ==================
+======= ========= ================================ ============================ ===========================
+Release Outline   Folder                           Package                      Routed layout
+======= ========= ================================ ============================ ===========================
+1.2     Base      ``build/pnr/base_eco/views``     ``make eco-views``           ``make eco-final``
+1.2     Reduced   ``build/pnr/reduced_eco/views``  ``make eco-views-reduced``   ``make eco-final-reduced``
+1.1     Base      ``build/pnr/base/views``         ``make views``               ``make final``
+1.1     Reduced   ``build/pnr/reduced/views``      ``make views-reduced``       ``make reduced``
+======= ========= ================================ ============================ ===========================
 
 7.1 Files
 ---------
@@ -322,9 +358,9 @@ File                                   Contents                                 
 ====================================== ========================================== ============== ====================
 
 The manifest names the commit that the package was built from, with
-``-dirty`` added when tracked files differ from it. The release 1.1
-packages were built from commit 0bf4cf3, and those of release 1.0 from
-ad58f2a. The pins, layers and
+``-dirty`` added when tracked files differ from it. The release 1.2
+packages were built from commit 0000116, those of release 1.1 from
+0bf4cf3, and those of release 1.0 from ad58f2a. The pins, layers and
 obstructions described in this section were read on the routed databases
 of runs 025 and 026, whose pins, outline and grid release 1.0 keeps.
 
@@ -426,29 +462,36 @@ The setup and hold arcs of the inputs carry the block's derates, 5% on
 cells and nets and 10% on the memories. The delay arcs, which are the
 clock-to-output arcs and the clock tree arcs of ``clk`` and ``ctl_clk``,
 are nominal, so the chip derates them as its own cells. The figures
-below were measured on the layouts of release 1.0 (commit ad58f2a, the
-release run), each in the router on its routed database with the
-package's parasitics. They were not measured again on release 1.1's
-layouts, whose insertion delays differ (section 8.3). Port delays were zero from the clock port, the
-output carried the constraints' 10 fF load, and each figure is that of
-the worse edge.
+below were measured by ``make eco-model-arcs`` (``make
+eco-model-arcs-reduced``) on release 1.2's packages, each in the router
+on the ECO's routed database with the package's parasitics, and in the
+model in a top of its own with a propagated clock. Port delays were zero
+from the clock port, the output carried the constraints' 10 fF load, and
+each figure is that of the later edge.
 
 ================================== ========================== ============ ============
 Figure                             Timing                     Base         Reduced
 ================================== ========================== ============ ============
-Clock-to-output of ``rpt_data[7]`` Slow model                 511.2 ps     578.7 ps
-Clock-to-output of ``rpt_data[7]`` Block with derates, SS     536.1 ps     607.2 ps
-Clock-to-output of ``rpt_data[7]`` Block without derates, SS  510.6 ps     578.3 ps
-Clock-to-output of ``rpt_data[7]`` Fast model                 289.8 ps     338.6 ps
-Clock-to-output of ``rpt_data[7]`` Block without derates, FF  289.6 ps     338.4 ps
-Setup arc of ``ord_data[5]``       Slow model                 -120.14 ps   -178.21 ps
-Setup arc of ``ord_data[5]``       Block with derates, SS     -120.14 ps   -178.21 ps
+Clock-to-output of ``rpt_data[7]`` Slow model                 575.45 ps    505.90 ps
+Clock-to-output of ``rpt_data[7]`` Block with derates, SS     603.86 ps    530.66 ps
+Clock-to-output of ``rpt_data[7]`` Block without derates, SS  575.10 ps    505.39 ps
+Clock-to-output of ``rpt_data[7]`` Fast model                 328.28 ps    297.06 ps
+Clock-to-output of ``rpt_data[7]`` Block without derates, FF  327.85 ps    296.81 ps
+Setup arc of ``ord_data[5]``       Slow model                 -182.67 ps   -182.81 ps
+Setup arc of ``ord_data[5]``       Block with derates, SS     -182.67 ps   -182.81 ps
+Setup arc of ``ord_data[5]``       Fast model                 -131.90 ps   -125.84 ps
+Setup arc of ``ord_data[5]``       Block with derates, FF     -131.90 ps   -125.84 ps
 ================================== ========================== ============ ============
 
-Each model's clock-to-output lies within 1 ps of the block's timing
+Each model's clock-to-output lies within 0.6 ps of the block's timing
 without derates, the difference coming from interpolation in the
 model's load table, and its setup arc equals the derated block's to
-0.01 ps.
+0.01 ps. On release 1.0's layouts the slow models gave 511.2 ps (base)
+and 578.7 ps (reduced) for the same output. The base tree of release 1.1
+is deeper and the reduced outline's tree was built again (section 8.3),
+so the chip must read each outline's own models. With an ideal clock, a
+timer takes the model's clock tree arcs off each edge, so the arcs above
+are read with the clock propagated.
 
 Clock-to-output arcs include the clock tree's insertion delay. The early
 arcs stand in the timing groups with an ``sdf_cond``, so a timer that
@@ -478,14 +521,16 @@ fails the target unless each of the following holds:
 8. Closure
 ==========
 
-Release 1.1 of both outlines was signed off from fresh clones of commit
-0bf4cf3, with empty build folders and the installed tools, by ``make
-test``, ``make signoff`` (runs 061 and 062) and the sign-off under the
-release bars (runs 063 and 064). The record is
-``runs/017-release-1.1.rst``. The RTL is the one frozen at commit
-c3a3be7, and the synthesized netlist is the one of release 1.0. The
-figures below come from runs 061 and 062 and from the project's own
-scripts in that run. Release 1.0's figures stand in record 015.
+Release 1.2 of both outlines was signed off from a fresh clone of commit
+0000116, with an empty build folder and the installed tools, by ``make
+test``, ``make signoff`` (runs 071 to 074) and the sign-off of both ECO
+configurations under the release bars (runs 075 and 077). The record is
+``runs/019-release-1.2.rst``. Each layout is release 1.1's routed
+database with the cancel-only logic joined by the ECO stage, which moves
+no cell of release 1.1 (record 018). The figures below come from runs
+071 and 072 and from the project's own scripts in the same ``make
+signoff``. Release 1.1's figures stand in record 017 and release 1.0's in
+record 015.
 
 8.1 Threshold voltage mix
 -------------------------
@@ -493,98 +538,107 @@ scripts in that run. Release 1.0's figures stand in record 015.
 The mix of each routed layout is given below. Fill, decap and tap cells
 are not counted. Synthesis and repair use LVT and SLVT cells only, and
 the specification allows at most 28% SLVT. The clock tree and the hold
-cells are LVT.
+cells are LVT. The ECO leaves the SLVT count of the base as it was and
+raises the reduced outline's by one cell.
 
 ======= =============== ================ ==============
 Outline Standard cells  LVT              SLVT
 ======= =============== ================ ==============
-Base    83,604          82,524 (98.7%)   1,080 (1.3%)
-Reduced 84,726          82,107 (96.9%)   2,619 (3.1%)
+Base    83,854          82,774 (98.7%)   1,080 (1.3%)
+Reduced 84,974          82,354 (96.9%)   2,620 (3.1%)
 ======= =============== ================ ==============
 
 8.2 Margins
 -----------
 
-The margins that the chip inherits are listed below.
+The margins that the chip inherits are listed below, with release 1.1's
+in parentheses where the ECO moved them.
 
-============================== ============= ============= =============
-Figure                         Base          Reduced       Limit
-============================== ============= ============= =============
-Setup slack, SS                +38.7 ps      +41.5 ps      0
-Hold slack, FF                 +13.6 ps      +15.2 ps      0
-Port register skew             8.8 ps        16.8 ps       42.6 ps
-Clock slew at registers, TT    22.7 ps       42.0 ps       60 ps
-Static drop                    2.20%         2.19%         3%
-Power over the workload        219.9 mW      219.0 mW      not limited
-Throughput                     1.994 cycles  1.994 cycles  2.0 cycles
-First report                   15 cycles     15 cycles     15 cycles
-============================== ============= ============= =============
+============================== ================ ================ =============
+Figure                         Base             Reduced          Limit
+============================== ================ ================ =============
+Setup slack, SS                +36.8 ps (+38.7) +40.6 ps (+41.5) 0
+Hold slack, FF                 +13.6 ps         +14.4 ps (+15.2) 0
+Port register skew             8.6 ps (8.8)     16.9 ps (16.8)   42.6 ps
+Clock slew at registers, TT    24.8 ps (22.7)   42.0 ps          60 ps
+Static drop                    2.20%            2.18% (2.19%)    3%
+Power over the workload        219.4 mW (219.9) 218.5 mW (219.0) not limited
+Throughput                     1.998 cycles     1.998 cycles     2.0 cycles
+First report                   15 cycles        15 cycles        15 cycles
+============================== ================ ================ =============
 
 The power is an estimate, because 178 mW of it are the memories' figures
-of the specification. The throughput and latency are the bench's, on the
-RTL. The memories' setup and hold checks are timed at 55 ps, the
-library's 50 ps with the 10% derate of their typical-only view.
+of the specification. The throughput and latency are the patched bench's
+on the patched RTL, whose sustained workload now carries a share of
+cancel-only rejects (1.994 cycles in release 1.1). The memories' setup
+and hold checks are timed at 55 ps, the library's 50 ps with the 10%
+derate of their typical-only view.
 
 8.3 Clock tree
 --------------
 
 The chip balances its own tree against the block's insertion delay at the
 ``clk`` pin, and the figure to balance to is the mean insertion delay at
-the registers: 406.9 ps at SS and 245.5 ps at FF in the base outline,
-and 382.3 ps at SS and 234.1 ps at FF in the reduced one. The timing
-models' clock tree arcs start at the memories' clock pins, which lead the
-registers, so the least arc lies near the memories' insertion delay and
-is not the target. The figures below were read on the routed databases
-by ``make clock-report`` in runs 061 and 062, with rising-edge arrivals
-midway between early and late. The memories' clock pins lead the
-registers on purpose (specification, section 10.1).
+the registers: 407.0 ps at SS and 245.5 ps at FF in the base outline,
+and 382.4 ps at SS and 234.2 ps at FF in the reduced one. The ECO's 33
+flops joined nine and eleven leaves without moving or resizing a tree
+cell, which moved the mean at the existing registers by at most 0.1 ps.
+The timing models' clock tree arcs start at the memories' clock pins,
+which lead the registers, so the least arc lies near the memories'
+insertion delay and is not the target. The figures below were read on
+the ECO databases by ``make eco-clock-report`` (``make
+eco-clock-report-reduced``) in the release's ``make signoff``, with
+rising-edge arrivals midway between early and late. The memories' clock
+pins lead the registers on purpose (specification, section 10.1).
 
 =============================================== =============== ===============
 Figure                                          Base, SS / FF   Reduced, SS / FF
 =============================================== =============== ===============
-Insertion delay at registers, least             395.2 / 237.5   361.6 / 219.7
+Insertion delay at registers, least             395.3 / 237.5   361.6 / 219.7
 Insertion delay at registers, greatest          425.6 / 258.6   401.8 / 246.4
-Insertion delay at registers, mean              406.9 / 245.5   382.3 / 234.1
-Insertion delay at memories, mean               352.8 / 213.2   325.9 / 198.7
-Skew over registers                             30.4 / 21.1     40.2 / 26.7
+Insertion delay at registers, mean              407.0 / 245.5   382.4 / 234.2
+Insertion delay at memories, mean               352.9 / 213.2   325.9 / 198.7
+Skew over registers                             30.4 / 21.1     40.2 / 26.8
 Memories ahead of capture registers             38.4 to 74.2 /  35.8 to 75.6 /
                                                 24.5 to 42.3    25.0 to 50.6
 Port registers, greatest from the mean          6.9 / 7.1       15.5 / 14.5
-Largest slew at register and memory pins        31.4 / 20.8     63.2 / 38.0
-``ctl_clk`` insertion delay, mean               95.2 / 54.4     119.3 / 69.0
+Largest slew at register and memory pins        34.4 / 20.8     63.2 / 38.0
+``ctl_clk`` insertion delay, mean               95.6 / 54.6     119.3 / 69.0
 Tree buffers of ``clk``, and depth              1,298, 10 to 15 1,010, 8 to 11
 =============================================== =============== ===============
 
-The reduced outline's tree is built again after the outline change, with
-leaves of at most 20 registers, and the registers that shared a leaf in
-the base join one leaf again, so that scan neighbours keep their common
-clock (record 016). Its insertion delay is about 25 ps shorter than the
-base's at SS, and its skew over the registers is larger. The chip must
-balance each outline to its own figure. The timing models include the
-insertion delay in their clock-to-output arcs (section 7.5).
+The reduced outline's tree was built again after the outline change,
+with leaves of at most 20 registers, and the registers that shared a leaf
+in the base join one leaf again, so that scan neighbours keep their
+common clock (record 016). Its insertion delay is about 25 ps shorter
+than the base's at SS, and its skew over the registers is larger. The
+chip must balance each outline to its own figure. The timing models
+include the insertion delay in their clock-to-output arcs (section 7.5).
 
 8.4 Hold cells
 --------------
 
-Hold is repaired to 16 ps in every stage, and twice more on the extracted
-routes. The hold cells of each layout, from ``make hold-report``, are
-given below by the class of endpoint that they serve.
+Hold is repaired to 16 ps in every stage, twice more on the extracted
+routes, and on the ECO's new nets with the same margin. The hold cells of
+each layout, from ``make eco-hold-report`` in the release's ``make
+signoff``, are given below by the class of endpoint that they serve.
 
 =================================== ============ ============
 Class                               Base         Reduced
 =================================== ============ ============
-Scan input in shift                 2,625        3,731
+Scan input in shift                 2,636        3,738
 Port input                          367          252
 Memory input                        291          293
-Register to register                1,270        849
-Other and mixed                     108          131
-Total                               4,661        5,256
-Cell area (um2)                     294.4        331.3
+Register to register                1,274        850
+Other and mixed                     109          135
+Total                               4,677        5,268
+Cell area (um2)                     295.5        332.1
 =================================== ============ ============
 
-The reduced outline's count is 12.8% over the base's, against the 10% of
-its target, and the miss is listed in ``signoff/pending``. In release 1.0
-the base held 4,345 hold cells and the reduced outline 7,449.
+The ECO adds 16 hold cells to the base and 12 to the reduced outline.
+The reduced outline's count is 12.6% over the base's, against the 10% of
+its target, and the miss is listed in ``signoff/pending``. In release 1.1
+the base held 4,661 hold cells and the reduced outline 5,256.
 
 8.5 Open risks
 --------------
@@ -593,7 +647,7 @@ the base held 4,345 hold cells and the reduced outline 7,449.
   the block's timing derates by 10%, and no power view beyond the
   specification's figures. Every memory path, the power and the static
   drop are estimates until the memory compiler's corner views are read.
-- Hold is signed off at 13.6 ps (base) and 15.2 ps (reduced) at FF. The chip's own input slews
+- Hold is signed off at 13.6 ps (base) and 14.4 ps (reduced) at FF. The chip's own input slews
   and clock arrival can read hold inside the block a few picoseconds
   worse than the block's timing does, so hold at the block's ports should
   be checked in the chip's flat timing with the routed netlist and SPEF.
@@ -624,9 +678,14 @@ the base held 4,345 hold cells and the reduced outline 7,449.
 - The tree builder's result moves with small changes of its inputs
   (record 016). A change anywhere ahead of the tree stage can give
   another tree, with other insertion delays and hold cell counts, so
-  every figure of this section holds for release 1.1's layouts only.
+  every figure of this section holds for these layouts only.
 - The reduced outline's register clock slew is 42.0 ps at TT, against
   sign-off's 60 ps, and its skew over the registers 40.2 ps at SS. Both
   come from the registers that joined their base neighbours' leaves.
+- Release 1.2 is an ECO on release 1.1's routed databases. ``make``
+  rebuilds those databases from the frozen RTL and then applies the ECO
+  stage, and the patched RTL has not been implemented from the start. A
+  later release that synthesizes and places the patched RTL afresh gets
+  another layout, which must be signed off as a new one.
 - The reduced outline depends on the neighbouring publisher's new outline,
   which is still under that team's review, so both outlines are delivered.
