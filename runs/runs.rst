@@ -20,7 +20,11 @@ trials in a separate checkout, with changes on top of the commit named
 base and the others of the reduced outline, and runs 043 to 047, 049, 051 and 056 are
 trials in a separate checkout (record 016). Runs 065 and 066 are the
 sign-off of the first ECO layouts of release 1.2, base and reduced, both
-stopped once their slew failures were known (record 018). The RTL was frozen at commit
+stopped once their slew failures were known, and runs 067 and 068 that
+of the final ECO layouts, stopped without a verdict at a session's end
+(record 018). Of runs 069 to 076, the odd runs are of the base and the
+even runs of the reduced outline, and run 077 is of the reduced outline. Runs 073 and 074 judge release 1.1's
+layouts, and the others the ECO layouts of release 1.2 (record 019). The RTL was frozen at commit
 c3a3be7 before run 013, and the base outline with it.
 
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================
@@ -92,4 +96,15 @@ Run  Commit  Stage        WNS      TNS      Hold     Overflow DRC   Area     Rec
 064  0bf4cf3 Release      41.5     0        15.2     -        0     12526    017-release-1.1.rst
 065  6db08d3 Sign-off     34.2     0        13.6     -        0     -        018-eco-cancel-only.rst
 066  35e4341 Sign-off     -        -        -        -        -     -        018-eco-cancel-only.rst
+067  ebf2db9 Sign-off     -        -        -        -        -     -        018-eco-cancel-only.rst
+068  ebf2db9 Sign-off     40.6     0        14.4     -        -     -        018-eco-cancel-only.rst
+069  d596d3a Sign-off     36.8     0        13.6     -        0     12590    019-release-1.2.rst
+070  d596d3a Sign-off     40.6     0        14.4     -        0     12556    019-release-1.2.rst
+071  0000116 Sign-off     36.8     0        13.6     -        0     12590    019-release-1.2.rst
+072  0000116 Sign-off     40.6     0        14.4     -        0     12556    019-release-1.2.rst
+073  0000116 Sign-off     38.7     0        13.6     -        0     12560    019-release-1.2.rst
+074  0000116 Sign-off     41.5     0        15.2     -        0     12526    019-release-1.2.rst
+075  0000116 Release      36.8     0        13.6     -        0     12590    019-release-1.2.rst
+076  0000116 Release      -        -        -        -        -     -        019-release-1.2.rst
+077  0000116 Release      40.6     0        14.4     -        0     12556    019-release-1.2.rst
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================
