@@ -10,109 +10,110 @@ leave on a 128-bit report link, and changes of each book's best level on a
 (0.851 ns), with about 72,000 logic cells and 23 SRAM macros, and is taken from RTL
 to GDS in two outlines: the base, and one reduced by an 8% east strip.
 
-![Routed layout of the base outline, release 1.1](runs/017-release-1.1-base.png)
+![Routed layout of the base outline, release 1.2](runs/019-release-1.2-base.png)
 
-## Release 1.2, in progress
+## Release 1.2
 
-Release 1.2 adds a cancel-only mode (specification section 4.5): a new
-register `MODE` at 0x018 whose bit 0 makes the slice reject new orders
-with reason 11 while cancels go through, a counter `REJECTS_11` at
-0x06C, and the `ID` 0x434F4202. It is made as an ECO on both routed
-layouts of release 1.1, which stay as they are and rebuild from the
-frozen RTL and scripts. The RTL, model and testbench changes are the
-patch `eco/cancel_only.patch`, which make applies to a copy under the
-build folder. The layout change is the stage `flow/eco.tcl` (`make eco`,
-`make eco OUTLINE=reduced`), which joins 232 cells (33 scan flops) to each
-routed database without moving a start cell, and routes the joined nets
-again with no router violation. The sign-off configurations are
-`signoff/cob_slice_eco.toml` and `signoff/cob_slice_reduced_eco.toml`.
-The record is `runs/018-eco-cancel-only.rst`.
+Release 1.2 is commit 0000116. It adds a cancel-only mode (specification
+section 4.5): a register `MODE` at 0x018 whose bit 0 makes the slice
+reject new orders with reason 11 while cancels go through, a counter
+`REJECTS_11` at 0x06C, and the `ID` 0x434F4202. The mode is made as an
+ECO on both routed layouts of release 1.1, which stay as they are and
+rebuild from the frozen RTL and scripts. The RTL, model and testbench
+changes are the patch `eco/cancel_only.patch`, which make applies to a
+copy under the build folder. The layout change is the stage
+`flow/eco.tcl` (`make eco`, `make eco OUTLINE=reduced`), which joins 232
+cells (33 scan flops) to each routed database in about 45 seconds,
+without moving a start cell, and routes the joined nets again with no
+router violation. The sign-off configurations are
+`signoff/cob_slice_eco.toml` and `signoff/cob_slice_reduced_eco.toml`,
+with the locked limits and the ECO's own goals. The ECO is described in
+`runs/018-eco-cancel-only.rst`.
 
-Release 1.2 is not declared yet, and no ECO configuration has reached
-SIGNOFF PASS. The patched bench passes its 11 runs, and the project's own
-checks pass on both ECO layouts, among them the chain check (core chains
-964 to 965 flops), the scan shift, the equivalence with the patched RTL
-and the clock report (mean insertion at existing registers within 0.1 ps
-of release 1.1's). The first sign-off runs of the ECO layouts passed
-equivalence with the patched synthesis and RTL, the frozen-layout check,
-crossings, slack, LVS and DRC, and failed on slew at the added cells,
-which the stage now avoids. The sign-off of the final layouts was stopped
-without a verdict (record 018). Its whole run with `--record`, the
-hand-off views rebuilt from the ECO databases, the timing-model arcs
-measured again on them, and the release run from a fresh clone are still
-to come.
+The figures come from one run on a fresh clone of 0000116 with an empty
+build folder: `make test`, then `make signoff` without `--record` (runs
+071 to 074, all four configurations), then the sign-off of both ECO
+configurations under the release bars (runs 075 and 077). The record is
+`runs/019-release-1.2.rst`. The record file `runs/signoff.csv` was
+written by runs 069 and 070 on a fresh clone of d596d3a, and 0000116
+differs from d596d3a in that file alone. The table gives the ECO layouts
+against the specification's limits.
+
+| Target | Limit | Base | Reduced |
+|---|---|---|---|
+| Clock `clk`, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 0.851 ns, slack at least 0 | setup +36.8 ps | setup +40.6 ps |
+| Hold, SS and FF, 8 ps uncertainty | slack at least 0 | +13.6 ps (FF) | +14.4 ps (FF) |
+| Skew of the port registers | at most 5% of the period (42.6 ps) | 8.6 ps | 16.9 ps |
+| Throughput | at most 2.0 cycles per order | 1.998 | 1.998 |
+| First report on an idle slice | at most 15 cycles | 15 | 15 |
+| Size | about 80,000 cells (160,000 at most) | 83,854 placed, 250 of them added by the ECO, `LEVELS` = 16 | 84,974 placed, 248 added |
+| SLVT share | at most 28% of cells | 1.3% | 3.1% |
+| Static IR drop | at most 3% a rail | 2.20% | 2.18% |
+| Outline | 232.956 x 348.570 um, and 8% less in width | 81,201 um2 | 74,708 um2 |
+| Utilization of the reduced outline | 58% | 52.6% of the base core | 57.1% |
+| DRC and LVS | clean | no marker outside the stock cells' own, LVS clean | same |
+| Router violations | none | 0 | 0 |
+| Pins and memories kept at the outline change | unchanged, east pins with the edge | | 537 pins kept, 34 moved, 23 memories kept |
+| Mutants, patched design | 85% of 30, 70% of 20 | 96.7%, 95% | 96.7%, 95% |
+| Coverage, patched design | 90% of lines and branches | 100%, 99.6% | 100%, 99.6% |
+| Power over the workload | not limited | 219.4 mW, 178.1 mW of it in memories (estimate) | 218.5 mW (estimate) |
+| ECO: cells moved, removed, added | 0, at most 300, at most 467 | 0, 0, 250 | 0, 0, 248 |
+| ECO: nets routed again | at most 744 | 487 | 472 |
+| ECO: setup at SS and hold at FF | at most 5 ps below release 1.1 | -1.8 ps, 0 ps | -0.8 ps, -0.8 ps |
+| ECO: mean insertion delay at existing registers | moves at most 2 ps | +0.1 ps SS, 0 FF | 0 SS, +0.1 ps FF |
+| Clock tree of `clk`, buffers and depth | reduced: no deeper than the base | 1,298, 10 to 15 | 1,010, 8 to 11 |
+| Clock insertion delay, mean at registers | reduced: no longer than the base at SS | 407 ps SS, 246 ps FF | 382 ps SS, 234 ps FF |
+| Hold cells | reduced: at most 10% over the base | 4,677 | 5,268 (12.6% over, pending) |
+
+**Closed.** All four configurations give SIGNOFF PASS in one `make
+signoff`, both ECO configurations pass under the release bars, and the
+project's own scripts pass 34 of 34 on all four layouts. `lock` holds
+`rtl/` and `tb/` to their locked copies, so the ECO changed neither. The
+ECO layouts are proved equal to the patched RTL's synthesized netlist and
+to the patched RTL, the frozen-layout check finds every start cell,
+port, pin and the outline unchanged, and the 33 added scan flops spread
+over chains 0 to 14 keep the core chains within 2 flops. The hand-off
+packages are rebuilt from the ECO databases by `make eco-views` and
+`make eco-views-reduced`, and the integration notes give the register
+change and what host software must do (section 4.1), the timing models'
+arcs measured on these packages (section 7.5), the insertion delays that
+the chip balances to (section 8.3) and the closure note (section 8).
+
+**Open.** The reduced outline's hold cells stay 12.6% over the base's,
+against the 10% of its target: the miss stands in `signoff/pending` with
+its cause. The base tree that release 1.1 made deeper (1,298 buffers and
+10 to 15 levels, record 016) stays. The reduced outline's skew over the
+registers is 40.2 ps at SS, above the 30 ps bound given to the tree
+builder, and its register clock slew 42.0 ps at TT. Memory timing, power
+and drop rest on the memories' typical-only views and are estimates. The
+first report leaves exactly at its 15-cycle bound. No test patterns were
+generated. Mutant 104 survives on the reasoning that no book is ever
+crossed, which every bench run checks but nothing proves. The reduced
+outline's utilization is under the 58% that it was derived for. Two
+minor findings of the clock plan's review stay open (design review,
+section 4). The patched RTL has been implemented only as this ECO, not
+from the start. The other risks are listed in section 8.5 of the
+integration notes.
 
 ## Release 1.1
 
 Release 1.1 is commit 0bf4cf3. Its figures come from one run on a fresh
 clone of that commit with an empty build folder: `make test`, then
 `make signoff` without `--record` (runs 061 and 062), then the sign-off of
-each outline under the release bars (runs 063 and 064). The record is
-`runs/017-release-1.1.rst`, and the cause and fix of the reduced
-outline's tree are in `runs/016-reduced-tree.rst`. The RTL is frozen at
-commit c3a3be7 and the testbench is locked; the synthesized netlist is the
-one of release 1.0. Against release 1.0, the memories' setup and hold
-checks now carry the 10% derate of their typical-only view, and the
-reduced outline's tree is rebuilt with the base's hold cells taken out
-and the registers of each base leaf joined on one leaf again. The commits
-after 0bf4cf3 and up to 2ca3b33 change only documents, run records and
-the list of open items. Later commits add release 1.2's ECO; they leave
-the RTL, testbench and flow scripts of release 1.1 as they are, and
-build the same 1.1 layouts.
-
-| Target | Limit | Base | Reduced |
-|---|---|---|---|
-| Clock `clk`, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 0.851 ns, slack at least 0 | setup +38.7 ps | setup +41.5 ps |
-| Hold, SS and FF, 8 ps uncertainty | slack at least 0 | +13.6 ps (FF) | +15.2 ps (FF) |
-| Skew of the port registers | at most 5% of the period (42.6 ps) | 8.8 ps | 16.8 ps |
-| Throughput | at most 2.0 cycles per order | 1.994 | 1.994 |
-| First report on an idle slice | at most 15 cycles | 15 | 15 |
-| Size | about 80,000 cells (160,000 at most) | 72,053 logic cells, 83,604 placed, `LEVELS` = 16 | 72,053 logic, 84,726 placed |
-| SLVT share | at most 28% of cells | 1.3% | 3.1% |
-| Static IR drop | at most 3% a rail | 2.20% | 2.19% |
-| Outline | 232.956 x 348.570 um, and 8% less in width | 81,201 um2 | 74,708 um2 |
-| Utilization of the reduced outline | 58% | 52.6% of the base core | 57.1% routed, 56.9% placed |
-| DRC and LVS | clean | no marker outside the stock cells' own, LVS clean | same |
-| Router violations | none | 0 | 0 |
-| Pins and memories kept at the outline change | unchanged, east pins with the edge | | 537 pins kept, 34 moved, 23 memories kept |
-| Mutants | 85% of 30, 70% of 20 | 96.7%, 95% | 96.7%, 95% |
-| Coverage | 90% of lines and branches | 100%, 99.6% | 100%, 99.6% |
-| Power over the workload | not limited | 219.9 mW, 178.2 mW of it in memories (estimate) | 219.0 mW (estimate) |
-| Clock tree of `clk`, buffers and depth | reduced: no deeper than the base | 1,298, 10 to 15 | 1,010, 8 to 11 |
-| Clock insertion delay, mean at registers | reduced: no longer than the base at SS | 407 ps SS, 246 ps FF | 382 ps SS, 234 ps FF |
-| Hold cells | reduced: at most 10% over the base | 4,661 | 5,256 (12.8% over, pending) |
-
-**Closed.** Both outlines give SIGNOFF PASS in the whole sign-off and
-under the release bars, and the project's own scripts pass 17 of 17. The
-memories' checks are derated (design review finding K1). The reduced
-outline's tree is no deeper than the base's and its mean insertion delay
-at SS is 25 ps shorter; against release 1.0 it lost 2 to 4 levels, 51 ps
-of insertion delay at SS, 2,193 hold cells and 68 um2 of cell area. Each
-outline's setup slack at SS and hold slack at FF is within 2 ps of
-release 1.0's or better, and the hold repair margin stays 16 ps. The
-hand-off package of each outline is rebuilt by `make views` and
-`make views-reduced` and listed in section 7 of the integration notes,
-with the closure note and the insertion delays that the chip balances to
-in section 8.
-
-**Open.** The reduced outline's hold cells stay 12.8% over the base's,
-against the 10% of its target: the miss stands in `signoff/pending` with
-its cause. The base did not gain: with the memories' check derate the
-tree builder built it a tree of 1,298 buffers and 10 to 15 levels where
-release 1.0 had 812 and 7 to 10, with 53 ps more insertion delay, 2.3 mW
-more clock power and 156 um2 more cell area (record 016, section 5). The
-reduced outline's skew over the registers is 40.2 ps at SS, above the
-30 ps bound given to the tree builder, and its register clock slew
-42.0 ps at TT. Memory timing, power and drop rest on the memories'
-typical-only views and are estimates. The first report leaves exactly at
-its 15-cycle bound. No test patterns were generated. Mutant 104 survives
-on the reasoning that no book is ever crossed, which every bench run
-checks but nothing proves. The reduced outline's utilization is under the
-58% that it was derived for. Two minor findings of the clock plan's
-review stay open (design review, section 4). The timing models' arcs in
-section 7.5 of the integration notes were measured on release 1.0's
-layouts and not again. The other risks are listed in section 8.5 of the
-integration notes.
+each outline under the release bars (runs 063 and 064), with setup slack
++38.7 and +41.5 ps and hold slack +13.6 and +15.2 ps in the base and
+reduced outlines. The record is `runs/017-release-1.1.rst`, and the cause
+and fix of the reduced outline's tree are in `runs/016-reduced-tree.rst`.
+The RTL is frozen at commit c3a3be7 and the testbench is locked; the
+synthesized netlist is the one of release 1.0. Against release 1.0, the
+memories' setup and hold checks carry the 10% derate of their
+typical-only view, and the reduced outline's tree is rebuilt with the
+base's hold cells taken out and the registers of each base leaf joined
+on one leaf again. The commits after 0bf4cf3 and up to 2ca3b33 change
+only documents, run records and the list of open items. Release 1.2's
+commits leave the RTL, testbench and flow scripts of release 1.1 as they
+are, and build the same 1.1 layouts, which runs 073 and 074 signed off
+again.
 
 ## Release 1.0
 
@@ -155,15 +156,26 @@ pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make final` | Synthesis, floorplan, scan, placement, clock tree, routing and GDS of the base outline |
 | `make reduced` | The reduced outline, placed and routed again from the base's database after its clock tree |
 | `make views`, `make views-reduced` | Hand-off views of each outline, written from its routed database and checked |
-| `make signoff` | Rebuilds both outlines of release 1.1, then both ECO layouts of release 1.2, and their views, from a clean checkout, and runs the four sign-off configurations and the project's scripts |
+| `make signoff` | Rebuilds both outlines of release 1.1, then both ECO layouts of release 1.2, and their views, from a clean checkout, and runs the four sign-off configurations, two at a time, and the project's scripts |
 | `make eco-src`, `make eco-bench`, `make eco-mutants` | The patched copy of release 1.2, and its bench, mutants and coverage under sign-off |
 | `make eco`, `make eco-final`, `make eco-views` | The ECO stage on the routed base database, its GDS and its hand-off views (`OUTLINE=reduced` or `-reduced` for the other outline) |
 | `make eco-paths` | The worst setup and hold paths through the ECO's logic |
+| `make model-arcs`, `make eco-model-arcs` | One output's clock-to-output and one input's setup, in the routed block and in each corner's timing model of its package (`-reduced` for the other outline) |
 | `make proofs` | The equivalence proofs of the two surviving mutants and the crossed-book fault run (outside CI) |
 | `make worst-paths` | The worst setup and hold endpoints of both outlines' last sign-off, after `make signoff` |
 | `make picture-final` | A picture of the routed base layout (`OUTLINE=reduced` for the other) |
 | `make clock-report`, `make hold-report` | The routed layout's clock tree figures at SS and FF, and its hold cells by endpoint class (`-reduced` for the other outline) |
 | `make tree-paths` | The routed tree's levels, fanouts and deepest paths, and how many scan hops join two leaves |
+
+To rebuild release 1.2 from nothing, clone the repository, check out
+commit 0000116,
+and run `make test`, then `make signoff`, then
+`signoff run signoff/cob_slice_eco.toml --release` and
+`signoff run signoff/cob_slice_reduced_eco.toml --release`, each with an
+`--out` folder of its own. On 15 cores with 8 threads for the flow, 6
+jobs for each sign-off run and the two release runs one after another,
+the whole sequence took 2 hours 54 minutes in the release run (record
+019). Side by side, the two release runs ran out of this machine's 48 GB.
 
 To rebuild release 1.1 from nothing, clone the repository, check out
 commit 0bf4cf3 (or 2ca3b33, whose changes are documents), and run
