@@ -25,8 +25,6 @@ include tools/sim.mk
 include tools/proofs.mk
 include flow/flow.mk
 include flow/views.mk
-include eco/eco.mk
-include eco/checks.mk
 
 # ----------------------------------------------------------------------------
 #  Reference model and cases
@@ -75,8 +73,7 @@ check-vt: $(PNR_DIR)/final.gds
 
 CHECKS := model-test cases-check bench mutants xcheck final check-floorplan check-vt early route-check \
           scan-shift scan-shift-cut equiv reduced check-outline check-floorplan-reduced route-check-reduced \
-          equiv-reduced views views-reduced clock-report clock-report-reduced hold-report hold-report-reduced \
-          eco-model-test eco-bench eco-xcheck
+          equiv-reduced views views-reduced clock-report clock-report-reduced hold-report hold-report-reduced
 
 test:
 	$(PYTHON) scripts/run_checks.py --keep-going $(CHECKS)
@@ -85,25 +82,23 @@ test:
 #  Whole sign-off
 # ----------------------------------------------------------------------------
 
-# Rebuilds both outlines of release 1.1 from the committed files, then both
-# ECOs of release 1.2 on their routed databases, runs the sign-off command
-# on all four and then the project's own scripts; each miss stands in
+# Rebuilds both outlines from the committed files, runs the sign-off command
+# on both and then the project's own scripts; each miss stands in
 # signoff/pending. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 OWN_CHECKS         := check-floorplan check-vt route-check scan-shift scan-shift-cut xcheck equiv \
                       clock-report hold-report
 OWN_CHECKS_REDUCED := check-outline check-floorplan-reduced check-vt-reduced route-check-reduced \
                       scan-shift-reduced equiv-reduced clock-report-reduced hold-report-reduced
 
-SIGNOFF_CONFIGS    := cob_slice_eco cob_slice_reduced_eco cob_slice cob_slice_reduced
+SIGNOFF_CONFIGS    := cob_slice cob_slice_reduced
 
-# The configurations run two at a time, the ECOs first, at SIGNOFF_JOBS jobs
-# each, since two whole runs side by side fit in this machine's memory. The
-# two runs of a pair end minutes apart, so each renews its own rows of the
-# record.
+# The two configurations run side by side at SIGNOFF_JOBS jobs each, since
+# two whole runs fit in this machine's memory. They end minutes apart, so
+# each renews its own rows of the record.
 SIGNOFF_JOBS       ?= 6
-SIGNOFF_PAIRS      := "cob_slice_eco cob_slice_reduced_eco" "cob_slice cob_slice_reduced"
+SIGNOFF_PAIRS      := "cob_slice cob_slice_reduced"
 
-signoff: final reduced views views-reduced eco-final eco-final-reduced eco-views eco-views-reduced
+signoff: final reduced views views-reduced
 	@mkdir -p $(BUILD)/signoff
 	failed=0; \
 	for pair in $(SIGNOFF_PAIRS); do \
@@ -116,8 +111,7 @@ signoff: final reduced views views-reduced eco-final eco-final-reduced eco-views
 	    for pid in $$pids; do wait $$pid || failed=1; done; \
 	    for config in $$pair; do tail -n 1 $(BUILD)/signoff/$$config.log; done; \
 	done; \
-	$(PYTHON) scripts/run_checks.py --keep-going --logs $(BUILD)/checks-signoff $(OWN_CHECKS) $(OWN_CHECKS_REDUCED) \
-	    $(ECO_OWN_CHECKS) $(ECO_OWN_CHECKS_REDUCED) || failed=1; \
+	$(PYTHON) scripts/run_checks.py --keep-going --logs $(BUILD)/checks-signoff $(OWN_CHECKS) $(OWN_CHECKS_REDUCED) || failed=1; \
 	test $$failed -eq 0
 
 # Worst setup and hold endpoints of the last sign-off of each configuration

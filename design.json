@@ -75,7 +75,8 @@
       "+test=ctl_reset",
       "+test=control",
       "+test=random1",
-      "+test=random2"
+      "+test=random2",
+      "+test=cancel_only"
     ],
     "timescale": "1ns/1ps"
   },

@@ -46,12 +46,13 @@ AGGREGATE       = 7
 POOL_FULL       = 8
 UNKNOWN_HANDLE  = 9
 TAG_MISMATCH    = 10
+CANCEL_ONLY     = 11
 
 # ----------------------------------------------------------------------------
 #  Register map
 # ----------------------------------------------------------------------------
 
-IDENTITY        = 0x434F4201
+IDENTITY        = 0x434F4202
 
 ADDRESS_ID          = 0x000
 ADDRESS_ENABLE      = 0x004
@@ -59,6 +60,7 @@ ADDRESS_CONTROL     = 0x008
 ADDRESS_STATUS      = 0x00C
 ADDRESS_TOB_CREDITS = 0x010
 ADDRESS_ORDERS      = 0x014
+ADDRESS_MODE        = 0x018
 
 
 def address_reports(kind):
@@ -70,6 +72,10 @@ def address_rejects(reason):
 
 
 STATUS_CREDIT_ERROR = 1 << 2
+
+COUNTER_ADDRESSES = ([ADDRESS_ORDERS]
+                     + [address_reports(kind) for kind in range(FILL, REJECT + 1)]
+                     + [address_rejects(reason) for reason in range(MALFORMED, CANCEL_ONLY + 1)])
 
 
 # ----------------------------------------------------------------------------
@@ -328,12 +334,27 @@ class Slice:
         self.free         = [[True] * POOL_DEPTH for _ in range(POOL_MACROS)]
         self.sequence     = 0
         self.enable       = 1
+        self.mode         = 0
         self.credits      = CREDITS
         self.credit_error = 0
         self.tob_backlog  = 0
         self.orders       = 0
         self.reports      = [0] * 6
-        self.rejects      = [0] * 11
+        self.rejects      = [0] * 12
+
+    def state(self):
+        """Everything that a later order word or register can show, counters aside."""
+        books = []
+        for signature, book in enumerate(self.books):
+            if book.rows[BID] or book.rows[ASK] or book.sequence != [0, 0]:
+                rows = tuple(tuple((level.price, level.aggregate, tuple(level.handles))
+                                   for level in row) for row in book.rows)
+                books.append((signature, rows, tuple(book.sequence)))
+        pool = tuple(sorted((handle, entry.quantity, entry.tag, entry.signature, entry.side,
+                             entry.price) for handle, entry in self.pool.items()))
+        return (tuple(tuple(ways) for ways in self.directory), tuple(books), pool,
+                tuple(tuple(column) for column in self.free), self.sequence, self.enable,
+                self.mode, self.credits, self.credit_error, self.tob_backlog)
 
     # ------------------------------------------------------------------------
     #  Order word
@@ -347,6 +368,10 @@ class Slice:
         order = Canonical(word)
         if order.reason:
             reports = [report_word(REJECT, sequence, order.reason, tag=order.tag)]
+            tobs = []
+        elif order.opcode == NEW and self.mode:
+            reports = [report_word(REJECT, sequence, CANCEL_ONLY, side=order.side,
+                                   price=order.price, tag=order.tag)]
             tobs = []
         elif order.opcode == CANCEL:
             reports, tobs = self.cancel(order, sequence)
@@ -555,6 +580,8 @@ class Slice:
         elif address == ADDRESS_STATUS:
             if data & STATUS_CREDIT_ERROR:
                 self.credit_error = 0
+        elif address == ADDRESS_MODE:
+            self.mode = data & 1
 
     def ctl_read(self, address):
         """Register value once every order word has completed."""
@@ -569,10 +596,12 @@ class Slice:
             return self.credits
         if address == ADDRESS_ORDERS:
             return self.orders & 0xFFFFFFFF
+        if address == ADDRESS_MODE:
+            return self.mode
         for kind in range(FILL, REJECT + 1):
             if address == address_reports(kind):
                 return self.reports[kind] & 0xFFFFFFFF
-        for reason in range(MALFORMED, TAG_MISMATCH + 1):
+        for reason in range(MALFORMED, CANCEL_ONLY + 1):
             if address == address_rejects(reason):
                 return self.rejects[reason] & 0xFFFFFFFF
         return 0

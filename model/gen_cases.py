@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import copy
 import os
 import random
 from math import gcd
@@ -29,6 +30,18 @@ END          = 0xFF
 
 FULL_MASK    = 0xFFFFFFFF
 
+# Order argument bit of an order that the bench feeds in the background
+DETACHED     = 1 << 23
+
+# Line kinds of the window file
+LINE_SWITCH    = 0x01
+LINE_CANDIDATE = 0x02
+LINE_COUNTS    = 0x03
+LINE_REPORT    = 0x04
+LINE_BOOK      = 0x05
+LINE_DELTA     = 0x06
+LINE_END       = 0xFF
+
 # Core cycles that the bench spends on a control access, a drain and a reset,
 # used only for the size estimate that is printed.
 CYCLES_CONTROL = 300
@@ -36,11 +49,16 @@ CYCLES_DRAIN   = 60
 CYCLES_RESET   = 300
 
 # Registers whose value does not depend on order words in flight.
-STEADY_REGISTERS = (model.ADDRESS_ID, model.ADDRESS_ENABLE, model.ADDRESS_CONTROL)
+STEADY_REGISTERS = (model.ADDRESS_ID, model.ADDRESS_ENABLE, model.ADDRESS_CONTROL,
+                    model.ADDRESS_MODE)
 
 
 def command(op, arg=0, data=0):
     return "%02x%06x%064x" % (op, arg, data)
+
+
+def window_line(kind, payload=0):
+    return "%02x%032x" % (kind, payload)
 
 
 # ----------------------------------------------------------------------------
@@ -115,6 +133,82 @@ class Resting:
         self.strategy  = strategy
 
 
+class Branch:
+    """The slice as it stands for one range of switch points of a window."""
+
+    def __init__(self, slice_model, low):
+        self.model    = slice_model
+        self.low      = low
+        self.high     = None
+        self.outcomes = []
+
+
+class Window:
+    """Order words that may meet a MODE write which changes the mode.
+
+    The write takes effect at one point of the order sequence, which the
+    bench finds from the words. Each branch holds the outcomes for a range
+    of switch points that the words cannot tell apart, and the window closes
+    once every branch has reached the same state.
+    """
+
+    def __init__(self, run, mode):
+        self.first    = len(run.index)
+        self.mode     = mode
+        self.ordinal  = None
+        self.waiting  = Branch(run.model, 0)
+        self.branches = []
+
+    def models(self):
+        branches = self.branches + ([self.waiting] if self.waiting else [])
+        return [branch.model for branch in branches]
+
+    def order(self, word):
+        """Outcome of every branch, and that of the branch that was waiting at the write."""
+        canonical = model.Canonical(word)
+        if self.waiting and not canonical.reason and canonical.opcode == NEW:
+            fork = Branch(copy.deepcopy(self.waiting.model), self.waiting.low)
+            fork.outcomes = list(self.waiting.outcomes)
+            fork.high = len(self.waiting.outcomes)
+            fork.model.ctl_write(model.ADDRESS_MODE, self.mode)
+            self.branches.append(fork)
+            self.waiting.low = fork.high + 1
+        for branch in self.branches + ([self.waiting] if self.waiting else []):
+            branch.outcomes.append(branch.model.order(word))
+        reference = self.waiting or self.branches[-1]
+        return reference.outcomes[-1]
+
+    def write(self, ordinal):
+        self.ordinal = ordinal
+        self.waiting.high = len(self.waiting.outcomes)
+        self.waiting.model.ctl_write(model.ADDRESS_MODE, self.mode)
+        self.branches.append(self.waiting)
+        self.waiting = None
+
+    def converged(self):
+        state = self.branches[-1].model.state()
+        return all(branch.model.state() == state for branch in self.branches[:-1])
+
+    def lines(self, counted):
+        orders = len(self.branches[0].outcomes)
+        reference = self.branches[-1].model
+        lines = [window_line(LINE_SWITCH, self.ordinal | self.first << 32 | orders << 64
+                             | len(self.branches) << 96)]
+        for branch in self.branches:
+            lines.append(window_line(LINE_CANDIDATE, branch.low | branch.high << 32))
+            for reports, tobs in branch.outcomes:
+                lines.append(window_line(LINE_COUNTS, len(reports) | len(tobs) << 32))
+            for reports, _ in branch.outcomes:
+                lines.extend(window_line(LINE_REPORT, report) for report in reports)
+            for _, tobs in branch.outcomes:
+                lines.extend(window_line(LINE_BOOK, tob) for tob in tobs)
+            for address in model.COUNTER_ADDRESSES if counted else ():
+                delta = branch.model.ctl_read(address) - reference.ctl_read(address)
+                if delta:
+                    lines.append(window_line(LINE_DELTA, address >> 2 | model.unsigned(delta, 32) << 32))
+        return lines
+
+
 class Run:
 
     def __init__(self, name, levels):
@@ -133,6 +227,10 @@ class Run:
         self.drained   = True
         self.isolated  = False
         self.cycles    = 0
+        self.window    = None
+        self.switches  = []
+        self.mode_writes = 0
+        self.detached  = False
 
     # ------------------------------------------------------------------------
     #  Orders
@@ -143,15 +241,24 @@ class Run:
         self.next_tag += 1
         return tag
 
-    def order(self, word, gap=0, strategy=None):
+    def models(self):
+        return self.window.models() if self.window else [self.model]
+
+    def order(self, word, gap=0, strategy=None, detached=False):
         assert self.model.enable, "order while intake is disabled"
+        assert gap < 1 << 16
         if self.isolated:
             self.drain()
-        reports, tobs = self.model.order(word)
-        self.stim.append(command(ORDER, gap, word))
-        self.reports.extend(reports)
-        self.tobs.extend(tobs)
-        self.index.append((len(reports), len(tobs)))
+        if self.window:
+            reports, tobs = self.window.order(word)
+            self.index.append((0, 0))
+        else:
+            reports, tobs = self.model.order(word)
+            self.reports.extend(reports)
+            self.tobs.extend(tobs)
+            self.index.append((len(reports), len(tobs)))
+        self.stim.append(command(ORDER, gap | (DETACHED if detached else 0), word))
+        self.detached = detached
         self.drained = False
         self.cycles += 2 + gap + max(0, len(reports) - 2)
         self.settle()
@@ -166,14 +273,14 @@ class Run:
                 self.dead.append(self.live.pop(report["handle"]))
         return fields
 
-    def new(self, strategy, side, price, quantity, scale=1, gap=0, rng=None):
+    def new(self, strategy, side, price, quantity, scale=1, gap=0, rng=None, detached=False):
         word = strategy.word(side, price, quantity, self.tag(), scale, rng)
-        return self.order(word, gap, strategy)
+        return self.order(word, gap, strategy, detached)
 
-    def cancel(self, handle, gap=0, quantity=None):
+    def cancel(self, handle, gap=0, quantity=None, detached=False):
         resting = self.live[handle]
         word = cancel_of(resting.word, handle, quantity)
-        return self.order(word, gap, resting.strategy)
+        return self.order(word, gap, resting.strategy, detached)
 
     def live_handles(self, strategy):
         return [handle for handle, resting in self.live.items() if resting.strategy is strategy]
@@ -203,48 +310,108 @@ class Run:
     # ------------------------------------------------------------------------
 
     def drain(self):
-        assert self.model.tob_backlog == 0, "drain with top-of-book words held back"
+        assert all(slice_model.tob_backlog == 0 for slice_model in self.models()), \
+            "drain with top-of-book words held back"
         self.stim.append(command(DRAIN))
-        self.drained = True
+        self.drained = not self.detached
         self.cycles += CYCLES_DRAIN
+        if self.window and self.window.ordinal is not None and self.window.converged():
+            self.close_window(True)
+
+    # ------------------------------------------------------------------------
+    #  Cancel-only switch windows
+    # ------------------------------------------------------------------------
+
+    def open_window(self, mode):
+        """Orders from here to the MODE write may meet the change of the mode."""
+        assert self.window is None and self.tob_mode == 0
+        assert mode != self.model.mode
+        self.window = Window(self, mode)
+
+    def close_window(self, counted):
+        self.switches.extend(self.window.lines(counted))
+        self.window = None
+
+    def mode_write(self, data):
+        ordinal = self.mode_writes
+        self.mode_writes += 1
+        mode = data & 1
+        if self.window and self.window.ordinal is None:
+            assert mode == self.window.mode, "the window's write sets another mode"
+            self.window.write(ordinal)
+            if self.window.converged():
+                self.close_window(True)
+            return
+        changed = [slice_model.mode != mode for slice_model in self.models()]
+        assert all(changed) or not any(changed)
+        if any(changed):
+            # Orders answered before the write saw the old mode and those
+            # sent after it see the new one.
+            assert self.drained, "a change of the mode in traffic needs a window"
+            if not self.window:
+                self.switches.append(window_line(LINE_SWITCH, ordinal))
+        for slice_model in self.models():
+            slice_model.ctl_write(model.ADDRESS_MODE, data)
+
+    # ------------------------------------------------------------------------
+    #  Control port
+    # ------------------------------------------------------------------------
 
     def ctl_write(self, address, data):
         self.stim.append(command(CTL_WRITE, address, data))
         if address & 0xFFC == model.ADDRESS_CONTROL and data & 1:
             assert self.drained, "directory clear needs a drain first"
-        self.model.ctl_write(address, data)
+        if address & 0xFFC == model.ADDRESS_MODE:
+            self.mode_write(data)
+        else:
+            for slice_model in self.models():
+                slice_model.ctl_write(address, data)
         self.cycles += CYCLES_CONTROL
 
     def ctl_read(self, address, mask=FULL_MASK):
         if mask and address & 0xFFC not in STEADY_REGISTERS:
             assert self.drained, "register read in traffic must be masked"
-        expected = self.model.ctl_read(address) & mask
+        values = set(slice_model.ctl_read(address) & mask for slice_model in self.models())
+        if len(values) > 1:
+            mask = 0
+            values = {0}
+        expected = values.pop()
         self.stim.append(command(CTL_READ, address, mask << 32 | expected))
         self.cycles += CYCLES_CONTROL
         return expected
 
     def core_reset(self, cycles=8):
         assert cycles >= 4
+        if self.window:
+            assert self.window.ordinal is not None, "core reset before the window's write"
+            self.close_window(False)
         self.stim.append(command(CORE_RESET, cycles))
         self.model.reset()
         self.live.clear()
         self.dead.clear()
         self.drained = True
+        self.detached = False
         self.cycles += CYCLES_RESET
 
     def core_reset_held_write(self, address, data, cycles=8):
         # The write is acknowledged before the reset while the host holds
         # its request through it, so the reset leaves no trace of the write.
-        assert cycles >= 4 and self.drained
+        assert cycles >= 4 and self.drained and not self.window
         self.stim.append(command(CORE_RESET, cycles, 1))
         self.stim.append(command(CTL_WRITE, address, data))
-        self.model.ctl_write(address, data)
+        if address & 0xFFC == model.ADDRESS_MODE:
+            self.mode_write(data)
+        else:
+            self.model.ctl_write(address, data)
         self.model.reset()
         self.live.clear()
         self.dead.clear()
         self.cycles += CYCLES_RESET + CYCLES_CONTROL
 
+    # A MODE write that a control reset cuts short may act from its first
+    # request, before the bench starts timing its window.
     def ctl_reset(self, cycles=4, in_access=False):
+        assert not (in_access and self.window)
         self.stim.append(command(CTL_RESET, cycles, int(in_access)))
         self.cycles += cycles * 12
 
@@ -259,6 +426,7 @@ class Run:
         self.stim.append(command(RPT_MODE, mode, data))
 
     def set_tob_mode(self, mode):
+        assert not self.window
         self.stim.append(command(TOB_MODE, mode))
         if mode == 2:
             self.model.return_credits(self.held)
@@ -267,6 +435,7 @@ class Run:
         self.settle()
 
     def extra_credit(self, count):
+        assert not self.window
         self.stim.append(command(EXTRA_CREDIT, count))
         self.model.return_credits(count)
         self.settle()
@@ -277,6 +446,14 @@ class Run:
 
     def settle(self):
         """Top-of-book words sent and credits returned as the bench behaves."""
+        if self.window:
+            assert self.tob_mode == 0
+            for slice_model in self.models():
+                sent = slice_model.send_tob()
+                while sent:
+                    slice_model.return_credits(sent)
+                    sent = slice_model.send_tob()
+            return
         while True:
             sent = self.model.send_tob()
             if not sent:
@@ -291,6 +468,9 @@ class Run:
     # ------------------------------------------------------------------------
 
     def write(self, directory):
+        if self.window:
+            assert self.window.ordinal is not None, "window with no write"
+            self.close_window(True)
         orders = len(self.index)
         total = len(self.reports) | len(self.tobs) << 32 | orders << 64
         lines = self.stim + [command(END, 0, total)]
@@ -302,8 +482,10 @@ class Run:
             index.append("%04x%04x" % (report_count, tob_count))
         index = index or ["0" * 8]
 
+        windows = self.switches + [window_line(LINE_END)]
+
         for suffix, content in (("stim", lines), ("rpt", reports),
-                                ("tob", tobs), ("idx", index)):
+                                ("tob", tobs), ("idx", index), ("win", windows)):
             path = os.path.join(directory, "%s.%s" % (self.name, suffix))
             with open(path, "w") as handle:
                 handle.write("\n".join(content) + "\n")
@@ -352,6 +534,7 @@ class Market:
         self.gaps       = gaps
         self.noise      = noise
         self.orphan     = orphan
+        self.detached   = False
         self.mids       = {id(strategy): rng.randrange(-3000, 3000) for strategy in strategies}
         self.weights    = dict(rest=30, append=10, cross=14, sweep=5, multi=8,
                                cancel=22, reject=5)
@@ -394,7 +577,7 @@ class Market:
     def send(self, word, strategy, leg_count=None):
         if self.noise:
             word = self.add_noise(word, leg_count or len(strategy.legs))
-        return self.run.order(word, self.gap(), strategy)
+        return self.run.order(word, self.gap(), strategy, self.detached)
 
     def add_noise(self, word, leg_count):
         """Random unused legs and reserved bits, which the slice ignores."""
@@ -409,6 +592,32 @@ class Market:
     def new(self, strategy, side, price, quantity, scale=1):
         word = strategy.word(side, price, quantity, self.run.tag(), scale, self.rng)
         return self.send(word, strategy)
+
+    def steady(self):
+        """A word that leaves the same books in either mode.
+
+        Cancels and early rejects do not depend on the mode, and a new order
+        of a full directory set changes nothing in either mode, so a switch
+        window made of these closes at its write.
+        """
+        rng = self.rng
+        while True:
+            choice = rng.random()
+            strategy = rng.choice(self.strategies)
+            book = self.run.book(strategy)
+            if choice < 0.1 and self.orphan:
+                side = rng.randrange(2)
+                mid = self.mids[id(strategy)]
+                return self.send(self.orphan.word(side, mid, self.size(), self.run.tag(), 1, rng),
+                                 self.orphan)
+            if choice < 0.5:
+                reports = self.cancel(strategy, book)
+            else:
+                kind = rng.choice(("opcode", "ratio", "duplicate", "tick", "price", "quantity",
+                                   "stale", "tag", "unknown"))
+                reports = self.reject_kind(strategy, kind)
+            if reports:
+                return reports
 
     # ------------------------------------------------------------------------
     #  Actions
@@ -500,13 +709,15 @@ class Market:
         return self.send(cancel_of(resting.word, handle, quantity), resting.strategy)
 
     def reject(self, strategy, book):
-        rng = self.rng
-        run = self.run
         kinds = ["opcode", "ratio", "duplicate", "tick", "price", "quantity", "stale",
                  "tag", "unknown"]
         if self.orphan:
             kinds.append("set")
-        kind = rng.choice(kinds)
+        return self.reject_kind(strategy, self.rng.choice(kinds))
+
+    def reject_kind(self, strategy, kind):
+        rng = self.rng
+        run = self.run
         side = rng.randrange(2)
         mid = self.mids[id(strategy)]
         legs = strategy.legs_for(side)
@@ -629,6 +840,18 @@ def run_latency(run):
     unknown = Strategy([(0x01040, 1, 0)])
     run.expect(run.order(unknown.word(BID, 5, 1, run.tag(), opcode=CANCEL)),
                model.REJECT, model.UNKNOWN_HANDLE)
+
+    # Cancel-only rejects, crossing or not
+    run.drain()
+    run.ctl_write(model.ADDRESS_MODE, 1)
+    run.expect(run.new(simple, BID, 110, 5), model.REJECT, model.CANCEL_ONLY)
+    run.expect(run.new(quad, ASK, 7, 4, rng=random.Random(7)), model.REJECT, model.CANCEL_ONLY)
+    run.expect(run.new(crowded[4], BID, 50, 1), model.REJECT, model.CANCEL_ONLY)
+    run.expect(run.new(simple, BID, 90, 1), model.REJECT, model.CANCEL_ONLY)
+    resting = next(iter(run.live.values()))
+    run.expect(run.order(cancel_of(resting.word, resting.handle)), model.ACK_CANCEL)
+    run.drain()
+    run.ctl_write(model.ADDRESS_MODE, 0)
     run.drain()
 
 
@@ -1470,6 +1693,12 @@ def run_workload(run):
     for _ in range(900):
         market.step()
 
+    # Cancel-only period
+    for mode in (1, 0):
+        steady_switch(run, market, mode)
+        for _ in range(300 if mode else 200):
+            market.step()
+
     # One signature
     single = strategies[1]
     for _ in range(300):
@@ -1493,7 +1722,22 @@ def run_workload(run):
     # Mixed flow
     for _ in range(250):
         market.step()
+
     run.drain()
+
+
+# The write runs while the bench feeds the orders queued before it, so the
+# link stays busy through the switch. The feed outlasts the write.
+def steady_switch(run, market, mode, lead=20, fed=110):
+    run.open_window(mode)
+    for _ in range(lead):
+        market.steady()
+    market.detached = True
+    for _ in range(fed):
+        market.steady()
+    market.detached = False
+    run.ctl_write(model.ADDRESS_MODE, mode)
+    assert run.window is None
 
 
 # ----------------------------------------------------------------------------
@@ -1759,7 +2003,7 @@ def counters(run):
         run.ctl_read(address)
     for kind in range(model.FILL, model.REJECT + 1):
         run.ctl_read(model.address_reports(kind))
-    for reason in range(model.MALFORMED, model.TAG_MISMATCH + 1):
+    for reason in range(model.MALFORMED, model.CANCEL_ONLY + 1):
         run.ctl_read(model.address_rejects(reason))
 
 
@@ -1833,6 +2077,17 @@ def run_core_reset(run):
     run.expect(run.new(held, ASK, 90, 10), model.ACK_REST, fills=1)
     run.drain()
 
+    # Cancel-only mode set through a core reset in traffic
+    run.ctl_write(model.ADDRESS_MODE, 1)
+    run.ctl_read(model.ADDRESS_MODE)
+    for _ in range(40):
+        market.step()
+    run.core_reset(6)
+    run.ctl_read(model.ADDRESS_MODE)
+    run.expect(run.new(held, BID, 80, 5), model.ACK_REST)
+    run.drain()
+    counters(run)
+
 
 def run_ctl_reset(run):
     rng = random.Random(500)
@@ -1878,6 +2133,22 @@ def run_ctl_reset(run):
     run.ctl_write(model.ADDRESS_ENABLE, 1)
     run.ctl_read(model.ADDRESS_ENABLE)
 
+    # Cancel-only mode kept through a control reset in traffic
+    run.drain()
+    run.ctl_write(model.ADDRESS_MODE, 1)
+    for _ in range(30):
+        market.step()
+    run.ctl_reset(4)
+    run.ctl_read(model.ADDRESS_MODE)
+    for _ in range(30):
+        market.step()
+    run.ctl_reset(2, in_access=True)
+    run.ctl_read(model.ADDRESS_MODE)
+    run.drain()
+    counters(run)
+    run.ctl_write(model.ADDRESS_MODE, 0)
+    run.ctl_read(model.ADDRESS_MODE)
+
 
 # ----------------------------------------------------------------------------
 #  Control run
@@ -1892,18 +2163,40 @@ def run_control(run):
     run.ctl_read(model.ADDRESS_ENABLE)
     run.ctl_read(model.ADDRESS_CONTROL)
     counters(run)
-    for address in (0x018, 0x01C, 0x020, 0x038, 0x040, 0x06C, 0x100, 0xFFC):
+    run.ctl_read(model.ADDRESS_MODE)
+    run.ctl_read(model.ADDRESS_MODE | 1)
+    for address in (0x01C, 0x020, 0x038, 0x040, 0x070, 0x100, 0xFFC):
         run.ctl_read(address)
 
     # Writes to read-only and unmapped addresses
     run.ctl_write(model.ADDRESS_ID, 0x12345678)
     run.ctl_write(model.ADDRESS_ORDERS, 0x5)
     run.ctl_write(model.ADDRESS_TOB_CREDITS, 0x3)
-    run.ctl_write(0x018, 0xFFFFFFFF)
+    run.ctl_write(0x01C, 0xFFFFFFFF)
+    run.ctl_write(model.address_rejects(model.CANCEL_ONLY), 0xFFFFFFFF)
     run.ctl_read(model.ADDRESS_ID)
     run.ctl_read(model.ADDRESS_ORDERS)
     run.ctl_read(model.ADDRESS_TOB_CREDITS)
-    run.ctl_read(0x018)
+    run.ctl_read(0x01C)
+    run.ctl_read(model.address_rejects(model.CANCEL_ONLY))
+    run.ctl_read(model.ADDRESS_MODE)
+
+    # Mode bit alone, and ENABLE writes that leave it set
+    run.ctl_write(model.ADDRESS_MODE, 0xFFFFFFFE)
+    run.ctl_read(model.ADDRESS_MODE)
+    run.ctl_write(model.ADDRESS_MODE | 2, 0xFFFFFFFF)
+    run.ctl_read(model.ADDRESS_MODE)
+    run.ctl_read(model.ADDRESS_ENABLE)
+    run.ctl_write(model.ADDRESS_ENABLE, 1)
+    run.ctl_read(model.ADDRESS_MODE)
+    run.ctl_write(model.ADDRESS_ENABLE, 0)
+    run.ctl_read(model.ADDRESS_MODE)
+    run.ctl_write(model.ADDRESS_ENABLE, 0xFFFFFFFF)
+    run.ctl_read(model.ADDRESS_MODE)
+    run.ctl_read(model.ADDRESS_ENABLE)
+    run.ctl_write(model.ADDRESS_MODE, 0x80000000)
+    run.ctl_read(model.ADDRESS_MODE)
+    run.ctl_read(model.ADDRESS_ENABLE)
 
     # Intake off and on
     run.ctl_write(model.ADDRESS_ENABLE, 0)
@@ -1998,6 +2291,345 @@ def run_random(run, seed):
 
 
 # ----------------------------------------------------------------------------
+#  Cancel-only run
+# ----------------------------------------------------------------------------
+
+# New orders refused with the fields of reason 5, and cancels and early
+# rejects as without the mode
+def block_mode_rows(run):
+    simple = Strategy([(0x0B000, 1, 0)])
+    spread = Strategy([(0x0B010, 1, 0), (0x0B011, 2, 1)])
+    quad = Strategy([(0x0B020, 1, 0), (0x0B022, 3, 1), (0x0B024, 2, 0), (0x0B026, 5, 1)])
+    wide = Strategy([(0x0B030, 1, 0), (0x0B031, 1, 1)])
+    run.ctl_read(model.ADDRESS_ID)
+    run.ctl_read(model.ADDRESS_MODE)
+    bids = [run.new(simple, BID, 100, 5 + i)[-1]["handle"] for i in range(4)]
+    run.new(simple, ASK, 103, 4)
+    run.new(spread, ASK, -40, 6, scale=2)
+    run.drain()
+    run.ctl_write(model.ADDRESS_MODE, 1)
+    run.ctl_read(model.ADDRESS_MODE)
+
+    # Crossing, resting, inverse and scaled orders, two cycles apart
+    run.expect(run.new(simple, BID, 103, 4), model.REJECT, model.CANCEL_ONLY)
+    run.expect(run.new(simple, ASK, 100, 20), model.REJECT, model.CANCEL_ONLY)
+    run.expect(run.new(simple, BID, 100, 3), model.REJECT, model.CANCEL_ONLY)
+    run.expect(run.new(spread, BID, -40, 6, scale=2, rng=random.Random(4)),
+               model.REJECT, model.CANCEL_ONLY)
+    run.expect(run.new(quad, ASK, 7, 4, rng=random.Random(5)), model.REJECT, model.CANCEL_ONLY)
+    run.expect(run.new(quad, BID, -7, 4, scale=3, rng=random.Random(6)),
+               model.REJECT, model.CANCEL_ONLY)
+    run.expect(run.new(simple, BID, model.PRICE_MAX, 1), model.REJECT, model.CANCEL_ONLY)
+    run.expect(run.new(simple, ASK, model.PRICE_MIN, model.QUANTITY_MAX),
+               model.REJECT, model.CANCEL_ONLY)
+    run.expect(run.new(wide, BID, 2, 16644, scale=63), model.REJECT, model.CANCEL_ONLY)
+
+    # Handle field, unused legs and reserved bits of a new order
+    garbage = [(0x0B040, 1, 1), (0x0B041, 0, 1), (0x0B040, 63, 1), (0xFFFFF, 7, 1)]
+    word = model.order_word(NEW, garbage, -10, 2, run.tag(), handle=0x3FF, leg_count=1,
+                            reserved=(1 << 58) - 1)
+    run.expect(run.order(word), model.REJECT, model.CANCEL_ONLY)
+
+    # Early rejects keep their reasons
+    legs = simple.legs_for(BID)
+    run.expect(run.order(model.order_word(2, legs, 100, 1, run.tag())),
+               model.REJECT, model.MALFORMED)
+    run.expect(run.order(model.order_word(3, legs, 100, 1, run.tag())),
+               model.REJECT, model.MALFORMED)
+    run.expect(run.order(model.order_word(NEW, [(0x0B050, 0, 0)], 100, 1, run.tag())),
+               model.REJECT, model.MALFORMED)
+    run.expect(run.order(model.order_word(NEW, [(0x0B051, 1, 0), (0x0B051, 2, 1)], 100, 1,
+                                          run.tag())),
+               model.REJECT, model.MALFORMED)
+    run.expect(run.order(spread.word(BID, 0, 1, run.tag(), 2) + (1 << 112)),
+               model.REJECT, model.OFF_TICK)
+    run.expect(run.new(simple, BID, 1 << 23, 1), model.REJECT, model.PRICE_RANGE)
+    run.expect(run.new(simple, BID, 100, 0), model.REJECT, model.QUANTITY_RANGE)
+    run.expect(run.new(spread, BID, 100, 1 << 19, scale=2), model.REJECT, model.QUANTITY_RANGE)
+
+    # Cancels of middle, tail and head, each right after a refused order
+    run.expect(run.cancel(bids[1]), model.ACK_CANCEL)
+    run.expect(run.new(simple, ASK, 100, 9), model.REJECT, model.CANCEL_ONLY)
+    run.expect(run.cancel(bids[3]), model.ACK_CANCEL)
+    run.expect(run.new(simple, BID, 101, 9), model.REJECT, model.CANCEL_ONLY)
+    run.expect(run.cancel(bids[0]), model.ACK_CANCEL)
+    stale = run.dead[-1]
+    run.expect(run.order(cancel_of(stale.word, stale.handle)), model.REJECT, model.UNKNOWN_HANDLE)
+    resting = run.live[bids[2]]
+    run.expect(run.order(with_tag(cancel_of(resting.word, bids[2]), run.tag())),
+               model.REJECT, model.TAG_MISMATCH)
+    missing = Strategy([(0x0B060, 1, 0)])
+    run.expect(run.order(missing.word(BID, 100, 1, run.tag(), opcode=CANCEL, handle=bids[2])),
+               model.REJECT, model.UNKNOWN_HANDLE)
+    run.expect(run.order(cancel_of(resting.word, bids[2]) ^ (1 << 112)),
+               model.REJECT, model.UNKNOWN_HANDLE)
+    run.drain()
+    counters(run)
+
+    # The books stand as before
+    run.ctl_write(model.ADDRESS_MODE, 0)
+    run.ctl_read(model.ADDRESS_MODE)
+    run.expect(run.new(simple, BID, 103, 4), model.ACK_DONE, fills=1)
+    run.expect(run.new(spread, BID, -40, 6, scale=2), model.ACK_DONE, fills=1)
+    run.expect(run.new(simple, ASK, 100, 7), model.ACK_DONE, fills=1)
+    run.drain()
+    counters(run)
+
+
+# Reasons 5 to 8 give way to 11, and 1 to 4 come first
+def block_mode_precedence(run):
+    crowded = find_strategies(45, 5, 0x0B100, leg_count=2)
+    deep = Strategy([(0x0B200, 1, 0), (0x0B201, 1, 1)])
+    for strategy in crowded[:4]:
+        run.new(strategy, BID, 5, 1)
+    for level in range(run.levels):
+        run.new(deep, ASK, 100 + level, 1)
+    run.new(deep, BID, 50, 600000)
+    run.expect(run.new(crowded[4], BID, 5, 1), model.REJECT, model.SET_FULL)
+    run.expect(run.new(deep, ASK, 200, 1), model.REJECT, model.ROW_FULL)
+    run.expect(run.new(deep, BID, 50, 600000), model.REJECT, model.AGGREGATE)
+    run.drain()
+
+    run.ctl_write(model.ADDRESS_MODE, 1)
+    run.expect(run.new(crowded[4], BID, 5, 1), model.REJECT, model.CANCEL_ONLY)
+    run.expect(run.new(crowded[4], ASK, 5, 1), model.REJECT, model.CANCEL_ONLY)
+    run.expect(run.new(deep, ASK, 200, 1), model.REJECT, model.CANCEL_ONLY)
+    run.expect(run.new(deep, BID, 50, 600000), model.REJECT, model.CANCEL_ONLY)
+    run.expect(run.new(deep, BID, 120, 30), model.REJECT, model.CANCEL_ONLY)
+    run.expect(run.order(crowded[4].word(BID, 5, 1, run.tag(), opcode=CANCEL)),
+               model.REJECT, model.UNKNOWN_HANDLE)
+
+    # Off-tick, price and quantity first, new orders and cancels alike
+    run.expect(run.order(crowded[4].word(BID, 5, 1, run.tag(), scale=2) + (1 << 112)),
+               model.REJECT, model.OFF_TICK)
+    run.expect(run.order(deep.word(ASK, 100, 1, run.tag(), scale=3) - (1 << 112)),
+               model.REJECT, model.OFF_TICK)
+    run.expect(run.order(deep.word(ASK, 100, 1, run.tag(), scale=2, opcode=CANCEL) + (1 << 112)),
+               model.REJECT, model.OFF_TICK)
+    run.expect(run.new(deep, ASK, model.PRICE_MIN - 1, 1), model.REJECT, model.PRICE_RANGE)
+    run.expect(run.new(deep, ASK, 100, model.QUANTITY_MAX // 2 + 1, scale=2),
+               model.REJECT, model.QUANTITY_RANGE)
+    run.drain()
+    counters(run)
+
+    run.ctl_write(model.ADDRESS_MODE, 0)
+    run.expect(run.new(crowded[4], BID, 5, 1), model.REJECT, model.SET_FULL)
+    run.expect(run.new(deep, ASK, 200, 1), model.REJECT, model.ROW_FULL)
+    run.expect(run.new(deep, BID, 120, 30), model.ACK_REST, fills=run.levels)
+    run.drain()
+
+
+# A new strategy refused in the mode takes no way, and takes the next free
+# way once the mode is cleared
+def block_mode_new_strategy(run):
+    first, second, newcomer = find_strategies(50, 3, 0x0B400, leg_count=3)
+    run.new(first, BID, 20, 1)
+    run.new(second, BID, 20, 1)
+    run.drain()
+    run.ctl_write(model.ADDRESS_MODE, 1)
+    run.expect(run.new(newcomer, ASK, 30, 2), model.REJECT, model.CANCEL_ONLY)
+    run.expect(run.new(newcomer, BID, 30, 2), model.REJECT, model.CANCEL_ONLY)
+    run.expect(run.order(newcomer.word(ASK, 30, 2, run.tag(), opcode=CANCEL)),
+               model.REJECT, model.UNKNOWN_HANDLE)
+    assert run.signature(newcomer) is None
+    run.drain()
+    run.ctl_write(model.ADDRESS_MODE, 0)
+    run.expect(run.new(newcomer, ASK, 30, 2), model.ACK_REST)
+    assert run.signature(newcomer) % model.WAYS == 2
+    run.expect(run.new(newcomer, BID, 30, 2), model.ACK_DONE, fills=1)
+    run.drain()
+
+
+# Intake stopped while the mode is set and words are in flight. The report
+# link is stalled first, so that the last words wait in the input stage.
+def block_intake_stopped(run):
+    strategy = Strategy([(0x0B500, 1, 0), (0x0B501, 1, 1)])
+    run.new(strategy, ASK, 60, 50)
+    asks = [run.new(strategy, ASK, 70, 1 + index)[-1]["handle"] for index in range(6)]
+    run.drain()
+    run.ctl_write(model.ADDRESS_MODE, 1)
+
+    run.rpt_mode(2, cycles=600)
+    for index in range(40):
+        run.new(strategy, BID, 60 + index % 3, 5, detached=True)
+    run.wait(100)
+    run.ctl_write(model.ADDRESS_ENABLE, 0)
+    run.wait(600)
+    run.drain()
+    run.ctl_read(model.ADDRESS_ENABLE)
+    run.ctl_read(model.ADDRESS_MODE)
+    run.ctl_write(model.ADDRESS_ENABLE, 1)
+    run.ctl_read(model.ADDRESS_MODE)
+    run.expect(run.new(strategy, BID, 60, 5), model.REJECT, model.CANCEL_ONLY)
+    run.drain()
+    counters(run)
+
+    # At full rate, with cancels among the words in flight
+    for index in range(30):
+        if index % 5 == 4:
+            run.cancel(asks.pop(), detached=True, quantity=index)
+        else:
+            run.new(strategy, BID, 61, 7, detached=True)
+    run.ctl_write(model.ADDRESS_ENABLE, 0)
+    run.drain()
+    run.ctl_read(model.ADDRESS_ENABLE)
+    run.ctl_write(model.ADDRESS_ENABLE, 1)
+    run.ctl_read(model.ADDRESS_MODE)
+    run.expect(run.new(strategy, BID, 61, 7), model.REJECT, model.CANCEL_ONLY)
+    run.drain()
+    counters(run)
+
+    run.ctl_write(model.ADDRESS_MODE, 0)
+    run.expect(run.new(strategy, BID, 60, 50), model.ACK_DONE, fills=1)
+    run.drain()
+
+
+# A full pool: 11 ahead of 8, and cancels still free entries
+def block_mode_pool_full(run):
+    filler = Strategy([(0x0B300, 1, 0)])
+    while run.model.free_entries():
+        run.new(filler, BID, 10, 1)
+    run.expect(run.new(filler, BID, 10, 1), model.REJECT, model.POOL_FULL)
+    run.drain()
+    run.ctl_write(model.ADDRESS_MODE, 1)
+    run.expect(run.new(filler, BID, 10, 1), model.REJECT, model.CANCEL_ONLY)
+    run.expect(run.new(filler, ASK, 10, 5), model.REJECT, model.CANCEL_ONLY)
+    for handle in run.live_handles(filler)[100:103]:
+        run.expect(run.cancel(handle), model.ACK_CANCEL)
+    run.drain()
+    counters(run)
+    run.ctl_write(model.ADDRESS_MODE, 0)
+    run.expect(run.new(filler, BID, 10, 1), model.ACK_REST)
+    run.expect(run.new(filler, ASK, 10, 5), model.ACK_DONE, fills=5)
+    run.drain()
+
+
+# Resets alone with the mode set: a core reset clears it, a control reset
+# does not, and a write held through a core reset does not act again
+def block_mode_resets(run):
+    rng = random.Random(802)
+    strategies = random_strategies(rng, 8, 0x0B600)
+    market = Market(run, rng, strategies, live_limit=100)
+    for _ in range(60):
+        market.step()
+    run.drain()
+    run.ctl_write(model.ADDRESS_MODE, 1)
+    for _ in range(40):
+        market.step()
+    run.core_reset(8)
+    run.expect(run.new(strategies[0], BID, 10, 5), model.ACK_REST)
+    run.ctl_read(model.ADDRESS_MODE)
+    for _ in range(40):
+        market.step()
+    run.drain()
+    counters(run)
+
+    run.ctl_write(model.ADDRESS_MODE, 1)
+    for _ in range(30):
+        market.step()
+    run.ctl_reset(4)
+    run.ctl_read(model.ADDRESS_MODE)
+    for _ in range(30):
+        market.step()
+    run.ctl_reset(3, in_access=True)
+    run.ctl_read(model.ADDRESS_MODE)
+    run.expect(run.new(strategies[1], BID, 10, 5), model.REJECT, model.CANCEL_ONLY)
+    run.drain()
+    counters(run)
+
+    run.ctl_write(model.ADDRESS_MODE, 0)
+    run.core_reset_held_write(model.ADDRESS_MODE, 1)
+    run.ctl_read(model.ADDRESS_MODE)
+    run.expect(run.new(strategies[2], BID, 10, 5), model.ACK_REST)
+    run.drain()
+    counters(run)
+
+
+# The mode switched in traffic of new orders, cancels and malformed words.
+# The books that the words leave depend on the switch point, so every
+# branch is followed to the core reset that ends the block.
+def block_switch(run, seed, mode, probability=0):
+    rng = random.Random(seed)
+    run.core_reset(8)
+    strategies = random_strategies(rng, 10, 0x0C000 + 0x400 * (seed - 900))
+    market = Market(run, rng, strategies, live_limit=120, gaps=(0, 0, 0, 1, 2))
+    market.weights.update(cross=25, multi=12, cancel=25, reject=15)
+    for _ in range(150):
+        market.step()
+    if mode == 0:
+        run.drain()
+        run.ctl_write(model.ADDRESS_MODE, 1)
+        for _ in range(30):
+            market.step()
+
+    # The first orders of the window cover those still in flight before it
+    if probability:
+        run.rpt_mode(1, probability=probability, seed=rng.getrandbits(32))
+    run.open_window(mode)
+    for _ in range(24):
+        market.step()
+    market.detached = True
+    for _ in range(50):
+        market.step()
+    market.detached = False
+    run.ctl_write(model.ADDRESS_MODE, mode)
+    for _ in range(30):
+        market.step()
+    run.rpt_mode(0)
+    run.drain()
+    run.ctl_read(model.ADDRESS_MODE)
+    counters(run)
+
+    # Back to the other mode with no word in flight
+    run.ctl_write(model.ADDRESS_MODE, mode ^ 1)
+    for _ in range(40):
+        market.step()
+    run.drain()
+    counters(run)
+    run.core_reset(8)
+
+
+# Switches whose words leave the same books in either mode, so that the
+# counters are read exactly after them
+def block_switch_steady(run, seed):
+    rng = random.Random(seed)
+    run.core_reset(8)
+    strategies = random_strategies(rng, 12, 0x0E000)
+    crowded = find_strategies(unused_set(strategies), 5, 0x0E800, leg_count=2)
+    strategies += crowded[:4]
+    market = Market(run, rng, strategies, live_limit=150, orphan=crowded[4])
+    for strategy in crowded[:4]:
+        market.step(strategy, "rest")
+    for _ in range(100):
+        market.step()
+    run.rpt_mode(1, probability=128, seed=rng.getrandbits(32))
+    steady_switch(run, market, 1, lead=24, fed=60)
+    for _ in range(60):
+        market.step()
+    steady_switch(run, market, 0, lead=24, fed=60)
+    for _ in range(40):
+        market.step()
+    run.rpt_mode(0)
+    run.drain()
+    run.ctl_read(model.ADDRESS_MODE)
+    counters(run)
+
+
+def run_cancel_only(run):
+    block_mode_rows(run)
+    block_mode_precedence(run)
+    block_mode_new_strategy(run)
+    block_intake_stopped(run)
+    block_mode_pool_full(run)
+    block_mode_resets(run)
+    block_switch(run, 901, 1)
+    block_switch(run, 902, 0)
+    block_switch(run, 903, 1, probability=160)
+    block_switch(run, 904, 0, probability=112)
+    block_switch_steady(run, 905)
+
+
+# ----------------------------------------------------------------------------
 #  Main
 # ----------------------------------------------------------------------------
 
@@ -2012,6 +2644,7 @@ RUNS = (
     ("control",      run_control),
     ("random1",      lambda run: run_random(run, 1)),
     ("random2",      lambda run: run_random(run, 2)),
+    ("cancel_only",  run_cancel_only),
 )
 
 

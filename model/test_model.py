@@ -303,10 +303,10 @@ def test_directory_clear_keeps_books_with_levels():
 
 def test_registers():
     core = model.Slice()
-    reset_values = {0x000: 0x434F4201, 0x004: 1, 0x008: 0, 0x00C: 0, 0x010: 8, 0x014: 0}
+    reset_values = {0x000: 0x434F4202, 0x004: 1, 0x008: 0, 0x00C: 0, 0x010: 8, 0x014: 0}
     for address, value in reset_values.items():
         assert core.ctl_read(address) == value
-    assert core.ctl_read(0x003) == 0x434F4201
+    assert core.ctl_read(0x003) == 0x434F4202
     assert core.ctl_read(0xFFC) == 0
 
     core.order(bid(0x5, 100, 10, 1))
@@ -320,7 +320,7 @@ def test_registers():
 
     core.ctl_write(0x000, 0)
     core.ctl_write(0x014, 7)
-    assert core.ctl_read(0x000) == 0x434F4201
+    assert core.ctl_read(0x000) == 0x434F4202
     assert core.ctl_read(0x014) == 4
     core.ctl_write(0x004, 0)
     assert core.ctl_read(0x004) == 0
@@ -353,3 +353,99 @@ def test_core_reset():
     assert core.order(bid(0x5, 100, 10, 0x11)) == (
         [0x00000000001100000028000190040002],
         [0x0040002800019004])
+
+
+# ----------------------------------------------------------------------------
+#  Cancel-only mode
+# ----------------------------------------------------------------------------
+
+def test_cancel_only_reject_fields():
+    core = model.Slice()
+    core.ctl_write(0x018, 1)
+    assert core.order(bid(0x5, 100, 10, 0x11)) == (
+        [0x000000000011000000000001900000b5], [])
+    inverse = order([(A, 2, SELL), (B, 2, BUY)], -30, 10, 0x22, handle=0x155)
+    assert core.order(inverse) == (
+        [0x0000000000220000000000003d0001b5], [])
+
+
+def test_cancel_only_crossing_order_does_not_trade():
+    core = model.Slice()
+    core.order(ask(0x5, 100, 10, 1))
+    core.ctl_write(0x018, 1)
+    assert core.order(bid(0x5, 101, 4, 2)) == (
+        [0x000000000002000000000001940001b5], [])
+    core.ctl_write(0x018, 0)
+    assert core.order(bid(0x5, 101, 4, 3)) == (
+        [0x00000100000300000010000190040201,
+         0x00000000000300000010000194040203],
+        [0x0080001800019104])
+
+
+def test_cancel_only_keeps_cancels_and_malformed():
+    core = model.Slice()
+    core.order(bid(0x5, 40, 1, 1))
+    core.order(bid(0x5, 40, 2, 2))
+    core.ctl_write(0x018, 1)
+    assert core.order(cancel(0x5, BUY, 40, 0x100, 2)) == (
+        [0x000000000002400000080000a0040204], [0x00c000040000a004])
+    assert core.order(cancel(0x5, BUY, 40, 0x100, 2)) == (
+        [0x000000000002400000000000a0040395], [])
+    assert core.order(cancel(0x5, BUY, 40, 0x000, 9)) == (
+        [0x000000000009000000000000a00404a5], [])
+    assert core.order(order([(0x5, 1, BUY)], 0, 1, 7, opcode=2)) == (
+        [0x00000000000700000000000000000515], [])
+    assert core.order(cancel(0x5, BUY, 40, 0x000, 1)) == (
+        [0x000000000001000000040000a0040604], [0x0100000000000204])
+
+
+def test_cancel_only_precedence():
+    core = model.Slice()
+    for tag, instrument in enumerate(SET_ONE[:4]):
+        core.order(bid(instrument, 10, 1, tag + 1))
+    core.ctl_write(0x018, 1)
+    duplicate = [(A, 2, BUY), (A, 4, SELL)]
+    pair = [(A, 2, BUY), (B, 4, SELL)]
+    expected = [
+        (order(duplicate, 3, 1, 0x31), 0x00000000003100000000000000000415),
+        (order(pair, (1 << 24) + 1, 1, 0x32), 0x00000000003200000000000000000525),
+        (order(pair, 1 << 24, 1, 0x33), 0x00000000003300000000000000000635),
+        (order(pair, 2, 0, 0x34), 0x00000000003400000000000000000745),
+        (bid(SET_ONE[4], 7, 1, 0x35), 0x0000000000350000000000001c0008b5),
+        (bid(SET_ONE[0], 10, (1 << 20) - 1, 0x36), 0x000000000036000000000000280009b5),
+        (cancel(0x5, BUY, 10, 0x3, 0x37), 0x00000000003700c00000000028040a95),
+    ]
+    for word, report in expected:
+        assert core.order(word) == ([report], [])
+
+
+def test_cancel_only_allocates_no_way():
+    core = model.Slice()
+    core.ctl_write(0x018, 1)
+    core.order(bid(SET_ONE[1], 20, 2, 1))
+    assert core.directory[1] == [None] * 4
+    core.ctl_write(0x018, 0)
+    assert core.order(bid(SET_ONE[1], 20, 2, 2)) == (
+        [0x00000000000200000008000050040102], [0x0040000800005004])
+
+
+def test_cancel_only_registers_and_reset():
+    core = model.Slice()
+    assert core.ctl_read(0x018) == 0
+    assert core.ctl_read(0x000) == 0x434F4202
+    core.ctl_write(0x018, 0xFFFFFFFF)
+    assert core.ctl_read(0x018) == 1
+    core.ctl_write(0x004, 1)
+    assert core.ctl_read(0x018) == 1
+    core.order(bid(0x5, 100, 10, 1))
+    core.order(bid(0x5, 100, 0, 2))
+    core.order(cancel(0x5, BUY, 100, 0x2AB, 3))
+    counts = {0x014: 3, 0x034: 3, 0x044: 0, 0x050: 1, 0x064: 1, 0x06C: 1, 0x070: 0}
+    for address, value in counts.items():
+        assert core.ctl_read(address) == value
+    core.ctl_write(0x018, 2)
+    assert core.ctl_read(0x018) == 0
+    core.ctl_write(0x018, 1)
+    core.reset()
+    assert core.ctl_read(0x018) == 0
+    assert core.ctl_read(0x06C) == 0

@@ -12,6 +12,7 @@ module cob_canonicalizer
     input  logic [255:0] in_word,
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic [7:0]   in_seq,
+    input  logic         cancel_only,
     output logic         out_valid,
     output order_t       out_order,
     output logic [109:0] out_key,
@@ -309,27 +310,39 @@ module cob_canonicalizer
     end
 
     // Reject priority
+    logic [3:0] checked_reason;
+    logic       pass;
     logic [3:0] reason;
 
     always_comb begin
         if (cd2_malformed) begin
-            reason = REASON_MALFORMED;
+            checked_reason = REASON_MALFORMED;
         end else if (off_tick) begin
-            reason = REASON_OFF_TICK;
+            checked_reason = REASON_OFF_TICK;
         end else if (!price_in_range) begin
-            reason = REASON_PRICE_RANGE;
+            checked_reason = REASON_PRICE_RANGE;
         end else if (!cd2_cancel && cd2_quantity_bad) begin
-            reason = REASON_QTY_RANGE;
+            checked_reason = REASON_QTY_RANGE;
         end else begin
-            reason = REASON_NONE;
+            checked_reason = REASON_NONE;
+        end
+    end
+
+    assign pass = checked_reason == REASON_NONE;
+
+    // Cancel-only mode
+    // A new order that passes the word checks is refused here, ahead of the
+    // directory. It keeps the side and price of a passed word, which the
+    // report carries for every reason from 5 up.
+    always_comb begin
+        reason = checked_reason;
+        if (pass && !cd2_cancel && cancel_only) begin
+            reason = REASON_CANCEL_ONLY;
         end
     end
 
     // Canonical order
     order_t canonical;
-    logic   pass;
-
-    assign pass = reason == REASON_NONE;
 
     always_comb begin
         canonical        = '0;

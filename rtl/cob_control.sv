@@ -19,6 +19,7 @@ module cob_control
     input  logic [3:0]  credit_count,
     input  logic        credit_error,
     output logic        intake_enable,
+    output logic        cancel_only,
     output logic        clear_apply,
 
     input  logic        ctl_clk,
@@ -41,10 +42,11 @@ module cob_control
     localparam logic [9:0]  INDEX_STATUS  = 10'h003;
     localparam logic [9:0]  INDEX_CREDITS = 10'h004;
     localparam logic [9:0]  INDEX_ORDERS  = 10'h005;
+    localparam logic [9:0]  INDEX_MODE    = 10'h006;
     localparam logic [9:0]  INDEX_REPORTS = 10'h008;
     localparam logic [9:0]  INDEX_REJECTS = 10'h010;
 
-    localparam logic [31:0] SLICE_ID      = 32'h434F_4201;
+    localparam logic [31:0] SLICE_ID      = 32'h434F_4202;
 
     // ========================================================================
     //  Request crossing
@@ -131,15 +133,18 @@ module cob_control
     // ========================================================================
 
     logic        enable;
+    logic        mode_cancel_only;
     logic        clear_pending;
     logic        credit_error_sticky;
     logic        write_access;
     logic        write_enable;
+    logic        write_mode;
     logic        write_control;
     logic        write_status;
 
     assign write_access  = access_pending && access_we;
     assign write_enable  = write_access && access_index == INDEX_ENABLE;
+    assign write_mode    = write_access && access_index == INDEX_MODE;
     assign write_control = write_access && access_index == INDEX_CONTROL && access_bit0;
     assign write_status  = write_access && access_index == INDEX_STATUS && access_bit2;
 
@@ -169,6 +174,19 @@ module cob_control
     end
 
     assign intake_enable = enable && !init_active && !clear_pending;
+
+    // Cancel-only mode
+    // Only a core reset clears it, so that the control reset of a host
+    // restart does not resume trading.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            mode_cancel_only <= 1'b0;
+        end else if (write_mode) begin
+            mode_cancel_only <= access_bit0;
+        end
+    end
+
+    assign cancel_only = mode_cancel_only;
 
     // ========================================================================
     //  Directory clear
@@ -200,7 +218,7 @@ module cob_control
     logic [3:0]  transfer_reason;
     logic [31:0] order_count;
     logic [31:0] report_count [1:5];
-    logic [31:0] reject_count [1:10];
+    logic [31:0] reject_count [1:11];
 
     // Transfer register
     // rpt_ready arrives late, so the transfer and its kind are registered
@@ -236,7 +254,7 @@ module cob_control
         end
     end
 
-    for (genvar r = 1; r <= 10; r++) begin : g_reject_count
+    for (genvar r = 1; r <= 11; r++) begin : g_reject_count
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 reject_count[r] <= 32'd0;
@@ -259,6 +277,7 @@ module cob_control
             INDEX_STATUS:  read_value = {29'd0, credit_error_sticky, clear_pending, init_active};
             INDEX_CREDITS: read_value = {28'd0, credit_count};
             INDEX_ORDERS:  read_value = order_count;
+            INDEX_MODE:    read_value = {31'd0, mode_cancel_only};
             default:       read_value = 32'd0;
         endcase
 
@@ -268,7 +287,7 @@ module cob_control
             end
         end
 
-        for (int r = 1; r <= 10; r++) begin
+        for (int r = 1; r <= 11; r++) begin
             if (access_index == INDEX_REJECTS + 10'(r)) begin
                 read_value = reject_count[r];
             end

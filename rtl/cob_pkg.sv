@@ -23,6 +23,7 @@ package cob_pkg;
     localparam logic [3:0] REASON_POOL_FULL     = 4'd8;
     localparam logic [3:0] REASON_UNKNOWN       = 4'd9;
     localparam logic [3:0] REASON_TAG_MISMATCH  = 4'd10;
+    localparam logic [3:0] REASON_CANCEL_ONLY   = 4'd11;
 
     // Order opcodes
     localparam logic [1:0] OP_NEW    = 2'd0;

@@ -81,6 +81,7 @@ module cob_slice
 
     logic         ord_ready_q;
     logic         intake_enable;
+    logic         cancel_only;
     logic         order_credit;
     logic         issue_valid;
     logic [255:0] issue_word;
@@ -110,15 +111,16 @@ module cob_slice
     logic [5:0]   canonical_set;
 
     cob_canonicalizer u_canonicalizer (
-        .clk       (clk),
-        .rst_n     (core_rst_n),
-        .in_valid  (issue_valid),
-        .in_word   (issue_word),
-        .in_seq    (issue_seq),
-        .out_valid (canonical_valid),
-        .out_order (canonical_order),
-        .out_key   (canonical_key),
-        .out_set   (canonical_set)
+        .clk         (clk),
+        .rst_n       (core_rst_n),
+        .in_valid    (issue_valid),
+        .in_word     (issue_word),
+        .in_seq      (issue_seq),
+        .cancel_only (cancel_only),
+        .out_valid   (canonical_valid),
+        .out_order   (canonical_order),
+        .out_key     (canonical_key),
+        .out_set     (canonical_set)
     );
 
     logic         book_valid;
@@ -222,6 +224,7 @@ module cob_slice
         .credit_count  (credit_count),
         .credit_error  (credit_error),
         .intake_enable (intake_enable),
+        .cancel_only   (cancel_only),
         .clear_apply   (clear_apply),
         .ctl_clk       (ctl_clk),
         .ctl_rst_n     (control_rst_n),

@@ -22,10 +22,30 @@ module cob_slice_tb;
     localparam logic [7:0] OP_WAIT         = 8'h0A;
     localparam logic [7:0] OP_END          = 8'hFF;
 
-    localparam int STIM_DEPTH   = 65536;
-    localparam int REPORT_DEPTH = 262144;
-    localparam int BOOK_DEPTH   = 131072;
-    localparam int ORDER_DEPTH  = 65536;
+    // An order with this argument bit is fed in the background, so that the
+    // commands after it run while it waits for ord_ready.
+    localparam int DETACHED_BIT = 23;
+
+    // Lines of the window file
+    localparam logic [7:0] LINE_SWITCH    = 8'h01;
+    localparam logic [7:0] LINE_CANDIDATE = 8'h02;
+    localparam logic [7:0] LINE_COUNTS    = 8'h03;
+    localparam logic [7:0] LINE_REPORT    = 8'h04;
+    localparam logic [7:0] LINE_BOOK      = 8'h05;
+    localparam logic [7:0] LINE_DELTA     = 8'h06;
+    localparam logic [7:0] LINE_END       = 8'hFF;
+
+    localparam int STIM_DEPTH          = 65536;
+    localparam int REPORT_DEPTH        = 262144;
+    localparam int BOOK_DEPTH          = 131072;
+    localparam int ORDER_DEPTH         = 65536;
+    localparam int WINDOW_DEPTH        = 131072;
+    localparam int SWITCH_DEPTH        = 64;
+    localparam int CANDIDATE_DEPTH     = 2048;
+    localparam int BRANCH_ORDER_DEPTH  = 65536;
+    localparam int BRANCH_REPORT_DEPTH = 65536;
+    localparam int BRANCH_BOOK_DEPTH   = 32768;
+    localparam int MODE_WRITE_DEPTH    = 1024;
 
     localparam int          TOB_CREDITS          = 8;
     localparam int          SWEEP_CYCLES         = 256;
@@ -35,7 +55,8 @@ module cob_slice_tb;
     localparam int          ERROR_LIMIT          = 20;
     localparam real         CYCLES_PER_ORDER_MAX = 2.0;
     localparam int          FIRST_REPORT_MAX     = 15;
-    localparam logic [31:0] SLICE_ID             = 32'h434F_4201;
+    localparam logic [31:0] SLICE_ID             = 32'h434F_4202;
+    localparam logic [9:0]  INDEX_MODE           = 10'h006;
 
     // The control clock starts 2.3 ns late, so that its first edges stay
     // clear of the core clock's.
@@ -156,10 +177,50 @@ module cob_slice_tb;
     logic [127:0] report_expected [REPORT_DEPTH];
     logic [63:0]  book_expected   [BOOK_DEPTH];
     logic [31:0]  order_words     [ORDER_DEPTH];
+    logic [135:0] window_lines    [WINDOW_DEPTH];
+
+    // Stream positions of each order's first words, under the outcome of
+    // each window that is taken so far, and its words in the main files
     int           report_prefix   [ORDER_DEPTH + 1];
     int           book_prefix     [ORDER_DEPTH + 1];
+    int           report_base     [ORDER_DEPTH + 1];
+    int           book_base       [ORDER_DEPTH + 1];
+    int           order_switch    [ORDER_DEPTH];
+    real          accept_time     [ORDER_DEPTH];
+
+    // MODE writes that change the mode, each with the orders of its window
+    int           switch_total                     = 0;
+    int           switch_ordinal     [SWITCH_DEPTH];
+    int           switch_first       [SWITCH_DEPTH];
+    int           switch_orders      [SWITCH_DEPTH];
+    int           switch_candidates  [SWITCH_DEPTH];
+    int           switch_base        [SWITCH_DEPTH];
+    int           switch_active      [SWITCH_DEPTH];
+    int           switch_old_bound   [SWITCH_DEPTH];
+    int           switch_new_bound   [SWITCH_DEPTH];
+    bit           switch_closed      [SWITCH_DEPTH];
+    bit           switch_failed      [SWITCH_DEPTH];
+
+    // One candidate for each range of switch points that the words can
+    // tell apart, with its words over the window's orders
+    int           candidate_total                  = 0;
+    int           candidate_switch   [CANDIDATE_DEPTH];
+    int           candidate_low      [CANDIDATE_DEPTH];
+    int           candidate_high     [CANDIDATE_DEPTH];
+    int           candidate_prefix   [CANDIDATE_DEPTH];
+    int           candidate_reports  [CANDIDATE_DEPTH];
+    int           candidate_books    [CANDIDATE_DEPTH];
+    bit           candidate_content  [CANDIDATE_DEPTH];
+    bit           candidate_timing   [CANDIDATE_DEPTH];
+    int           candidate_delta    [CANDIDATE_DEPTH][32];
+    int           branch_report_prefix [BRANCH_ORDER_DEPTH];
+    int           branch_book_prefix   [BRANCH_ORDER_DEPTH];
+    logic [127:0] branch_reports       [BRANCH_REPORT_DEPTH];
+    logic [63:0]  branch_books         [BRANCH_BOOK_DEPTH];
+    int           counter_correction   [32];
 
     string test_name     = "";
+    string case_folder   = "tests/cases";
     int    command_count = 0;
     int    command       = 0;
     int    order_total   = 0;
@@ -231,6 +292,19 @@ module cob_slice_tb;
     int  latency_max        = 0;
 
     bit  unknown_reported   = 1'b0;
+
+    // background order feed
+    int  feed_index [ORDER_DEPTH];
+    int  feed_head          = 0;
+    int  feed_tail          = 0;
+
+    // MODE writes as the host makes them
+    int  mode_writes        = 0;
+    int  mode_current       = -1;
+    real mode_request_time  [MODE_WRITE_DEPTH];
+    real mode_ack_time      [MODE_WRITE_DEPTH];
+    int  open_switch        = -1;
+    int  last_switch        = -1;
 
     // best levels of each book, from the words received
     logic [255:0]       bid_live = '0;
@@ -317,19 +391,22 @@ module cob_slice_tb;
         int    report_lines;
         int    book_lines;
         int    index_lines;
+        int    window_count;
         int    orders_seen;
 
-        stem         = {"tests/cases/", test_name};
+        stem         = {case_folder, "/", test_name};
         stim_lines   = count_lines({stem, ".stim"});
         report_lines = count_lines({stem, ".rpt"});
         book_lines   = count_lines({stem, ".tob"});
         index_lines  = count_lines({stem, ".idx"});
-        if (stim_lines <= 0 || report_lines <= 0 || book_lines <= 0 || index_lines <= 0) begin
-            report_fatal($sformatf("case %s is missing or empty (lines: stim %0d, rpt %0d, tob %0d, idx %0d)",
-                                   stem, stim_lines, report_lines, book_lines, index_lines));
+        window_count = count_lines({stem, ".win"});
+        if (stim_lines <= 0 || report_lines <= 0 || book_lines <= 0 || index_lines <= 0 || window_count <= 0) begin
+            report_fatal($sformatf("case %s is missing or empty (lines: stim %0d, rpt %0d, tob %0d, idx %0d, win %0d)",
+                                   stem, stim_lines, report_lines, book_lines, index_lines, window_count));
             return;
         end
-        if (stim_lines > STIM_DEPTH || report_lines > REPORT_DEPTH || book_lines > BOOK_DEPTH || index_lines > ORDER_DEPTH) begin
+        if (stim_lines > STIM_DEPTH || report_lines > REPORT_DEPTH || book_lines > BOOK_DEPTH || index_lines > ORDER_DEPTH
+            || window_count > WINDOW_DEPTH) begin
             report_fatal($sformatf("case %s is longer than the bench's arrays", stem));
             return;
         end
@@ -338,6 +415,7 @@ module cob_slice_tb;
         $readmemh({stem, ".rpt"}, report_expected, 0, report_lines - 1);
         $readmemh({stem, ".tob"}, book_expected, 0, book_lines - 1);
         $readmemh({stem, ".idx"}, order_words, 0, index_lines - 1);
+        $readmemh({stem, ".win"}, window_lines, 0, window_count - 1);
 
         // totals from END
         command_count = stim_lines;
@@ -365,19 +443,297 @@ module cob_slice_tb;
             return;
         end
 
-        // word boundaries of each order
-        report_prefix[0] = 0;
-        book_prefix[0]   = 0;
+        // words of each order in the main files
+        report_base[0] = 0;
+        book_base[0]   = 0;
         for (int k = 0; k < order_total; k++) begin
-            report_prefix[k + 1] = report_prefix[k] + int'(order_words[k][31:16]);
-            book_prefix[k + 1]   = book_prefix[k] + int'(order_words[k][15:0]);
+            report_base[k + 1] = report_base[k] + int'(order_words[k][31:16]);
+            book_base[k + 1]   = book_base[k] + int'(order_words[k][15:0]);
         end
-        if (report_prefix[order_total] != report_total || book_prefix[order_total] != book_total) begin
+        if (report_base[order_total] != report_total || book_base[order_total] != book_total) begin
             report_fatal($sformatf("%s.idx sums to %0d report and %0d top-of-book words, END gives %0d and %0d",
-                                   stem, report_prefix[order_total], book_prefix[order_total], report_total, book_total));
+                                   stem, report_base[order_total], book_base[order_total], report_total, book_total));
             return;
         end
+
+        load_windows(stem, window_count);
+        if (run_finished) begin
+            return;
+        end
+        report_prefix[0] = 0;
+        book_prefix[0]   = 0;
+        compute_prefix(0);
     endtask
+
+    // The window file lists each MODE write that changes the mode. Where
+    // order words may meet the change, it gives the orders of the window
+    // and one candidate outcome for each range of switch points.
+    task automatic load_windows(input string stem, input int lines);
+        logic [135:0] line;
+        int           sw;
+        int           candidate;
+        int           first;
+        int           orders;
+        int           order_fill;
+        int           report_fill;
+        int           book_fill;
+        int           next_prefix;
+        int           next_report;
+        int           next_book;
+        bit           ended;
+
+        for (int k = 0; k < order_total; k++) begin
+            order_switch[k] = -1;
+        end
+        for (int w = 0; w < MODE_WRITE_DEPTH; w++) begin
+            mode_request_time[w] = -1.0;
+            mode_ack_time[w]     = -1.0;
+        end
+        for (int r = 0; r < 32; r++) begin
+            counter_correction[r] = 0;
+        end
+
+        sw          = -1;
+        candidate   = -1;
+        order_fill  = 0;
+        report_fill = 0;
+        book_fill   = 0;
+        ended       = 1'b0;
+        for (int i = 0; i < lines && !ended && !run_finished; i++) begin
+            line = window_lines[i];
+            case (line[135:128])
+                LINE_SWITCH: begin
+                    if (switch_total >= SWITCH_DEPTH) begin
+                        report_fatal($sformatf("%s.win lists more than %0d MODE writes", stem, SWITCH_DEPTH));
+                    end else begin
+                        sw                    = switch_total;
+                        first                 = int'(line[63:32]);
+                        orders                = int'(line[95:64]);
+                        switch_total++;
+                        switch_ordinal[sw]    = int'(line[31:0]);
+                        switch_first[sw]      = first;
+                        switch_orders[sw]     = orders;
+                        switch_candidates[sw] = int'(line[127:96]);
+                        switch_base[sw]       = candidate_total;
+                        switch_active[sw]     = candidate_total;
+                        switch_old_bound[sw]  = -1;
+                        switch_new_bound[sw]  = orders;
+                        switch_closed[sw]     = switch_candidates[sw] == 0;
+                        switch_failed[sw]     = 1'b0;
+                        if (switch_candidates[sw] > 0 && (orders < 1 || first < 0 || first + orders > order_total)) begin
+                            report_fatal($sformatf("%s.win: window of MODE write %0d lies outside the case's orders", stem, switch_ordinal[sw]));
+                        end
+                        for (int k = first; k < first + orders && switch_candidates[sw] > 0 && !run_finished; k++) begin
+                            if (order_switch[k] >= 0 || order_words[k] != 32'd0) begin
+                                report_fatal($sformatf("%s.win: order %0d belongs to two windows or to the main files too", stem, k));
+                            end
+                            order_switch[k] = sw;
+                        end
+                    end
+                end
+                LINE_CANDIDATE: begin
+                    if (sw < 0 || candidate_total >= CANDIDATE_DEPTH || order_fill >= BRANCH_ORDER_DEPTH) begin
+                        report_fatal($sformatf("%s.win: candidate outside a window, or more than the bench holds", stem));
+                    end else begin
+                        candidate                          = candidate_total;
+                        candidate_total++;
+                        candidate_switch[candidate]        = sw;
+                        candidate_low[candidate]           = int'(line[31:0]);
+                        candidate_high[candidate]          = int'(line[63:32]);
+                        candidate_prefix[candidate]        = order_fill;
+                        candidate_reports[candidate]       = report_fill;
+                        candidate_books[candidate]         = book_fill;
+                        candidate_content[candidate]       = 1'b1;
+                        candidate_timing[candidate]        = 1'b1;
+                        branch_report_prefix[order_fill]   = 0;
+                        branch_book_prefix[order_fill]     = 0;
+                        order_fill++;
+                        for (int r = 0; r < 32; r++) begin
+                            candidate_delta[candidate][r] = 0;
+                        end
+                    end
+                end
+                LINE_COUNTS: begin
+                    if (candidate < 0 || order_fill >= BRANCH_ORDER_DEPTH) begin
+                        report_fatal($sformatf("%s.win: counts outside a candidate, or more than the bench holds", stem));
+                    end else begin
+                        branch_report_prefix[order_fill] = branch_report_prefix[order_fill - 1] + int'(line[31:0]);
+                        branch_book_prefix[order_fill]   = branch_book_prefix[order_fill - 1] + int'(line[63:32]);
+                        order_fill++;
+                    end
+                end
+                LINE_REPORT: begin
+                    if (report_fill >= BRANCH_REPORT_DEPTH) begin
+                        report_fatal($sformatf("%s.win holds more report words than the bench", stem));
+                    end else begin
+                        branch_reports[report_fill] = line[127:0];
+                        report_fill++;
+                    end
+                end
+                LINE_BOOK: begin
+                    if (book_fill >= BRANCH_BOOK_DEPTH) begin
+                        report_fatal($sformatf("%s.win holds more top-of-book words than the bench", stem));
+                    end else begin
+                        branch_books[book_fill] = line[63:0];
+                        book_fill++;
+                    end
+                end
+                LINE_DELTA: begin
+                    if (candidate < 0 || line[31:0] >= 32) begin
+                        report_fatal($sformatf("%s.win: counter change outside a candidate or of no counter", stem));
+                    end else begin
+                        candidate_delta[candidate][int'(line[31:0])] = int'(line[63:32]);
+                    end
+                end
+                LINE_END: ended = 1'b1;
+                default: report_fatal($sformatf("%s.win: unknown line %h", stem, line));
+            endcase
+        end
+        if (run_finished) begin
+            return;
+        end
+        if (!ended) begin
+            report_fatal($sformatf("%s.win does not end with its end line", stem));
+            return;
+        end
+
+        // sizes of every candidate against its window
+        for (int w = 0; w < switch_total; w++) begin
+            if (switch_base[w] + switch_candidates[w] != (w + 1 < switch_total ? switch_base[w + 1] : candidate_total)) begin
+                report_fatal($sformatf("%s.win: MODE write %0d does not have %0d candidates", stem, switch_ordinal[w], switch_candidates[w]));
+                return;
+            end
+            for (int j = switch_base[w]; j < switch_base[w] + switch_candidates[w]; j++) begin
+                next_prefix = j + 1 < candidate_total ? candidate_prefix[j + 1] : order_fill;
+                next_report = j + 1 < candidate_total ? candidate_reports[j + 1] : report_fill;
+                next_book   = j + 1 < candidate_total ? candidate_books[j + 1] : book_fill;
+                if (next_prefix - candidate_prefix[j] != switch_orders[w] + 1
+                    || next_report - candidate_reports[j] != branch_report_prefix[candidate_prefix[j] + switch_orders[w]]
+                    || next_book - candidate_books[j] != branch_book_prefix[candidate_prefix[j] + switch_orders[w]]
+                    || candidate_low[j] > candidate_high[j]) begin
+                    report_fatal($sformatf("%s.win: candidate %0d of MODE write %0d disagrees with its window", stem, j, switch_ordinal[w]));
+                    return;
+                end
+            end
+        end
+    endtask
+
+    // ========================================================================
+    //  Expected words
+    // ========================================================================
+
+    function automatic int order_reports(input int order);
+        int sw;
+        int j;
+
+        sw = order_switch[order];
+        if (sw < 0) begin
+            return int'(order_words[order][31:16]);
+        end
+        j = candidate_prefix[switch_active[sw]] + order - switch_first[sw];
+        return branch_report_prefix[j + 1] - branch_report_prefix[j];
+    endfunction
+
+    function automatic int order_books(input int order);
+        int sw;
+        int j;
+
+        sw = order_switch[order];
+        if (sw < 0) begin
+            return int'(order_words[order][15:0]);
+        end
+        j = candidate_prefix[switch_active[sw]] + order - switch_first[sw];
+        return branch_book_prefix[j + 1] - branch_book_prefix[j];
+    endfunction
+
+    function automatic void compute_prefix(input int from);
+        for (int k = from; k < order_total; k++) begin
+            report_prefix[k + 1] = report_prefix[k] + order_reports(k);
+            book_prefix[k + 1]   = book_prefix[k] + order_books(k);
+        end
+    endfunction
+
+    function automatic logic [127:0] expected_report(input int order, input int offset);
+        int sw;
+        int j;
+
+        sw = order_switch[order];
+        if (sw < 0) begin
+            return report_expected[report_base[order] + offset];
+        end
+        j = switch_active[sw];
+        return branch_reports[candidate_reports[j] + branch_report_prefix[candidate_prefix[j] + order - switch_first[sw]] + offset];
+    endfunction
+
+    function automatic logic [63:0] expected_book(input int order, input int offset);
+        int sw;
+        int j;
+
+        sw = order_switch[order];
+        if (sw < 0) begin
+            return book_expected[book_base[order] + offset];
+        end
+        j = switch_active[sw];
+        return branch_books[candidate_books[j] + branch_book_prefix[candidate_prefix[j] + order - switch_first[sw]] + offset];
+    endfunction
+
+    // Word that a candidate expects at a stream position of its window or
+    // after it. Returns 0 where the candidate expects no word yet.
+    function automatic bit candidate_word(input int candidate, input bit book, input int position, output logic [127:0] word);
+        int sw;
+        int first;
+        int orders;
+        int accepted;
+        int relative;
+        int available;
+        int total;
+        int main_index;
+
+        word     = '0;
+        sw       = candidate_switch[candidate];
+        first    = switch_first[sw];
+        orders   = switch_orders[sw];
+        accepted = orders_accepted - first;
+        if (accepted > orders) begin
+            accepted = orders;
+        end
+        if (accepted <= 0) begin
+            return 1'b0;
+        end
+        relative = position - (book ? book_prefix[first] : report_prefix[first]);
+        if (book) begin
+            available = branch_book_prefix[candidate_prefix[candidate] + accepted];
+            total     = branch_book_prefix[candidate_prefix[candidate] + orders];
+        end else begin
+            available = branch_report_prefix[candidate_prefix[candidate] + accepted];
+            total     = branch_report_prefix[candidate_prefix[candidate] + orders];
+        end
+        if (relative < 0) begin
+            return 1'b0;
+        end
+        if (relative < available) begin
+            word = book ? 128'(branch_books[candidate_books[candidate] + relative])
+                        : branch_reports[candidate_reports[candidate] + relative];
+            return 1'b1;
+        end
+        if (relative < total || orders_accepted <= first + orders) begin
+            return 1'b0;
+        end
+        if (book) begin
+            main_index = book_base[first + orders] + relative - total;
+            if (main_index >= book_base[orders_accepted]) begin
+                return 1'b0;
+            end
+            word = 128'(book_expected[main_index]);
+        end else begin
+            main_index = report_base[first + orders] + relative - total;
+            if (main_index >= report_base[orders_accepted]) begin
+                return 1'b0;
+            end
+            word = report_expected[main_index];
+        end
+        return 1'b1;
+    endfunction
 
     // Every command gets a generous share of time, doubled, so that only a
     // hung run reaches the limit.
@@ -397,7 +753,7 @@ module cob_slice_tb;
             op       = stim[i][287:280];
             argument = int'(stim[i][279:256]);
             case (op)
-                OP_ORDER:        core_cycles += argument + 64;
+                OP_ORDER:        core_cycles += argument % 65536 + 64;
                 OP_DRAIN:        core_cycles += QUIET_CYCLES + 64;
                 OP_CTL_WRITE:    control_cycles += CONTROL_TIMEOUT;
                 OP_CTL_READ:     control_cycles += CONTROL_TIMEOUT;
@@ -440,6 +796,13 @@ module cob_slice_tb;
     // Words of orders accepted before the reset that did not leave before it
     // are dropped, and expectations go on with the next order.
     function automatic void core_reset_released();
+        if (open_switch >= 0) begin
+            switch_closed[open_switch] = 1'b1;
+            open_switch                = -1;
+        end
+        for (int r = 0; r < 32; r++) begin
+            counter_correction[r] = 0;
+        end
         report_dropped += report_prefix[orders_accepted] - report_index;
         book_dropped   += book_prefix[orders_accepted] - book_index;
         report_index    = report_prefix[orders_accepted];
@@ -448,18 +811,191 @@ module cob_slice_tb;
         since_release   = 0;
     endfunction
 
+    // ========================================================================
+    //  Switch windows
+    // ========================================================================
+
+    // A window's candidate is taken when it fits every word received and
+    // the timing of the write. Positions after the window follow it.
+    task automatic choose_candidate(input int sw);
+        int chosen;
+        int fitting;
+        int low;
+        int high;
+
+        chosen  = -1;
+        fitting = -1;
+        low     = switch_orders[sw];
+        high    = 0;
+        for (int j = switch_base[sw] + switch_candidates[sw] - 1; j >= switch_base[sw]; j--) begin
+            if (candidate_content[j]) begin
+                fitting = j;
+                low     = candidate_low[j] < low ? candidate_low[j] : low;
+                high    = candidate_high[j] > high ? candidate_high[j] : high;
+                if (candidate_timing[j]) begin
+                    chosen = j;
+                end
+            end
+        end
+        if (chosen < 0 && fitting >= 0 && !switch_failed[sw]) begin
+            switch_failed[sw] = 1'b1;
+            report_error($sformatf("MODE write %0d: the words received put the switch at order %0d to %0d, but ctl_req and ctl_ack allow only order %0d to %0d",
+                                   switch_ordinal[sw], switch_first[sw] + low, switch_first[sw] + high,
+                                   switch_first[sw] + switch_old_bound[sw] + 1, switch_first[sw] + switch_new_bound[sw]));
+        end
+        if (chosen < 0) begin
+            chosen = fitting;
+        end
+        if (chosen >= 0 && chosen != switch_active[sw]) begin
+            switch_active[sw] = chosen;
+            compute_prefix(switch_first[sw]);
+            if (report_order > switch_first[sw]) begin
+                report_order = switch_first[sw];
+            end
+            if (book_order > switch_first[sw]) begin
+                book_order = switch_first[sw];
+            end
+            advance_report_order();
+            advance_book_order();
+        end
+    endtask
+
+    // Drops the candidates that expect another word at this position
+    task automatic narrow_candidates(input int sw, input bit book, input int position, input logic [127:0] received, output bit fits);
+        logic [127:0] word;
+
+        fits = 1'b0;
+        for (int j = switch_base[sw]; j < switch_base[sw] + switch_candidates[sw]; j++) begin
+            if (candidate_content[j]) begin
+                if (candidate_word(j, book, position, word) && word === received) begin
+                    fits = 1'b1;
+                end else begin
+                    candidate_content[j] = 1'b0;
+                end
+            end
+        end
+        if (!fits) begin
+            report_error($sformatf("%s word %0d %h fits no outcome of the window of MODE write %0d (orders %0d to %0d), of which candidate %0d expects %h",
+                                   book ? "top-of-book" : "report", position, received, switch_ordinal[sw], switch_first[sw],
+                                   switch_first[sw] + switch_orders[sw] - 1, switch_active[sw],
+                                   book ? 128'(expected_book(book_order, position - book_prefix[book_order]))
+                                        : expected_report(report_order, position - report_prefix[report_order])));
+            switch_failed[sw] = 1'b1;
+            switch_closed[sw] = 1'b1;
+            return;
+        end
+        choose_candidate(sw);
+    endtask
+
+    task automatic update_timing(input int sw);
+        int low;
+        int high;
+
+        for (int j = switch_base[sw]; j < switch_base[sw] + switch_candidates[sw]; j++) begin
+            low  = candidate_low[j] > switch_old_bound[sw] + 1 ? candidate_low[j] : switch_old_bound[sw] + 1;
+            high = candidate_high[j] < switch_new_bound[sw] ? candidate_high[j] : switch_new_bound[sw];
+            candidate_timing[j] = low <= high;
+        end
+        choose_candidate(sw);
+    endtask
+
+    // An order accepted once ctl_ack has risen sees the new mode
+    task automatic window_accept(input int order);
+        int sw;
+        int write;
+
+        sw = order_switch[order];
+        if (sw < 0) begin
+            return;
+        end
+        if (order == switch_first[sw]) begin
+            if (open_switch >= 0) begin
+                report_error($sformatf("window of MODE write %0d opens while that of MODE write %0d is open",
+                                       switch_ordinal[sw], switch_ordinal[open_switch]));
+            end
+            open_switch = sw;
+        end
+        write = switch_ordinal[sw];
+        if (!switch_closed[sw] && write < MODE_WRITE_DEPTH && mode_ack_time[write] >= 0.0
+            && accept_time[order] >= mode_ack_time[write] && order - switch_first[sw] < switch_new_bound[sw]) begin
+            switch_new_bound[sw] = order - switch_first[sw];
+            update_timing(sw);
+        end
+    endtask
+
+    // An order answered before ctl_req rose saw the old mode. An order
+    // outside every window must not meet a change of the mode at all.
+    task automatic window_answered(input int order);
+        int sw;
+        int write;
+
+        sw = order_switch[order];
+        if (sw >= 0) begin
+            write = switch_ordinal[sw];
+            if (!switch_closed[sw] && (write >= mode_writes || mode_request_time[write] < 0.0)
+                && order - switch_first[sw] > switch_old_bound[sw]) begin
+                switch_old_bound[sw] = order - switch_first[sw];
+                update_timing(sw);
+            end
+        end else if (last_switch >= 0) begin
+            write = switch_ordinal[last_switch];
+            if (write < MODE_WRITE_DEPTH && mode_request_time[write] >= 0.0
+                && (mode_ack_time[write] < 0.0 || accept_time[order] < mode_ack_time[write])) begin
+                report_error($sformatf("order %0d was in flight across MODE write %0d, but the case gives it only one outcome",
+                                       order, write));
+            end
+        end
+    endtask
+
+    // Closes the window once every word of its orders has arrived. The
+    // counters then follow the candidate taken.
+    task automatic close_switch(input int sw, input bit counted);
+        switch_closed[sw] = 1'b1;
+        if (counted) begin
+            for (int r = 0; r < 32; r++) begin
+                counter_correction[r] += candidate_delta[switch_active[sw]][r];
+            end
+        end
+        if (open_switch == sw) begin
+            open_switch = -1;
+        end
+    endtask
+
+    task automatic window_progress();
+        int last;
+
+        if (open_switch < 0) begin
+            return;
+        end
+        last = switch_first[open_switch] + switch_orders[open_switch];
+        if (switch_closed[open_switch]) begin
+            open_switch = -1;
+        end else if (orders_accepted >= last && report_index >= report_prefix[last] && book_index >= book_prefix[last]) begin
+            close_switch(open_switch, 1'b1);
+        end
+    endtask
+
     task automatic check_report_word();
-        int order;
+        int           order;
+        int           sw;
+        bit           fits;
+        logic [127:0] expected;
 
         if (report_index >= report_prefix[orders_accepted]) begin
             report_error($sformatf("report word %h (%s) with no word expected: %0d words of %0d accepted orders all received",
                                    rpt_data, report_fields(rpt_data), report_index, orders_accepted));
             return;
         end
-        order = report_order;
-        if (rpt_data !== report_expected[report_index]) begin
+        fits = 1'b1;
+        sw   = order_switch[report_order];
+        if (sw >= 0 && !switch_closed[sw]) begin
+            narrow_candidates(sw, 1'b0, report_index, rpt_data, fits);
+        end
+        order    = report_order;
+        expected = expected_report(order, report_index - report_prefix[order]);
+        if (fits && rpt_data !== expected) begin
             report_error($sformatf("report word %0d (order %0d): expected %h (%s), received %h (%s)",
-                                   report_index, order, report_expected[report_index], report_fields(report_expected[report_index]),
+                                   report_index, order, expected, report_fields(expected),
                                    rpt_data, report_fields(rpt_data)));
         end
         if (latency_order == order && report_index == report_prefix[order]) begin
@@ -472,6 +1008,9 @@ module cob_slice_tb;
         report_index++;
         quiet_cycles = 0;
         report_chain = report_index < report_prefix[order + 1];
+        if (!report_chain) begin
+            window_answered(order);
+        end
         advance_report_order();
     endtask
 
@@ -491,7 +1030,9 @@ module cob_slice_tb;
     endtask
 
     task automatic check_book_word();
-        int order;
+        int          order;
+        bit          fits;
+        logic [63:0] expected;
 
         if (book_owed >= TOB_CREDITS) begin
             report_error($sformatf("top-of-book word %h sent with no credit: %0d words outstanding", tob_data, book_owed));
@@ -513,18 +1054,26 @@ module cob_slice_tb;
             bid_best[tob_data[7:0]] = tob_data[33:10];
         end
 
+        // A window's candidates may differ in top-of-book words before
+        // their report words arrive.
+        fits = 1'b1;
+        if (open_switch >= 0 && !switch_closed[open_switch] && book_index >= book_prefix[switch_first[open_switch]]) begin
+            narrow_candidates(open_switch, 1'b1, book_index, 128'(tob_data), fits);
+        end
         if (book_index >= book_prefix[orders_accepted]) begin
-            report_error($sformatf("top-of-book word %h (%s) with no word expected: %0d words of %0d accepted orders all received",
-                                   tob_data, book_fields(tob_data), book_index, orders_accepted));
+            if (fits) begin
+                report_error($sformatf("top-of-book word %h (%s) with no word expected: %0d words of %0d accepted orders all received",
+                                       tob_data, book_fields(tob_data), book_index, orders_accepted));
+            end
             return;
         end
-        if (tob_data !== book_expected[book_index]) begin
-            report_error($sformatf("top-of-book word %0d: expected %h (%s), received %h (%s)",
-                                   book_index, book_expected[book_index], book_fields(book_expected[book_index]),
-                                   tob_data, book_fields(tob_data)));
-        end
         advance_book_order();
-        order = book_order;
+        order    = book_order;
+        expected = expected_book(order, book_index - book_prefix[order]);
+        if (fits && tob_data !== expected) begin
+            report_error($sformatf("top-of-book word %0d: expected %h (%s), received %h (%s)",
+                                   book_index, expected, book_fields(expected), tob_data, book_fields(tob_data)));
+        end
         book_index++;
         if (book_index == book_prefix[order + 1]) begin
             check_book_crossed(order, tob_data[7:0]);
@@ -544,7 +1093,8 @@ module cob_slice_tb;
             first_accept_cycle = cycle;
         end
         last_accept_cycle = cycle;
-        fills = int'(order_words[order][31:16]) - 1;
+        accept_time[order] = $realtime;
+        fills = order_reports(order) - 1;
         if (fills > 1) begin
             extra_fills += fills - 1;
         end
@@ -559,6 +1109,7 @@ module cob_slice_tb;
             latency_start = cycle;
         end
         orders_accepted++;
+        window_accept(order);
     endtask
 
     logic reset_acted = 1'b0;
@@ -626,6 +1177,7 @@ module cob_slice_tb;
         if (reset_acted && ord_valid === 1'b1 && ord_ready === 1'b1) begin
             accept_order();
         end
+        window_progress();
         if (ord_ready === 1'b1) begin
             ready_edges++;
             if (rst_n === 1'b1 && since_release < SWEEP_CYCLES) begin
@@ -732,6 +1284,29 @@ module cob_slice_tb;
 
     int control_accesses = 0;
 
+    // The times at which ctl_req and ctl_ack rise for each MODE write bound
+    // its switch window.
+    task automatic note_request(input logic write, input logic [11:0] address);
+        if (write && address[11:2] == INDEX_MODE) begin
+            if (mode_writes < MODE_WRITE_DEPTH) begin
+                mode_request_time[mode_writes] = $realtime;
+                mode_current                   = mode_writes;
+            end
+            for (int w = 0; w < switch_total; w++) begin
+                if (switch_ordinal[w] == mode_writes) begin
+                    last_switch = w;
+                end
+            end
+            mode_writes++;
+        end
+    endtask
+
+    always @(posedge ctl_ack) begin : mode_acknowledge
+        if (mode_current >= 0 && mode_ack_time[mode_current] < 0.0) begin
+            mode_ack_time[mode_current] = $realtime;
+        end
+    end
+
     task automatic control_access(input  logic        write,
                                   input  logic [11:0] address,
                                   input  logic [31:0] write_data,
@@ -743,6 +1318,7 @@ module cob_slice_tb;
         ctl_wdata <= write_data;
         control_step();
         ctl_req <= 1'b1;
+        note_request(write, address);
 
         waited = 0;
         do begin
@@ -773,6 +1349,7 @@ module cob_slice_tb;
         if (ctl_ack !== 1'b0) begin
             report_fatal($sformatf("ctl_ack still high %0d ctl_clk cycles after ctl_req fell", CONTROL_TIMEOUT));
         end
+        mode_current = -1;
     endtask
 
     task automatic control_write(input logic [11:0] address, input logic [31:0] write_data);
@@ -784,12 +1361,18 @@ module cob_slice_tb;
         end
     endtask
 
+    // Counters follow the outcome of each window that has closed
     task automatic control_read(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
         logic [31:0] read_data;
+        logic [31:0] value;
 
+        value = expected;
+        if (address[11:7] == 5'd0) begin
+            value += 32'(counter_correction[address[6:2]]);
+        end
         control_access(1'b0, address, 32'h0, read_data);
-        if ((read_data & mask) !== (expected & mask)) begin
-            report_error($sformatf("read of %h gave %h, expected %h under mask %h", address, read_data, expected, mask));
+        if ((read_data & mask) !== (value & mask)) begin
+            report_error($sformatf("read of %h gave %h, expected %h under mask %h", address, read_data, value, mask));
         end
     endtask
 
@@ -849,15 +1432,53 @@ module cob_slice_tb;
         await_intake();
     endtask
 
+    // Detached orders are presented by the feeder in their turn, while the
+    // sequencer goes on with the commands after them.
+    task automatic feeder();
+        logic [287:0] entry;
+        int           target;
+
+        forever begin
+            wait (feed_head != feed_tail);
+            entry = stim[feed_index[feed_head]];
+            if (entry[271:256] != 0) begin
+                ord_valid <= 1'b0;
+                repeat (int'(entry[271:256])) begin
+                    @(negedge clk);
+                end
+            end
+            ord_data  <= entry[255:0];
+            ord_valid <= 1'b1;
+            target     = orders_accepted + 1;
+            while (orders_accepted < target) begin
+                @(negedge clk);
+            end
+            feed_head++;
+            if (feed_head == feed_tail) begin
+                ord_valid <= 1'b0;
+            end
+        end
+    endtask
+
+    task automatic await_feed();
+        wait (feed_head == feed_tail);
+    endtask
+
     task automatic run_order(input logic [287:0] entry);
         int target;
 
+        if (entry[256 + DETACHED_BIT] && !order_presented) begin
+            feed_index[feed_tail] = command;
+            feed_tail++;
+            return;
+        end
+        await_feed();
         if (order_presented) begin
             target = presented_target;
         end else begin
-            if (entry[279:256] != 0) begin
+            if (entry[271:256] != 0) begin
                 ord_valid <= 1'b0;
-                repeat (int'(entry[279:256])) begin
+                repeat (int'(entry[271:256])) begin
                     @(negedge clk);
                 end
             end
@@ -890,6 +1511,7 @@ module cob_slice_tb;
         if (hold < 4) begin
             report_fatal($sformatf("CORE_RESET of %0d cycles, the case format asks at least 4", hold));
         end
+        await_feed();
         if (held_write) begin
             if (next_op() != OP_CTL_WRITE) begin
                 report_fatal("CORE_RESET with a held write is not followed by a control write");
@@ -901,6 +1523,7 @@ module cob_slice_tb;
             ctl_wdata <= entry[31:0];
             control_step();
             ctl_req <= 1'b1;
+            note_request(1'b1, entry[267:256]);
             waited = 0;
             do begin
                 control_step();
@@ -933,6 +1556,7 @@ module cob_slice_tb;
             if (ctl_ack !== 1'b0) begin
                 report_fatal("ctl_ack still high after the held request fell");
             end
+            mode_current = -1;
         end
     endtask
 
@@ -1017,13 +1641,22 @@ module cob_slice_tb;
     task automatic run_end();
         real cycles_per_order;
 
+        await_feed();
         run_drain();
+        if (open_switch >= 0) begin
+            report_error($sformatf("window of MODE write %0d still open at END", switch_ordinal[open_switch]));
+        end
+        for (int w = 0; w < switch_total; w++) begin
+            if (switch_ordinal[w] >= mode_writes) begin
+                report_error($sformatf("the case lists MODE write %0d, but only %0d were made", switch_ordinal[w], mode_writes));
+            end
+        end
         if (orders_accepted != order_total) begin
             report_error($sformatf("%0d orders accepted, END gives %0d", orders_accepted, order_total));
         end
-        if (report_index != report_total || book_index != book_total) begin
+        if (report_index != report_prefix[order_total] || book_index != book_prefix[order_total]) begin
             report_error($sformatf("report words %0d of %0d, top-of-book words %0d of %0d at END",
-                                   report_index, report_total, book_index, book_total));
+                                   report_index, report_prefix[order_total], book_index, book_prefix[order_total]));
         end
         $display("orders %0d, report words %0d checked and %0d dropped at resets, top-of-book words %0d checked and %0d dropped",
                  orders_accepted, report_index - report_dropped, report_dropped, book_index - book_dropped, book_dropped);
@@ -1065,6 +1698,7 @@ module cob_slice_tb;
         if (!$value$plusargs("test=%s", test_name)) begin
             report_fatal("no +test=NAME given");
         end
+        void'($value$plusargs("cases=%s", case_folder));
         void'($value$plusargs("period_ns=%f", period_ns));
         if (!run_finished) begin
             load_case();
@@ -1084,6 +1718,9 @@ module cob_slice_tb;
         join_none
 
         power_up();
+        fork
+            feeder();
+        join_none
         for (command = 0; command < command_count; command++) begin
             run_command();
         end

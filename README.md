@@ -12,32 +12,31 @@ to GDS in two outlines: the base, and one reduced by an 8% east strip.
 
 ![Routed layout of the base outline, release 1.2](runs/019-release-1.2-base.png)
 
+## Revision B, in progress
+
+The head is revision B, the next full implementation, to be release 1.3.
+The cancel-only mode of release 1.2 (specification section 4.5) is part of
+the mainline RTL, model and testbench, and the block is synthesized, placed
+and routed from that RTL in both outlines. The planned clock structure and
+the spare cells of revision B are not in the flow yet, so the head's layouts
+are built with the tree builder's stock tree. No run of the head has been
+signed off; the table below is release 1.2's.
+
 ## Release 1.2
 
-Release 1.2 is commit 0000116. It adds a cancel-only mode (specification
-section 4.5): a register `MODE` at 0x018 whose bit 0 makes the slice
-reject new orders with reason 11 while cancels go through, a counter
-`REJECTS_11` at 0x06C, and the `ID` 0x434F4202. The mode is made as an
-ECO on both routed layouts of release 1.1, which stay as they are and
-rebuild from the frozen RTL and scripts. The RTL, model and testbench
-changes are the patch `eco/cancel_only.patch`, which make applies to a
-copy under the build folder. The layout change is the stage
-`flow/eco.tcl` (`make eco`, `make eco OUTLINE=reduced`), which joins 232
-cells (33 scan flops) to each routed database in about 45 seconds,
-without moving a start cell, and routes the joined nets again with no
-router violation. The sign-off configurations are
-`signoff/cob_slice_eco.toml` and `signoff/cob_slice_reduced_eco.toml`,
-with the locked limits and the ECO's own goals. The ECO is described in
-`runs/018-eco-cancel-only.rst`.
-
-The figures come from one run on a fresh clone of 0000116 with an empty
-build folder: `make test`, then `make signoff` without `--record` (runs
-071 to 074, all four configurations), then the sign-off of both ECO
-configurations under the release bars (runs 075 and 077). The record is
-`runs/019-release-1.2.rst`. The record file `runs/signoff.csv` was
-written by runs 069 and 070 on a fresh clone of d596d3a, and 0000116
-differs from d596d3a in that file alone. The table gives the ECO layouts
-against the specification's limits.
+Release 1.2 is commit 0000116. It adds a cancel-only mode: a register
+`MODE` at 0x018 whose bit 0 makes the slice reject new orders with reason
+11 while cancels go through, a counter `REJECTS_11` at 0x06C, and the `ID`
+0x434F4202. It was made as an ECO on both routed layouts of release 1.1,
+with the RTL, model and testbench changes as a patch that make applied to a
+copy, and signed off by the configurations `cob_slice_eco` and
+`cob_slice_reduced_eco` (record `runs/018-eco-cancel-only.rst`). The
+figures come from one run on a fresh clone of 0000116 with an empty build
+folder: `make test`, then `make signoff` without `--record` (runs 071 to
+074, all four configurations), then the sign-off of both ECO
+configurations under the release bars (runs 075 and 077), recorded in
+`runs/019-release-1.2.rst`. The table gives the ECO layouts against the
+specification's limits.
 
 | Target | Limit | Base | Reduced |
 |---|---|---|---|
@@ -65,35 +64,13 @@ against the specification's limits.
 | Clock insertion delay, mean at registers | reduced: no longer than the base at SS | 407 ps SS, 246 ps FF | 382 ps SS, 234 ps FF |
 | Hold cells | reduced: at most 10% over the base | 4,677 | 5,268 (12.6% over, pending) |
 
-**Closed.** All four configurations give SIGNOFF PASS in one `make
-signoff`, both ECO configurations pass under the release bars, and the
-project's own scripts pass 34 of 34 on all four layouts. `lock` holds
-`rtl/` and `tb/` to their locked copies, so the ECO changed neither. The
-ECO layouts are proved equal to the patched RTL's synthesized netlist and
-to the patched RTL, the frozen-layout check finds every start cell,
-port, pin and the outline unchanged, and the 33 added scan flops spread
-over chains 0 to 14 keep the core chains within 2 flops. The hand-off
-packages are rebuilt from the ECO databases by `make eco-views` and
-`make eco-views-reduced`, and the integration notes give the register
-change and what host software must do (section 4.1), the timing models'
-arcs measured on these packages (section 7.5), the insertion delays that
-the chip balances to (section 8.3) and the closure note (section 8).
-
-**Open.** The reduced outline's hold cells stay 12.6% over the base's,
-against the 10% of its target: the miss stands in `signoff/pending` with
-its cause. The base tree that release 1.1 made deeper (1,298 buffers and
-10 to 15 levels, record 016) stays. The reduced outline's skew over the
-registers is 40.2 ps at SS, above the 30 ps bound given to the tree
-builder, and its register clock slew 42.0 ps at TT. Memory timing, power
-and drop rest on the memories' typical-only views and are estimates. The
-first report leaves exactly at its 15-cycle bound. No test patterns were
-generated. Mutant 104 survives on the reasoning that no book is ever
-crossed, which every bench run checks but nothing proves. The reduced
-outline's utilization is under the 58% that it was derived for. Two
-minor findings of the clock plan's review stay open (design review,
-section 4). The patched RTL has been implemented only as this ECO, not
-from the start. The other risks are listed in section 8.5 of the
-integration notes.
+Release 1.2 closed with all four configurations at SIGNOFF PASS in one
+`make signoff`, both ECO configurations passing under the release bars, and
+the project's own scripts at 34 of 34. It left open the reduced outline's
+hold cells (12.6% over the base's, against 10%), the base tree of 1,298
+buffers in 10 to 15 levels, 40.2 ps of skew over the reduced outline's
+registers, and a patched RTL implemented only as an ECO. Revision B takes
+up the last three.
 
 ## Release 1.1
 
@@ -134,8 +111,7 @@ commit 1907272, as the section on building says.
 | `model/` | Python reference model and the generator of the bench's cases |
 | `tests/cases/` | Case files written by the generator |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | Floorplan, power grid, scan, placement, clock tree, routing, ECO and GDS scripts |
-| `eco/` | Release 1.2's patch of the RTL, model and testbench, the logic that the layout ECO adds, and its make rules |
+| `flow/` | Floorplan, power grid, scan, placement, clock tree, routing and GDS scripts |
 | `tools/` | What names the project's synthesis, place-and-route, simulation and equivalence tools, and their versions (`tools/README.rst`) |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
@@ -156,16 +132,21 @@ pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make final` | Synthesis, floorplan, scan, placement, clock tree, routing and GDS of the base outline |
 | `make reduced` | The reduced outline, placed and routed again from the base's database after its clock tree |
 | `make views`, `make views-reduced` | Hand-off views of each outline, written from its routed database and checked |
-| `make signoff` | Rebuilds both outlines of release 1.1, then both ECO layouts of release 1.2, and their views, from a clean checkout, and runs the four sign-off configurations, two at a time, and the project's scripts |
-| `make eco-src`, `make eco-bench`, `make eco-mutants` | The patched copy of release 1.2, and its bench, mutants and coverage under sign-off |
-| `make eco`, `make eco-final`, `make eco-views` | The ECO stage on the routed base database, its GDS and its hand-off views (`OUTLINE=reduced` or `-reduced` for the other outline) |
-| `make eco-paths` | The worst setup and hold paths through the ECO's logic |
-| `make model-arcs`, `make eco-model-arcs` | One output's clock-to-output and one input's setup, in the routed block and in each corner's timing model of its package (`-reduced` for the other outline) |
+| `make signoff` | Rebuilds both outlines and their views from a clean checkout, and runs both sign-off configurations side by side and the project's scripts |
+| `make model-arcs` | One output's clock-to-output and one input's setup, in the routed block and in each corner's timing model of its package (`-reduced` for the other outline) |
 | `make proofs` | The equivalence proofs of the two surviving mutants and the crossed-book fault run (outside CI) |
 | `make worst-paths` | The worst setup and hold endpoints of both outlines' last sign-off, after `make signoff` |
 | `make picture-final` | A picture of the routed base layout (`OUTLINE=reduced` for the other) |
 | `make clock-report`, `make hold-report` | The routed layout's clock tree figures at SS and FF, and its hold cells by endpoint class (`-reduced` for the other outline) |
 | `make tree-paths` | The routed tree's levels, fanouts and deepest paths, and how many scan hops join two leaves |
+
+Each earlier release rebuilds from its own commit, with its own RTL,
+testbench and flow. The locked copies of `rtl/` and `tb/` are now revision
+B's, so at the commits of releases 1.2, 1.1 and 1.0 the sign-off check
+`lock` compares their files with the present locked copies and fails on the
+five files that revision B changed (`rtl/cob_canonicalizer.sv`,
+`rtl/cob_control.sv`, `rtl/cob_pkg.sv`, `rtl/cob_slice.sv` and
+`tb/cob_slice_tb.sv`); every other check runs as it did at the release.
 
 To rebuild release 1.2 from nothing, clone the repository, check out
 commit 0000116,
