@@ -10,11 +10,12 @@ Design review of the slice
 ========
 
 The plan was reviewed before any design work, from the requirements and the
-plan alone, by working concrete cases through it. A second review of the plan
-added six cases. Each finding below gives the failing case, its severity,
-the fix that the specification now holds, and the bench run or flow run
-that covers it. Bench runs are named by their ``+test`` argument, and a
-block inside a run by the finding that it covers.
+plan alone, by working concrete cases through it. A second review of the
+plan added six cases. Each later change of the architecture was reviewed in
+the same way, and has a section of its own below. Each finding gives the
+failing case, its severity, the fix, and the bench run or flow run that
+covers it. Bench runs are named by their ``+test`` argument, and a block
+inside a run by the finding that it covers.
 
 2. First review
 ===============
@@ -177,14 +178,19 @@ R11-5  Record 016 gave 7,449 and 7,249 hold cells   Minor    Both counts explain
 6. Review of release 1.2
 ========================
 
-The plan of release 1.2, which adds the cancel-only mode of specification
-section 4.5 as an ECO on the routed layouts of release 1.1, was reviewed in
-the same way, from the requirements, the plan and the built design of
-release 1.1 (specification, interface, RTL, flow scripts and sign-off
-configurations). Each finding below is settled in the plan. Bench cases are
-named by their function in the patched case generator, with the run that
-holds them, and ``cob_slice_eco`` and ``cob_slice_reduced_eco`` are the
-sign-off configurations of the two ECO layouts.
+The plan of release 1.2, which added the cancel-only mode of
+specification section 4.5 as an ECO on the routed layouts of release 1.1,
+was reviewed in the same way, from the requirements, the plan and the built
+design of release 1.1 (specification, interface, RTL, flow scripts and
+sign-off configurations). Each finding below was settled in that plan, and
+the table gives the runs that covered it in release 1.2. Bench cases are
+named by their function in the case generator, with the run that holds
+them. ``cob_slice_eco`` and ``cob_slice_reduced_eco`` were the sign-off
+configurations of the two ECO layouts, and exist only at commit 0000116.
+
+At the head the mode is part of the mainline, and its bench cases run in
+``make bench`` from ``model/gen_cases.py``. E3, E4 and E5 concern the ECO
+stage and its configurations alone, which the head does not have.
 
 ====== ============================================ ======== ========================================== ============================================
 ID     Failing case                                 Severity Fix                                        Covered by
@@ -226,3 +232,80 @@ E6     Host software of release 1.1 resumes intake  Minor    Settled by E2, sinc
                                                                                                         run
 ====== ============================================ ======== ========================================== ============================================
 
+7. Review of release 1.3 (revision B)
+=====================================
+
+The plan of revision B, to be release 1.3, implements the mainline RTL
+from synthesis in both outlines, with a planned clock structure of ``clk``
+and spare cells for metal-only changes. It was reviewed in the same way,
+from the requirements, the plan, the specification's floorplan and
+clocking sections, the integration notes on the tree and the hold cells,
+the run records of the reduced outline's tree and of release 1.2, and the
+flow's tree, scan and outline scripts. The review covered ordinary
+operation, the reduced outline, scan and the budgets. Each finding below
+is settled in the plan. The runs that cover them are runs of revision B's
+layouts, and none of them is recorded yet.
+
+====== ============================================ ======== ========================================== ============================================
+ID     Failing case                                 Severity Fix                                        Covered by
+====== ============================================ ======== ========================================== ============================================
+B1     The level engine's largest clock gate holds  Serious  A gate whose registers lie in more than    ``make clock-report`` and
+       about 4,090 registers over the full height            one tap region is cloned, one copy for     ``make clock-report-reduced`` on both routed
+       of the core. Fed from its nearest tap, it             each region. Each copy stands at its       databases (levels of every register, gated
+       carries 270 to 300 um of wire and about 205           region's tap level, in place of the first  or free, mean insertion and skew at SS).
+       leaves under that tap, where the tap's free           buffer of a free branch. Early subtrees    Sign-off ``equiv`` on both layouts with the
+       registers have 72 um and about 45 leaves.             are then padded with buffers to the        gate copies. Sign-off clock-gating checks of
+       Its registers are clocked 100 to 150 ps               latency that the specification derives.    the copies' enables
+       after the free ones, and the tree builder             The target of at most 340 ps of mean
+       balances no latency between separate nets.            insertion includes the copies
+       The result is over 100 ps of skew, three or
+       more extra levels, or a mean over 400 ps
+       once the early branches are padded
+B2     About 14,470 registers in leaves of at most  Serious  The tree builder keeps its own leaf size.  Buffer count of the clock report and
+       20 need at least 724 leaf buffers, and the            The buffers of ``clk`` are held to at most hold-cell count of ``make hold-report`` on
+       tree builder used 1,010 to 1,025 buffers              1,000 in each outline, with the gate       both routed databases
+       under that cap (runs 046 and 056). With the           copies counted apart
+       same cap, run 047 left 7,409 hold cells in
+       the base, against 4,661 with the builder's
+       own leaf size, so the targets on buffers and
+       on hold cells could not both be met
+B3     A memory clocked one level above the leaves  Serious  Each memory's lead is built against the    Clock report, each memory's lead against its
+       leads its registers by the leaf stage alone,          branch of its own capture registers. The   capture registers at SS and FF. Memory-input
+       25 to 51 ps at SS and 15 to 30 ps at FF,              specification derives the lead at SS and   hold cells of ``make hold-report`` against
+       short of the 55 ps derated hold check and of          FF and states the lead at FF on which the  release 1.2's. Sign-off setup on the
+       the planned 60 ps. The rows of the level              memory-input hold cells are planned. The   register-to-memory paths
+       macros are captured behind the engine's               target is 30 to 90 ps at SS, and at FF at
+       gate, so the level above the leaves of the            least that planned lead
+       macro's own tap is not on its capture path.
+       The lead could then reach about 100 ps, more
+       than the whole setup margin of the
+       register-to-memory paths
+B4     The reduced configuration keeps the base's   Serious  The base keeps the east strip free of      ``make check-outline`` and the ``[frozen]``
+       netlist, so the reduced outline cannot                standard cells by a placement blockage.    table of ``cob_slice_reduced``. Clock
+       stitch its chains again, while the                    The reduced outline keeps every cell, the  report, the two outlines' means within 10 ps
+       incremental placement moves its registers.            whole tree and the hold cells of the base, of each other at SS and FF.
+       Each of the three ways of record 016 missed.          and moves only the east pins with their    ``make hold-report`` on both outlines
+       Joining base leaves gave 40.2 ps of skew,             nets
+       new leaves gave 10,466 hold cells, and the
+       base's tree over the moved registers gave
+       115 to 169 ps of skew. An H-tree common to
+       both outlines changes none of this below the
+       taps
+B5     A spare flop kept from repair stops the tree Serious  Only the spare gates and their tie cells   ``make check-spares`` on both routed
+       builder, and the scan stitching and outline           are kept from repair. Spare flops stay     databases, which must be seen to fail once
+       scripts, which connect the scan and clock             free, with placement fixed, data input     on a damaged copy. The chain check of
+       pins of flops again, stop in the same way. A          tied, scan enable on ``scan_en``, scan     ``make check-floorplan``, and
+       spare flop in a chain has a loaded output             input and output in a chain, and clock     ``make scan-shift`` through every chain.
+       and its scan enable on ``scan_en``, so a              from the nearest ungated leaf of ``clk``.  Sign-off ``structure`` and ``equiv``
+       check for tied inputs and open outputs fails          The project's spare check tests these
+       on it. A spare flop on a gated leaf or a              connections
+       ``ctl_clk`` leaf, later used for ungated
+       core logic, fails equivalence or adds an
+       unsynchronized crossing
+====== ============================================ ======== ========================================== ============================================
+
+Three minor points were noted and not worked through: the tree builder's
+subtrees may still change with the thread count, the specification's rule
+that the reduced outline holds at most 10% more hold cells than the base
+stays, and a spare grid of 50 um gave fewer spares than the plan stated,
+so the grid is now about 35 um.

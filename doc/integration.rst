@@ -24,6 +24,13 @@ The word layouts, the register map and the reset behaviour seen at the
 ports are given in the specification (sections 3, 5 and 6). These notes
 give what the chip needs to place, connect, reset and test the block.
 
+The latest release handed over is release 1.2, and the measured figures
+in these notes are of released layouts. The head of the repository is
+revision B, to be release 1.3. It carries the cancel-only mode of release
+1.2 in its mainline RTL, and synthesizes, places and routes that RTL in
+both outlines. Its layouts are new, and none of them has been signed off
+or handed over.
+
 2. Ports
 ========
 
@@ -305,20 +312,22 @@ scan ports carry their chains only in the placed netlist.
 =================
 
 Each outline is handed over as one folder, which make writes from its
-routed database and checks at the end of the same target. Release 1.2's
-packages are written from the ECO databases, and release 1.1's from the
-routed databases that the ECO starts from. All folders carry the same
-file names, except the bump file, which keeps the name of its outline.
-They are listed below.
+routed database and checks at the end of the same target. Both folders
+carry the same file names, except the bump file, which keeps the name of
+its outline. They are listed below.
 
-======= ========= ================================ ============================ ===========================
-Release Outline   Folder                           Package                      Routed layout
-======= ========= ================================ ============================ ===========================
-1.2     Base      ``build/pnr/base_eco/views``     ``make eco-views``           ``make eco-final``
-1.2     Reduced   ``build/pnr/reduced_eco/views``  ``make eco-views-reduced``   ``make eco-final-reduced``
-1.1     Base      ``build/pnr/base/views``         ``make views``               ``make final``
-1.1     Reduced   ``build/pnr/reduced/views``      ``make views-reduced``       ``make reduced``
-======= ========= ================================ ============================ ===========================
+========= ============================ ======================== =====================
+Outline   Folder                       Package                  Routed layout
+========= ============================ ======================== =====================
+Base      ``build/pnr/base/views``     ``make views``           ``make final``
+Reduced   ``build/pnr/reduced/views``  ``make views-reduced``   ``make reduced``
+========= ============================ ======================== =====================
+
+At the head these targets write the packages of revision B. Release 1.2's
+packages were written from its ECO databases, into folders of their own,
+by the ECO's targets of commit 0000116, and release 1.1's by the targets
+above at commit 0bf4cf3. A release's packages are rebuilt from its own
+commit.
 
 7.1 Files
 ---------
@@ -462,12 +471,14 @@ The setup and hold arcs of the inputs carry the block's derates, 5% on
 cells and nets and 10% on the memories. The delay arcs, which are the
 clock-to-output arcs and the clock tree arcs of ``clk`` and ``ctl_clk``,
 are nominal, so the chip derates them as its own cells. The figures
-below were measured by ``make eco-model-arcs`` (``make
-eco-model-arcs-reduced``) on release 1.2's packages, each in the router
-on the ECO's routed database with the package's parasitics, and in the
-model in a top of its own with a propagated clock. Port delays were zero
-from the clock port, the output carried the constraints' 10 fF load, and
-each figure is that of the later edge.
+below are release 1.2's. They were measured on its packages by the ECO's
+model arcs target of commit 0000116, each in the router on the ECO's
+routed database with the package's parasitics, and in the model in a top
+of its own with a propagated clock. Port delays were zero from the clock
+port, the output carried the constraints' 10 fF load, and each figure is
+that of the later edge. At the head, ``make model-arcs`` (``make
+model-arcs-reduced``) measures the same figures on the packages of
+revision B, and no such figure of revision B is recorded.
 
 ================================== ========================== ============ ============
 Figure                             Timing                     Base         Reduced
@@ -518,8 +529,8 @@ fails the target unless each of the following holds:
   lies below the slow model's at every output.
 - Every net that joins two pins or more is in the SPEF.
 
-8. Closure
-==========
+8. Closure of release 1.2
+=========================
 
 Release 1.2 of both outlines was signed off from a fresh clone of commit
 0000116, with an empty build folder and the installed tools, by ``make
@@ -530,7 +541,8 @@ database with the cancel-only logic joined by the ECO stage, which moves
 no cell of release 1.1 (record 018). The figures below come from runs
 071 and 072 and from the project's own scripts in the same ``make
 signoff``. Release 1.1's figures stand in record 017 and release 1.0's in
-record 015.
+record 015. The ECO's own make targets, to which this section refers,
+belong to commit 0000116, and the head has none of them.
 
 8.1 Threshold voltage mix
 -------------------------
@@ -568,28 +580,29 @@ First report                   15 cycles        15 cycles        15 cycles
 ============================== ================ ================ =============
 
 The power is an estimate, because 178 mW of it are the memories' figures
-of the specification. The throughput and latency are the patched bench's
-on the patched RTL, whose sustained workload now carries a share of
-cancel-only rejects (1.994 cycles in release 1.1). The memories' setup
-and hold checks are timed at 55 ps, the library's 50 ps with the 10%
-derate of their typical-only view.
+of the specification. The throughput and latency are those of release
+1.2's patched bench on its patched RTL, whose sustained workload carries a
+share of cancel-only rejects (1.994 cycles in release 1.1). That bench and
+RTL are the head's mainline. The memories' setup and hold checks are timed
+at 55 ps, the library's 50 ps with the 10% derate of their typical-only
+view.
 
 8.3 Clock tree
 --------------
 
 The chip balances its own tree against the block's insertion delay at the
 ``clk`` pin, and the figure to balance to is the mean insertion delay at
-the registers: 407.0 ps at SS and 245.5 ps at FF in the base outline,
-and 382.4 ps at SS and 234.2 ps at FF in the reduced one. The ECO's 33
-flops joined nine and eleven leaves without moving or resizing a tree
-cell, which moved the mean at the existing registers by at most 0.1 ps.
-The timing models' clock tree arcs start at the memories' clock pins,
-which lead the registers, so the least arc lies near the memories'
-insertion delay and is not the target. The figures below were read on
-the ECO databases by ``make eco-clock-report`` (``make
-eco-clock-report-reduced``) in the release's ``make signoff``, with
-rising-edge arrivals midway between early and late. The memories' clock
-pins lead the registers on purpose (specification, section 10.1).
+the registers: 407.0 ps at SS and 245.5 ps at FF in the base outline, and
+382.4 ps at SS and 234.2 ps at FF in the reduced one. The ECO's 33 flops
+joined nine and eleven leaves without moving or resizing a tree cell,
+which moved the mean at the existing registers by at most 0.1 ps. The
+timing models' clock tree arcs start at the memories' clock pins, which
+lead the registers, so the least arc lies near the memories' insertion
+delay and is not the target. The figures below were read on the ECO
+databases by the ECO's clock report targets in the release's ``make
+signoff``, with rising-edge arrivals midway between early and late. The
+memories' clock pins lead the registers on purpose (specification, section
+10.1).
 
 =============================================== =============== ===============
 Figure                                          Base, SS / FF   Reduced, SS / FF
@@ -620,7 +633,7 @@ include the insertion delay in their clock-to-output arcs (section 7.5).
 
 Hold is repaired to 16 ps in every stage, twice more on the extracted
 routes, and on the ECO's new nets with the same margin. The hold cells of
-each layout, from ``make eco-hold-report`` in the release's ``make
+each layout, from the ECO's hold report targets in the release's ``make
 signoff``, are given below by the class of endpoint that they serve.
 
 =================================== ============ ============
@@ -666,7 +679,7 @@ the base held 4,661 hold cells and the reduced outline 5,256.
   traced the metal and vias to the cells' pins without extracting
   devices.
 - The first report leaves exactly at the 15-cycle bound, and the
-  throughput is 1.994 cycles against 2.0, so any added pipeline stage
+  throughput is 1.998 cycles against 2.0, so any added pipeline stage
   breaks a requirement.
 - The scan chains were shifted in simulation only. No test patterns were
   generated.
@@ -682,10 +695,10 @@ the base held 4,661 hold cells and the reduced outline 5,256.
 - The reduced outline's register clock slew is 42.0 ps at TT, against
   sign-off's 60 ps, and its skew over the registers 40.2 ps at SS. Both
   come from the registers that joined their base neighbours' leaves.
-- Release 1.2 is an ECO on release 1.1's routed databases. ``make``
-  rebuilds those databases from the frozen RTL and then applies the ECO
-  stage, and the patched RTL has not been implemented from the start. A
-  later release that synthesizes and places the patched RTL afresh gets
-  another layout, which must be signed off as a new one.
+- Release 1.2 is an ECO on release 1.1's routed databases, and its RTL
+  was implemented only in that way. Revision B synthesizes, places and
+  routes the same RTL from the start, so its layouts are new ones, with a
+  tree, hold cells and figures of their own. They must be signed off, and
+  read again by the chip, before they replace release 1.2's.
 - The reduced outline depends on the neighbouring publisher's new outline,
   which is still under that team's review, so both outlines are delivered.

@@ -35,8 +35,7 @@ book after the order word that caused it and after every earlier one.
 ---------------------
 
 The figures below hold with ``rpt_ready`` high, credits returned at once
-and intake enabled. From release 1.2 they also hold while
-``MODE.CANCEL_ONLY`` is 1.
+and intake enabled, whether ``MODE.CANCEL_ONLY`` is 0 or 1.
 
 ================================= ===========================================
 Quantity                          Value
@@ -147,12 +146,12 @@ after a control reset
 3.4 Cancel-only mode
 --------------------
 
-From release 1.2, ``MODE.CANCEL_ONLY`` refuses new orders with reason 11
-(specification section 4.5). It is read once for each order word, in the
-order of acceptance, so one switch point in the order sequence divides the
-words that saw its old value from those that saw the new one. Only a new
-order that passes the checks of reasons 1 to 4 shows which value it saw.
-The cases below involve the mode.
+``MODE.CANCEL_ONLY`` refuses new orders with reason 11 (specification
+section 4.5). It is read once for each order word, in the order of
+acceptance, so one switch point in the order sequence divides the words
+that saw its old value from those that saw the new one. Only a new order
+that passes the checks of reasons 1 to 4 shows which value it saw. The
+cases below involve the mode.
 
 =========================================== ========================================================
 Requests that meet                          Outcome
@@ -193,9 +192,8 @@ Reset         Seen at the ports
               ``clk`` edge of the reset. Words in flight are dropped without
               reports. After release, the sweep takes 256 cycles, then
               ``ord_ready`` rises. Registers read their reset values, and the
-              order sequence number restarts at zero. From release 1.2 this
-              includes ``MODE``, which reads 0
+              order sequence number restarts at zero. ``MODE`` reads 0
 ``ctl_rst_n`` ``ctl_ack`` low from the second ``ctl_clk`` edge of the reset. The
-              order, report and top-of-book links are unaffected. From
-              release 1.2, ``MODE`` keeps its value
+              order, report and top-of-book links are unaffected, and
+              ``MODE`` keeps its value
 ============= ===================================================================

@@ -237,8 +237,8 @@ A reject carries more fields as its reason allows. Reasons 1 to 4 carry no
 more. Reason 5 adds side and price. Reasons 6 to 8 add signature, side,
 price and the canonical quantity that was not executed. Reasons 9 and 10
 add signature (zero if the directory missed), side, price and the handle.
-From release 1.2, reason 11 adds side and price as reason 5 does, and its
-signature and handle are zero.
+Reason 11 adds side and price as reason 5 does, and its signature and
+handle are zero.
 
 Every order word yields its fills, in the order that they happen, followed
 by exactly one acknowledgement or reject. Reports leave in the order in
@@ -271,9 +271,9 @@ reset and is incremented before each word, so the first word carries 1.
 ------------------
 
 A rejected order word changes no book, except as its reason says. Where
-several reasons apply, the lowest number is given. From release 1.2, reason
-11 is the one exception. It is decided after reasons 1 to 4 and before the
-directory, so the order of precedence is 1 to 4, then 11, then 5 to 10.
+several reasons apply, the lowest number is given. Reason 11 is the one
+exception. It is decided after reasons 1 to 4 and before the directory, so
+the order of precedence is 1 to 4, then 11, then 5 to 10.
 
 ====== ======================= ============================================
 Reason Name                    Condition
@@ -296,8 +296,8 @@ Reason Name                    Condition
                                not live
 10     Tag mismatch            Cancel whose handle is live with another
                                client tag
-11     Cancel-only             From release 1.2. New order (opcode 0) that
-                               passes the checks of reasons 1 to 4 while
+11     Cancel-only             New order (opcode 0) that passes the checks
+                               of reasons 1 to 4 while
                                ``MODE.CANCEL_ONLY`` is 1 (section 4.5)
 ====== ======================= ============================================
 
@@ -393,8 +393,8 @@ The following details complete sections 3 and 4.
   numbers of a freed signature continue with the next strategy that takes
   its way.
 - Orders rejected with reasons 1 to 4 allocate no way. A new strategy whose
-  first order is rejected with reason 8 keeps the way that it took. From
-  release 1.2, an order rejected with reason 11 allocates no way either.
+  first order is rejected with reason 8 keeps the way that it took. An
+  order rejected with reason 11 allocates no way either.
 - ACK_DONE, ACK_CANCEL and rejects 5 to 11 carry the incoming word's
   canonical price. The top-of-book words of fills that came before a reject
   6 to 8 are still sent.
@@ -404,9 +404,8 @@ The following details complete sections 3 and 4.
   The off-tick test is an exact remainder test on the signed price.
 - A cancel that misses the directory is rejected with reason 9, signature 0,
   and its canonical side and price.
-- ``ENABLE`` holds bit 0 only. A write to ``STATUS`` acts on bit 2 only.
-  From release 1.2, ``MODE`` holds bit 0 only, and a write to ``ENABLE``
-  leaves it unchanged.
+- ``ENABLE`` and ``MODE`` hold bit 0 only, and a write to ``ENABLE``
+  leaves ``MODE`` unchanged. A write to ``STATUS`` acts on bit 2 only.
 - Unused legs, the handle field of a new order and the reserved bits are
   ignored.
 - Top-of-book sequence numbers wrap from 255 to 0.
@@ -414,9 +413,10 @@ The following details complete sections 3 and 4.
 4.5 Cancel-only mode
 --------------------
 
-From release 1.2, the slice can refuse new orders while it still takes
-cancels, as an exchange does when it halts a product. The mode is set by
-bit 0 of ``MODE`` (section 5), named ``CANCEL_ONLY``.
+The slice can refuse new orders while it still takes cancels, as an
+exchange does when it halts a product. The mode is set by bit 0 of
+``MODE`` (section 5), named ``CANCEL_ONLY``. It was added in release 1.2,
+and slices of earlier releases have no ``MODE`` register.
 
 While ``CANCEL_ONLY`` is 1, a new order (opcode 0) that passes the checks
 of reasons 1 to 4 is rejected with reason 11. ``ENABLE`` plays no part in
@@ -464,8 +464,9 @@ read-only registers are ignored.
 ========= ============== ====== ======== ====================================
 Address   Name           Access Reset    Function
 ========= ============== ====== ======== ====================================
-0x000     ID             RO     434F4201 Identity of the slice. From
-                                         release 1.2 it reads 434F4202
+0x000     ID             RO     434F4202 Identity of the slice.
+                                         Releases 1.0 and 1.1 read
+                                         434F4201
 0x004     ENABLE         RW     1        Bit 0: order intake enabled
 0x008     CONTROL        WO     0        Bit 0: write 1 to clear the
                                          directory (section 4.1)
@@ -474,14 +475,12 @@ Address   Name           Access Reset    Function
                                          bit 2 credit error (W1C)
 0x010     TOB_CREDITS    RO     8        Bits 3:0: credits held
 0x014     ORDERS         RO     0        Order words accepted
-0x018     MODE           RW     0        From release 1.2. Bit 0:
-                                         ``CANCEL_ONLY`` (section 4.5).
-                                         Other bits read 0
+0x018     MODE           RW     0        Bit 0: ``CANCEL_ONLY``
+                                         (section 4.5). Other bits read 0
 0x020+4k  REPORTS_k      RO     0        Report words of kind k (1 to 5)
                                          transferred
-0x040+4r  REJECTS_r      RO     0        Rejects of reason r (1 to 10)
-                                         transferred. From release 1.2 also
-                                         reason 11 (``REJECTS_11`` at 0x06C)
+0x040+4r  REJECTS_r      RO     0        Rejects of reason r (1 to 11)
+                                         transferred
 ========= ============== ====== ======== ====================================
 
 Counters are 32 bits wide and wrap. All registers belong to the core
@@ -529,8 +528,8 @@ A core reset alone does the following.
   entry freed. Order words in flight are dropped without reports, and the
   report and top-of-book queues are emptied.
 - The registers return to their reset values, and the credit count to 8.
-  From release 1.2 this includes ``MODE``, so new orders are taken again
-  once the sweep ends.
+  This includes ``MODE``, so new orders are taken again once the sweep
+  ends.
 - When the reset is released, an initialization sweep of 256 cycles writes
   every level, signature and directory row. ``ord_ready`` stays low and
   ``STATUS.initializing`` high until the sweep ends. Credits returned in
@@ -541,7 +540,7 @@ A core reset alone does the following.
   delivered. Its write is then repeated into the reset registers.
 
 A control reset alone resets the handshake in the control domain and
-nothing else. From release 1.2, ``MODE`` keeps its value through it.
+nothing else. ``MODE`` keeps its value through it.
 ``ctl_ack`` is low from the first ``ctl_clk`` edge of the synchronized
 reset. A request in flight may or may not have been performed, never
 twice, and its acknowledge is not delivered. The host is reset with the
@@ -583,9 +582,8 @@ Cycle  Stage    Work
 0      IN       Order word lands in the two-entry skid buffer
 1      CS       Leg sort and ratio divisor g, in parallel
 2 - 3  CD       Price times reciprocal of g, remainder test, quantity times g
-4      CF       Side flip, canonical key, hash, reject reasons 1 to 4 by
-                priority. From release 1.2 also reason 11, with
-                ``CANCEL_ONLY`` read once
+4      CF       Side flip, canonical key, hash, reject reasons 1 to 4 and
+                11 by priority, with ``CANCEL_ONLY`` read once
 5      DR       Directory read of the set (both macros)
 6      DC       Tag compare of four ways, with the pending row forwarded
 7      DA       Hit or allocation, directory write data
@@ -693,9 +691,8 @@ With ``rpt_ready`` high, credits returned at once and ``ENABLE`` set, the
 slice accepts one order word every two cycles, also when every order goes
 to one signature. Each fill beyond the first of an order adds one cycle.
 On an idle slice the first report of an order is transferred at most 15
-cycles after the order word. From release 1.2, both figures also hold with
-``CANCEL_ONLY`` set, because a reason-11 reject takes the slot of a reason 1
-to 4 reject.
+cycles after the order word. Both figures also hold with ``CANCEL_ONLY``
+set, because a reason-11 reject takes the slot of a reason 1 to 4 reject.
 
 The testbench measures both. ``FIGURE cycles_per_order`` is the number of
 core cycles between the first and the last accepted order word, less one
