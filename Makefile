@@ -25,6 +25,7 @@ include tools/sim.mk
 include tools/proofs.mk
 include flow/flow.mk
 include flow/views.mk
+include flow/spares.mk
 
 # ----------------------------------------------------------------------------
 #  Reference model and cases
@@ -73,7 +74,8 @@ check-vt: $(PNR_DIR)/final.gds
 
 CHECKS := model-test cases-check bench mutants xcheck final check-floorplan check-vt early route-check \
           scan-shift scan-shift-cut equiv reduced check-outline check-floorplan-reduced route-check-reduced \
-          equiv-reduced views views-reduced clock-report clock-report-reduced hold-report hold-report-reduced
+          equiv-reduced views views-reduced clock-report clock-report-reduced hold-report hold-report-reduced \
+          check-spares check-spares-reduced
 
 test:
 	$(PYTHON) scripts/run_checks.py --keep-going $(CHECKS)
@@ -86,9 +88,9 @@ test:
 # on both and then the project's own scripts; each miss stands in
 # signoff/pending. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 OWN_CHECKS         := check-floorplan check-vt route-check scan-shift scan-shift-cut xcheck equiv \
-                      clock-report hold-report
+                      clock-report hold-report check-spares
 OWN_CHECKS_REDUCED := check-outline check-floorplan-reduced check-vt-reduced route-check-reduced \
-                      scan-shift-reduced equiv-reduced clock-report-reduced hold-report-reduced
+                      scan-shift-reduced equiv-reduced clock-report-reduced hold-report-reduced check-spares-reduced
 
 SIGNOFF_CONFIGS    := cob_slice cob_slice_reduced
 

@@ -51,12 +51,12 @@ proc clock_network {clock} {
     if {[llength $port] != 1} {
         fail "no port $clock"
     }
-    set network [dict create buffers 0 inverters 0 gates 0 depths {} sink_pins {} gate_pins {} tree_pins {} \
-        drivers [list $clock]]
-    set pending [list [list [get_nets -of_objects $port] 0]]
+    set network [dict create buffers 0 inverters 0 gates 0 depths {} levels {} sink_pins {} gate_pins {} tree_pins {} \
+        drivers [list $clock] gated {}]
+    set pending [list [list [get_nets -of_objects $port] 0 0 0]]
     while {[llength $pending]} {
         set pending [lassign $pending item]
-        lassign $item net depth
+        lassign $item net depth level gated
         foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
             set cell [get_cells -of_objects $pin]
             if {[get_property $cell is_buffer]} {
@@ -68,6 +68,8 @@ proc clock_network {clock} {
             } elseif {[get_property $pin is_register_clock]} {
                 dict lappend network sink_pins $pin
                 dict lappend network depths $depth
+                dict lappend network levels $level
+                dict lappend network gated $gated
                 continue
             } else {
                 fail "$clock reaches [get_full_name $pin], which is neither a tree cell nor a sink"
@@ -76,15 +78,17 @@ proc clock_network {clock} {
             if {$kind eq "gates"} {
                 dict lappend network gate_pins $pin
                 set next_depth $depth
+                set next_gated 1
             } else {
                 dict lappend network tree_pins $pin
                 set next_depth [expr {$depth + 1}]
+                set next_gated $gated
             }
             foreach output [get_pins -of_objects $cell -filter "direction == output"] {
                 dict lappend network drivers [get_full_name $output]
                 set next [get_nets -quiet -of_objects $output]
                 if {[llength $next]} {
-                    lappend pending [list $next $next_depth]
+                    lappend pending [list $next $next_depth [expr {$level + 1}] $next_gated]
                 }
             }
         }
@@ -182,14 +186,15 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     }
 }
 
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
 # Arrivals of the named instances at one corner
 proc arrivals {sinks names corner} {
     lmap name $names { dict get $sinks $name $corner }
 }
 
-proc mean {values} {
-    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
 
 proc spread {values} {
     expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
@@ -307,9 +312,11 @@ foreach {group title master pattern count} $memory_groups {
         }
         foreach corner $timing_corners {
             set launch [dict get $memories $memory $corner]
-            foreach capture [arrivals $registers [dict keys $captures] $corner] {
+            set at_captures [arrivals $registers [dict keys $captures] $corner]
+            foreach capture $at_captures {
                 dict lappend offsets $corner [expr {$capture - $launch}]
             }
+            dict set memory_lead $memory $corner [expr {[mean $at_captures] - $launch}]
         }
         set group_registers [dict merge $group_registers $captures]
     }
@@ -451,6 +458,114 @@ foreach leaf $leaves {
     figure ${leaf}_added     tree [dict get $leaf_added $leaf]
 }
 
+# ============================================================================
+#  Levels, branches and the other outline
+# ============================================================================
+
+# Levels from the root to each register, gates counted with buffers
+set level_counts [dict create]
+set gated_levels {}
+set free_levels  {}
+foreach pin [dict get $network(clk) sink_pins] level [dict get $network(clk) levels] gated [dict get $network(clk) gated] {
+    if {[get_property [get_cells -of_objects $pin] is_memory]} continue
+    dict incr level_counts $level
+    if {$gated} {
+        lappend gated_levels $level
+    } else {
+        lappend free_levels $level
+    }
+}
+set usual_level [lindex [lsort -integer -stride 2 -index 1 -decreasing $level_counts] 0]
+set off_level 0
+dict for {level count} $level_counts {
+    if {abs($level - $usual_level) > 1} {
+        incr off_level $count
+    }
+}
+figure clk_level_usual        tree $usual_level
+figure clk_level_min          tree [tcl::mathfunc::min {*}[dict keys $level_counts]]
+figure clk_level_max          tree [tcl::mathfunc::max {*}[dict keys $level_counts]]
+figure clk_registers_off_level tree $off_level
+if {[llength $gated_levels]} {
+    figure clk_gated_level_min tree [tcl::mathfunc::min {*}$gated_levels]
+    figure clk_gated_level_max tree [tcl::mathfunc::max {*}$gated_levels]
+}
+figure clk_free_level_min tree [tcl::mathfunc::min {*}$free_levels]
+figure clk_free_level_max tree [tcl::mathfunc::max {*}$free_levels]
+
+# Branches: each clock gate and each free branch buffer at a tap, with the
+# mean arrival at the registers below it
+proc branch_registers {cell} {
+    set names {}
+    set pending [get_pins -of_objects $cell -filter "direction == output"]
+    while {[llength $pending]} {
+        set pending [lassign $pending output]
+        foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+            set load [get_cells -of_objects $pin]
+            if {[get_property $load is_buffer] || [get_property $load is_inverter]} {
+                lappend pending {*}[get_pins -of_objects $load -filter "direction == output"]
+            } elseif {[get_property $pin is_register_clock] && ![get_property $load is_memory]} {
+                lappend names [get_full_name $load]
+            }
+        }
+    }
+    return $names
+}
+
+# A gate that drives a gated copy of the H-tree is not a branch; the branch
+# buffers at the taps below it are.
+set branches {}
+set branch_roots [concat [get_cells -quiet clk_free_*] [get_cells -quiet clk_gated_*]]
+foreach cell [get_cells -quiet -filter "is_clock_gate == 1"] {
+    set loads [get_cells -quiet -of_objects [get_pins -quiet -of_objects \
+        [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] -filter "direction == input"]]
+    if {![llength [lsearch -all -inline -glob [lmap load $loads {get_full_name $load}] clk_g*]]} {
+        lappend branch_roots $cell
+    }
+}
+foreach cell $branch_roots {
+    set names [branch_registers $cell]
+    if {![llength $names] || ![dict exists $registers [lindex $names 0]]} continue
+    set input [get_pins -of_objects $cell -filter "direction == input && is_clock == 1"]
+    if {![llength $input]} {
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+    }
+    set entry [list registers [llength $names]]
+    foreach corner $timing_corners {
+        dict set entry root_$corner [clock_arrival [lindex $input 0] clk $corner]
+        dict set entry mean_$corner [mean [arrivals $registers $names $corner]]
+    }
+    dict set branches [get_full_name $cell] $entry
+}
+foreach corner $timing_corners {
+    set means [lmap {name entry} $branches {dict get $entry mean_$corner}]
+    figure branch_mean_min $corner [tcl::mathfunc::min {*}$means]
+    figure branch_mean_max $corner [tcl::mathfunc::max {*}$means]
+}
+figure clk_branches tree [dict size $branches]
+
+foreach corner $timing_corners {
+    set leads [lmap {name times} $memory_lead {dict get $times $corner}]
+    figure memory_lead_min $corner [tcl::mathfunc::min {*}$leads]
+    figure memory_lead_max $corner [tcl::mathfunc::max {*}$leads]
+}
+
+# The other outline's mean insertion at its registers, from its report
+set other_file [expr {[info exists ::env(CLOCK_REPORT_OTHER)] ? $::env(CLOCK_REPORT_OTHER) : ""}]
+if {$other_file ne ""} {
+    if {[catch {open $other_file} file]} {
+        fail "cannot read the other outline's figures $other_file"
+    }
+    set other [read $file]
+    close $file
+    foreach corner $timing_corners {
+        if {![regexp "(?n)^$corner\\.register_insertion_mean=(\\S+)$" $other -> value]} {
+            fail "no $corner register_insertion_mean in $other_file"
+        }
+        figure outline_mean_difference $corner [expr {[dict get $figures register_insertion_mean $corner] - $value}]
+    }
+}
+
 # Key and value file
 set out [open $reports/clock.txt w]
 dict for {key corners} $figures {
@@ -478,6 +593,15 @@ if {$excluding} {
 foreach {group title master pattern count} $memory_groups {
     lappend rows "$title, capture minus memory, least"    ${group}_capture_min
     lappend rows "$title, capture minus memory, greatest" ${group}_capture_max
+}
+lappend rows {*}{
+    "Branch means at registers, least"             branch_mean_min
+    "Branch means at registers, greatest"          branch_mean_max
+    "Memory leads over capture means, least"       memory_lead_min
+    "Memory leads over capture means, greatest"    memory_lead_max
+}
+if {$other_file ne ""} {
+    lappend rows "Mean at registers less the other outline's" outline_mean_difference
 }
 lappend rows {*}{
     "Port registers, skew"                         port_skew
@@ -535,6 +659,39 @@ foreach {label key} $rows {
     foreach corner $timing_corners {
         puts $out [format "%-38s %-6s %s" $label [dict get {slow SS fast FF} $corner] [dict get $slew_pins $key $corner]]
     }
+}
+
+puts $out ""
+puts $out [format "%-48s %9s" "Levels from the root to a register" Count]
+puts $out [format "%-48s %9s" [string repeat - 48] [string repeat - 9]]
+foreach {label key} {
+    "Usual count of levels"                        clk_level_usual
+    "Least, all registers"                         clk_level_min
+    "Greatest, all registers"                      clk_level_max
+    "Least, gated registers"                       clk_gated_level_min
+    "Greatest, gated registers"                    clk_gated_level_max
+    "Least, free registers"                        clk_free_level_min
+    "Greatest, free registers"                     clk_free_level_max
+    "Registers more than one level off the usual"  clk_registers_off_level
+} {
+    if {[dict exists $figures $key tree]} {
+        puts $out [format "%-48s %9d" $label [expr {int([dict get $figures $key tree])}]]
+    }
+}
+
+puts $out ""
+puts $out [format "%-60s %9s %9s %9s %9s %9s" "Branch root" Registers "Root SS" "Mean SS" "Root FF" "Mean FF"]
+puts $out [format "%-60s %9s %9s %9s %9s %9s" [string repeat - 60] {*}[lrepeat 5 [string repeat - 9]]]
+foreach {name entry} [lsort -stride 2 -index 0 $branches] {
+    puts $out [format "%-60s %9d %9.1f %9.1f %9.1f %9.1f" $name [dict get $entry registers] \
+        [dict get $entry root_slow] [dict get $entry mean_slow] [dict get $entry root_fast] [dict get $entry mean_fast]]
+}
+
+puts $out ""
+puts $out [format "%-60s %9s %9s" "Memory, lead over its capture registers' mean" "SS" "FF"]
+puts $out [format "%-60s %9s %9s" [string repeat - 60] [string repeat - 9] [string repeat - 9]]
+foreach {name times} [lsort -stride 2 -index 0 $memory_lead] {
+    puts $out [format "%-60s %9.1f %9.1f" $name [dict get $times slow] [dict get $times fast]]
 }
 
 # Leaves of the left-out registers, with the mean at their existing

@@ -26,6 +26,24 @@ initialize_floorplan -site $site \
     -core_area [list $core_margin $core_margin $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 
+# The strip that the outline change takes holds no cell, tap or fill: the
+# rows end at the reduced core's east edge, and a blockage keeps global
+# placement out of the strip.
+set block      [ord::get_db_block]
+set micron     [[ord::get_db_tech] getDbUnitsPerMicron]
+set strip_left [expr {round(($die_width - $strip_width - $core_margin) * $micron)}]
+foreach row [$block getRows] {
+    set site   [$row getSite]
+    lassign [$row getOrigin] left low
+    set sites  [expr {($strip_left - $left) / [$site getWidth]}]
+    set name   [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $left $low $orient HORIZONTAL $sites [$site getWidth]
+}
+odb::dbBlockage_create $block $strip_left [expr {round($core_margin * $micron)}] \
+    [expr {round($core_right * $micron)}] [expr {round($core_top * $micron)}]
+
 source $flow_dir/macros.tcl
 source $flow_dir/pins.tcl
 

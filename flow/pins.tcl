@@ -70,10 +70,18 @@ spread_ports $scan_ports M4 east [expr {$die_height - 40.0}] 40.0
 #  South edge
 # ============================================================================
 
-# Clocks, resets and the control port, placed by the tool along the edge
-# west of the east strip, since south pins keep their places when the
-# outline loses the strip.
+# Clocks, resets and the control port keep the places that the tool gave
+# them in release 1.1, all west of the east strip, since the chip's floorplan
+# takes both revisions with the same pins.
+set south_file [open $flow_dir/cob_slice.south_pins]
+set south_placed 0
+foreach line [split [read $south_file] \n] {
+    if {![regexp {^\d+\s+(\S+)\s+(\S+)\s+([0-9.]+)\s+([0-9.]+)$} $line -> name layer x y]} continue
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    incr south_placed
+}
+close $south_file
 set south_ports [get_ports {clk rst_n ctl_*}]
-set south_end   [expr {$die_width - $strip_width - 10.0}]
-set_io_pin_constraint -pin_names $south_ports -region bottom:0-$south_end
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
+if {$south_placed != [llength $south_ports]} {
+    error "pins: $south_placed south pins recorded for [llength $south_ports] ports"
+}

@@ -15,6 +15,8 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 # Global placement
 global_placement -timing_driven -density $place_density
 
+# Spare islands, then the chains through every scan flop, spares included
+source $flow_dir/spares.tcl
 source $flow_dir/scan_stitch.tcl
 
 # Port buffers. The resets, which no input delay times, may be left out or

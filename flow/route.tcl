@@ -21,18 +21,27 @@ set reports $::env(FLOW_OUT)
 # Global routing
 global_route -congestion_report_file $reports/congestion.rpt
 
-# Electrical and timing repair on the global routes, which can be longer
-# than placement foretold
+# Electrical and setup repair on the global routes, which can be longer
+# than placement foretold. Hold is repaired on the extracted routes below,
+# where the router has a step for it: the global routes still read the
+# branches of the clock 5 to 32 ps apart from the extracted ones.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design {*}$repair_design_options
 repair_timing -setup
-repair_hold
+if {![llength [info commands repair_routed]]} {
+    repair_hold
+}
 detailed_placement
 global_route -end_incremental
 
 # Detailed routing
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64
+
+# The branches of clk evened on the extracted routes by threshold swaps,
+# which change no wire
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+source $flow_dir/clock_vt.tcl
 
 # Timing on the extracted routes, where the router has a step for it. The
 # routes cost up to 11 ps of hold slack against the global routes' estimate.

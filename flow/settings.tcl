@@ -39,11 +39,43 @@ set ::dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* 
 
 set ::MIN_CLOCK_LAYER M4
 
-# Tree cells, LVT. The root drives the trunk from the south edge's clock pin.
-set ::clock_root_cell  BUFx12f_ASAP7_75t_L
+# Tree cells of the subtrees below the taps, LVT
 set ::clock_tree_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
                         BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
                         BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# Planned structure of clk: a 4 by 4 tap grid over the core west of the
+# strip, fed by an H-tree from a trunk (specification, section 10.1)
+set ::tap_columns            4
+set ::tap_rows               4
+set ::clock_trunk_cell       BUFx24_ASAP7_75t_SL
+set ::clock_htree_cell       BUFx24_ASAP7_75t_SL
+set ::clock_branch_cell      BUFx12f_ASAP7_75t_L
+set ::clock_gate_cell        ICGx3_ASAP7_75t_L
+set ::clock_tree_gate_cell   ICGx5_ASAP7_75t_SL
+set ::clock_skew_limit       30
+set ::clock_lead_cell        BUFx12f_ASAP7_75t_L
+set ::clock_structure_layers M6-M7
+set ::clock_structure_width  0.160
+
+# The builder's subtrees gather up to 40 registers within 50 um under one
+# leaf buffer. Its own choice, about 14 a buffer, took 1,033 buffers.
+set ::subtree_leaf_size     40
+set ::subtree_leaf_diameter 50
+
+# Branches are evened by chains on each branch that is more than the
+# threshold early. A chain's first buffer, of the branch cell's size,
+# drives the branch and is worth about 26 ps at SS, and each small buffer
+# ahead of it about 19 ps.
+set ::evening_cell        BUFx2_ASAP7_75t_L
+set ::evening_first_delay 26
+set ::evening_delay       19
+set ::evening_threshold 13
+set ::evening_rounds    4
+
+# After routing, a branch whose registers' mean is more than this late
+# against the earliest branch's is sped up by threshold swaps.
+set ::clock_vt_tolerance 4
 
 # Every memory input has a 50 ps hold check, and the memories' data comes
 # 240 ps after their edge, so their clock pins are placed 60 ps ahead of
@@ -51,10 +83,22 @@ set ::clock_tree_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BU
 # 8,217 to 3,526 (run record 014).
 set ::macro_clock_lead 60
 
+# The extracted routes gave the memories' leads from 5 ps higher to 26 ps
+# lower than the tree stage's global routes, most of the level macros' 15
+# to 26 ps lower (run record 020). The tree stage aims this much higher,
+# and the routing stage speeds up any memory still short of the planned
+# lead (clock_vt.tcl).
+set ::lead_route_allowance 12
+
 # Hold is repaired to 16 ps. At 10 ps the reduced outline signed off at
 # +6.3 ps (run 012), and the chip's flat timing can read a block's hold a
 # few picoseconds worse than the block's own timing does.
 set ::hold_margin     16
+
+# Repairs on the extracted routes keep setup slack at SS to release 1.2's
+# figure. Hold cells placed there without it took 40 ps of setup from the
+# early clock gates' enables (run record 020).
+set ::routed_setup_margin 37
 
 # Hold delay cells. The weak-cell pattern above bars them from every other
 # repair, so hold repair alone lifts it.

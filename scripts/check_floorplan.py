@@ -139,10 +139,13 @@ def box(layout, sizes, name):
 
 
 def check_utilization(check, layout, sizes, settings):
-    core_left = min(row[0] for row in layout.rows)
-    core_right = max(row[2] for row in layout.rows)
-    core_bottom = min(row[1] for row in layout.rows)
-    core_top = max(row[1] for row in layout.rows) + 0.27
+    # The core is the die less its margin. The base's rows end at the
+    # reduced core's edge, so they no longer span the base core.
+    margin = float(settings["core_margin"])
+    core_left = layout.die[0] + margin
+    core_right = layout.die[2] - margin
+    core_bottom = layout.die[1] + margin
+    core_top = layout.die[3] - margin
     strip = float(settings["strip_width"])
     area = 0.0
     for master, x, y, orient in layout.components.values():

@@ -11,11 +11,23 @@ synth = "build/synth/cob_slice.v"
 def   = "build/pnr/reduced/final.def"
 gds   = "build/pnr/reduced/final.gds"
 
-# The frozen netlist is placed again in the smaller core, so only sizes
-# and buffers may change. East pins move with the edge, every other pin
-# keeps its place.
+# The reduced outline is the base's routed layout with the strip taken off.
+# Every cell keeps its place, the tree and hold cells included. East pins
+# move with the edge, and every other pin keeps its place.
 [frozen]
-start  = "build/pnr/base/4_cts/cts.def"
-keep   = ["logic", "ports", "pin_order", "pins"]
+start  = "build/pnr/base/final.def"
+keep   = ["logic", "ports", "pin_order", "pins", "placement"]
 except = ["scan_*"]
 reason = "the east edge, which carries only the scan ports, moves west by the strip at the outline change"
+
+# ------------------------------------------------------------------
+#  Goals of revision B, at release 1.2's figures
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.0406
+
+[[goal]]
+figure = "power_mw"
+max    = 218.5
