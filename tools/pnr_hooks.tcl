@@ -17,11 +17,19 @@ set ::clock_tree_options {-max_skew 30 -latency_as_skew}
 # unbuffered unless named here.
 set ::repair_design_options {-case_ports}
 
+# Nets kept to a range of layers, as the clock structure's
+proc route_on_layers {layers nets} {
+    set_net_routing -layers $layers [lmap net $nets {get_nets [$net getName]}]
+}
+
 # Setup and hold repair on the extracted routes, which reroutes what it
-# changes and keeps a round only when it gains
+# changes and keeps a round only when it gains. Hold repair pads only the
+# ends that miss the margin: by default it also padded those that met it,
+# and put 8,276 cells in where 3,316 did (run record 020).
 proc repair_routed {} {
     unset_dont_use $::hold_cells
-    repair_routed_timing -hold_margin $::hold_margin -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+    repair_routed_timing -setup_margin $::routed_setup_margin -hold_margin $::hold_margin -hold_args {-hold_missed_only} \
+        -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
     set_dont_use $::hold_cells
 }
 
