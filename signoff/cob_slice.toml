@@ -10,3 +10,15 @@ design = "design.json"
 synth = "build/synth/cob_slice.v"
 def   = "build/pnr/base/final.def"
 gds   = "build/pnr/base/final.gds"
+
+# ------------------------------------------------------------------
+#  Goals of revision B, at release 1.2's figures
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.0368
+
+[[goal]]
+figure = "power_mw"
+max    = 219.4
