@@ -137,7 +137,7 @@ proc structure_buffer {name master x y input} {
     $inst setPlacementStatus FIRM
     dict lappend ::taken $low [list $left [expr {$left + [$cell getWidth]}]]
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $::block $name]
+    set output [odb::dbNet_create $::block ${name}_out]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
     lassign [instance_centre $inst] placed_x placed_y
@@ -270,14 +270,14 @@ proc move_sink {iterm net} {
 set branch_nets {}
 dict for {region tap} $taps {
     set buffer [tap_cell clk_free_$region $clock_branch_cell $region [lindex $tap 0]]
-    set net [odb::dbNet_create $block clk_free_$region]
+    set net [odb::dbNet_create $block clk_free_${region}_out]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     dict set branch_nets $buffer $net
 }
 foreach iterm $registers {
     set region [region_of {*}[instance_centre [$iterm getInst]]]
-    move_sink $iterm [$block findNet clk_free_$region]
+    move_sink $iterm [$block findNet clk_free_${region}_out]
 }
 
 # A gate whose registers lie in one region stands at that region's tap and
@@ -296,7 +296,7 @@ proc gated_copy {gate_index name gated_net regions} {
             if {$region ni $regions} continue
             lassign [dict get $::taps $region] tap_net x y
             set buffer [tap_cell clk_gated_${gate_index}_$region $::clock_branch_cell $region $gated_net]
-            set net [odb::dbNet_create $::block clk_gated_${gate_index}_$region]
+            set net [odb::dbNet_create $::block clk_gated_${gate_index}_${region}_out]
             $net setSigType CLOCK
             [$buffer findITerm Y] connect $net
             dict set ::gated_branches $region $buffer $net
@@ -416,10 +416,10 @@ foreach iterm $memories {
     set region [region_of $pin_x $pin_y]
     set name "clk_lead_[regsub -all {[^A-Za-z0-9]+} [$memory getName] _]"
     set buffer [tap_cell $name $clock_lead_cell $region [lindex [dict get $taps $region] 0]]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
-    assign_ndr -ndr clock_structure -net $name
+    assign_ndr -ndr clock_structure -net [$net getName]
     move_sink $iterm $net
     dict set lead_buffers $buffer $memory
 }
@@ -538,7 +538,7 @@ for {set round 0} {$round < $evening_rounds} {incr round} {
         for {set buffer 0} {$buffer < $count} {incr buffer} {
             set net  [[$root findITerm [dict get $branch output]] getNet]
             set cell [expr {[dict exists $evened $root] ? $evening_cell : $clock_branch_cell}]
-            insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name clk_even -net_name clk_even
+            insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name clk_even -net_name clk_even_out
             dict set evened $root 1
         }
         incr inserted $count
@@ -601,7 +601,7 @@ for {set round 0} {$round < $evening_rounds} {incr round} {
         set count [expr {$round ? 1 : max(1, int($excess / $evening_delay))}]
         for {set cell 0} {$cell < $count} {incr cell} {
             insert_buffer -buffer_cell $evening_cell -load_pins [get_pins [pin_name $buffer A]] \
-                -buffer_name clk_lead_even -net_name clk_lead_even
+                -buffer_name clk_lead_even -net_name clk_lead_even_out
         }
         incr inserted $count
     }

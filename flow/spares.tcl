@@ -115,7 +115,7 @@ foreach island $islands {
         foreach cell $placed {
             lassign $cell inst kind n centre
             if {$kind ne "tie"} continue
-            set net [odb::dbNet_create $block spare_${id}_tie_$n]
+            set net [odb::dbNet_create $block spare_${id}_low_$n]
             [$inst findITerm L] connect $net
             lappend ties [list $net $centre 0]
             lappend tie_nets [$net getName]

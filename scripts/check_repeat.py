@@ -13,7 +13,7 @@ from pathlib import Path
 
 from check_clock import read_figures
 
-STRUCTURE = re.compile(r"^clk_(root|htree_\d+_\d+)$")
+STRUCTURE = re.compile(r"^clk_(root|htree_\d+_\d+)(_out)?$")
 
 
 def structure(path):
