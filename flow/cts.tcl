@@ -391,6 +391,7 @@ puts "cts: [llength $gates] gates, $gated_buffers gated branches"
 # vertical runs on M7 take the wide wire; on M6 it broke the spacing rules
 # where an H-tree buffer's input and output wires meet above it.
 create_ndr -name clock_structure -width [list M7 $clock_structure_width] -spacing *2
+create_ndr -name clock_lead -spacing *2
 foreach net $structure_nets {
     assign_ndr -ndr clock_structure -net [$net getName]
 }
@@ -405,8 +406,12 @@ if {[llength [info commands route_on_layers]]} {
 # Each memory's clock pin gets a buffer of its own at the tap of its
 # region, so that its lead over its capture registers is set macro by
 # macro. The buffer stands at the tap and drives the wire to the pin, which
-# keeps that wire off the tap's net. The wire has the structure's spacing,
-# so that less of its delay depends on its neighbours.
+# keeps that wire off the tap's net. The wire has twice the spacing, so
+# that less of its delay depends on its neighbours, at the default width:
+# sign-off's extraction prices a wide M7 run as a narrow one, and with the
+# structure's wide rule these wires read 10 ps slower at FF in sign-off
+# than in the flow, which left 225 memory inputs short of hold (run record
+# 020).
 set lead_buffers {}
 foreach iterm $memories {
     set memory [$iterm getInst]
@@ -419,7 +424,7 @@ foreach iterm $memories {
     set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
-    assign_ndr -ndr clock_structure -net [$net getName]
+    assign_ndr -ndr clock_lead -net [$net getName]
     move_sink $iterm $net
     dict set lead_buffers $buffer $memory
 }
