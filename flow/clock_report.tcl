@@ -34,11 +34,22 @@ if {![regexp {time\s+1ps} $units]} {
 }
 
 # Parasitics of the routed wires, through a SPEF so that the timer of either
-# tool reads them
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $reports/clock_report.spef
-read_spef $reports/clock_report.spef
-file delete $reports/clock_report.spef
+# tool reads them. Sign-off's own SPEF of each corner may be given instead,
+# since its extraction prices the structure's wide M7 runs as default-width
+# wires.
+if {[info exists ::env(CLOCK_REPORT_SPEF_SLOW)] && $::env(CLOCK_REPORT_SPEF_SLOW) ne ""} {
+    foreach {corner variable} {slow CLOCK_REPORT_SPEF_SLOW fast CLOCK_REPORT_SPEF_FAST} {
+        if {![file exists $::env($variable)]} {
+            fail "no SPEF $::env($variable) for corner $corner"
+        }
+        read_spef -corner $corner $::env($variable)
+    }
+} else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $reports/clock_report.spef
+    read_spef $reports/clock_report.spef
+    file delete $reports/clock_report.spef
+}
 
 # ============================================================================
 #  Clock networks

@@ -385,13 +385,13 @@ foreach gate $gates {
 puts "cts: [llength $gates] gates, $gated_buffers gated branches"
 
 # Trunk, H-tree and gated copies on the top signal layers at twice the
-# spacing, and kept from every later repair. The kit's width table allows
-# M6 and M7 wires of 0.032 or 0.160 um and nothing between, so a rule of
-# twice the width is tapered back to the default on every segment. The
-# vertical runs on M7 take the wide wire; on M6 it broke the spacing rules
-# where an H-tree buffer's input and output wires meet above it.
-create_ndr -name clock_structure -width [list M7 $clock_structure_width] -spacing *2
-create_ndr -name clock_lead -spacing *2
+# spacing, and kept from every later repair. The wires keep the default
+# width: sign-off's extraction prices a wide M7 run as a default-width one
+# while the router's credits its width, and with 0.160 um runs the two
+# timers read the gated copies and the H-tree up to 18 ps apart at FF,
+# which left register pairs short of hold at sign-off that the flow had at
+# +16 ps (run record 020).
+create_ndr -name clock_structure -spacing *2
 foreach net $structure_nets {
     assign_ndr -ndr clock_structure -net [$net getName]
 }
@@ -406,12 +406,8 @@ if {[llength [info commands route_on_layers]]} {
 # Each memory's clock pin gets a buffer of its own at the tap of its
 # region, so that its lead over its capture registers is set macro by
 # macro. The buffer stands at the tap and drives the wire to the pin, which
-# keeps that wire off the tap's net. The wire has twice the spacing, so
-# that less of its delay depends on its neighbours, at the default width:
-# sign-off's extraction prices a wide M7 run as a narrow one, and with the
-# structure's wide rule these wires read 10 ps slower at FF in sign-off
-# than in the flow, which left 225 memory inputs short of hold (run record
-# 020).
+# keeps that wire off the tap's net. The wire has the structure's rule, so
+# that less of its delay depends on its neighbours.
 set lead_buffers {}
 foreach iterm $memories {
     set memory [$iterm getInst]
@@ -424,7 +420,7 @@ foreach iterm $memories {
     set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
-    assign_ndr -ndr clock_lead -net [$net getName]
+    assign_ndr -ndr clock_structure -net [$net getName]
     move_sink $iterm $net
     dict set lead_buffers $buffer $memory
 }

@@ -11,7 +11,7 @@ FUNC_SDC    := constraints/cob_slice.func.sdc
 SDC_FILES   := $(FUNC_SDC) constraints/cob_slice.common.sdc
 FLOW_COMMON = flow/settings.tcl flow/libraries.tcl $(FLOW_HOOKS)
 
-.PHONY: repeatability clock-picture floorplan scan place cts route final reduced picture picture-final check-floorplan check-outline bumps bumps-reduced pin-order \
+.PHONY: repeatability clock-picture clock-report-signoff floorplan scan place cts route final reduced picture picture-final check-floorplan check-outline bumps bumps-reduced pin-order \
         early clock-report hold-report tree-paths FORCE
 
 # $(call content_stamp,FILE,INPUTS,WORDS): FILE holds the hashes of the
@@ -198,6 +198,19 @@ clock-report: $(CLOCK_REPORT_DB) flow/clock_report.tcl scripts/check_clock.py $(
 	@cat $(CLOCK_REPORT_DIR)/clock.rpt
 	$(PYTHON) scripts/check_clock.py --figures $(CLOCK_REPORT_DIR)/clock.txt --derived-ss $(CLOCK_DERIVED_SS) \
 	    --lead-ff $(CLOCK_LEAD_FF) --key clock-report$(if $(filter reduced,$(OUTLINE)),-reduced)
+
+# The same figures on sign-off's parasitics of the last sign-off run, for
+# comparison; its targets are judged on the flow's own extraction above
+SIGNOFF_NAME = $(if $(filter reduced,$(OUTLINE)),cob_slice_reduced,cob_slice)
+
+clock-report-signoff: $(CLOCK_REPORT_DB) flow/clock_report.tcl
+	@mkdir -p $(CLOCK_REPORT_DIR)-signoff
+	FLOW_IN=$(CLOCK_REPORT_DB) FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(CLOCK_REPORT_DIR)-signoff CLOCK_REPORT_OTHER= \
+	    CLOCK_REPORT_SPEF_SLOW=$(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics/SS.spef \
+	    CLOCK_REPORT_SPEF_FAST=$(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics/FF.spef \
+	    $(PNR_RUN) flow/clock_report.tcl > $(CLOCK_REPORT_DIR)-signoff/clock.log 2>&1 \
+	    || (tail -20 $(CLOCK_REPORT_DIR)-signoff/clock.log; exit 1)
+	@cat $(CLOCK_REPORT_DIR)-signoff/clock.rpt
 
 # Hold cells of the routed layout by endpoint class, and hold at each mode
 # and corner with the cells removed

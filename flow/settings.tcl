@@ -56,7 +56,6 @@ set ::clock_tree_gate_cell   ICGx5_ASAP7_75t_SL
 set ::clock_skew_limit       30
 set ::clock_lead_cell        BUFx12f_ASAP7_75t_L
 set ::clock_structure_layers M6-M7
-set ::clock_structure_width  0.160
 
 # The builder's subtrees gather up to 40 registers within 50 um under one
 # leaf buffer. Its own choice, about 14 a buffer, took 1,033 buffers.
