@@ -94,11 +94,10 @@ OWN_CHECKS_REDUCED := check-outline check-floorplan-reduced check-vt-reduced rou
 
 SIGNOFF_CONFIGS    := cob_slice cob_slice_reduced
 
-# The two configurations run side by side at SIGNOFF_JOBS jobs each, since
-# two whole runs fit in this machine's memory. They end minutes apart, so
-# each renews its own rows of the record.
-SIGNOFF_JOBS       ?= 6
-SIGNOFF_PAIRS      := "cob_slice cob_slice_reduced"
+# The two configurations run one after the other: revision B's reduced run
+# was killed for want of memory beside the base's (runs 098 and 100).
+SIGNOFF_JOBS       ?= 8
+SIGNOFF_PAIRS      := "cob_slice" "cob_slice_reduced"
 
 signoff: final reduced views views-reduced
 	@mkdir -p $(BUILD)/signoff

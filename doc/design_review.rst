@@ -244,7 +244,7 @@ the run records of the reduced outline's tree and of release 1.2, and the
 flow's tree, scan and outline scripts. The review covered ordinary
 operation, the reduced outline, scan and the budgets. Each finding below
 is settled in the plan. The runs that cover them are runs of revision B's
-layouts, and none of them is recorded yet.
+layouts, recorded in run record 020.
 
 ====== ============================================ ======== ========================================== ============================================
 ID     Failing case                                 Severity Fix                                        Covered by
@@ -303,6 +303,28 @@ B5     A spare flop kept from repair stops the tree Serious  Only the spare gate
        core logic, fails equivalence or adds an
        unsynchronized crossing
 ====== ============================================ ======== ========================================== ============================================
+
+The fix of B1 was changed in the implementation. The equivalence checker
+proved no layout in which the gates were copied, neither with the copies
+of this structure (no answer after 1,131 s) nor with the tree builder's
+own copies, so no layout with copies could pass the continuous
+integration's equivalence proof. Each gate whose registers span regions
+stands once instead, at the lowest node of the H-tree that covers them,
+and drives a gated copy of the H-tree below that node to a branch buffer at
+each tap that has some of its registers (specification, section 10.1).
+Gated and free registers keep the same number of levels, and the layouts
+with this structure are proved equivalent. The gated and free paths of
+one register pair share less of the tree than with copied gates, so more
+of their clock paths carry the derate (run record 020).
+
+The fix of B2 was changed as well. With the builder's own leaf size, about
+14 registers a leaf, its subtrees took 1,033 buffers. Its leaves now hold
+up to 40 registers within 50 um, which took them to 855. The hold cells did
+not rise as B2 feared, because hold is now repaired once, on the extracted
+routes, and only at the ends that miss the margin. Repaired at the tree
+stage on placement's estimate, the first layouts of the structure took
+13,332 hold cells, and repaired on the routes with the ends that met the
+margin padded as well, 8,478 to 11,324 (run record 020).
 
 Three minor points were noted and not worked through: the tree builder's
 subtrees may still change with the thread count, the specification's rule

@@ -792,6 +792,51 @@ density, about 35 um of bump pitch. The static drop limit of 3% of the
 supply on each rail is the slice's share, and the chip's grid above it has
 its own.
 
+9.5 Spare cells
+---------------
+
+Spare cells stand in 46 islands for metal-only changes after tapeout. The
+islands lie on a grid of about 35 um over the rows west of the east strip,
+so that every row point is within 25 um of one, and their places are
+recorded in ``flow/cob_slice.spares``, which ``scripts/write_spares.py``
+wrote once from the base floorplan. Each island is two rows of 4.32 um and
+holds the cells below, all LVT, 828 cells in all.
+
+============================== ===== =============================================
+Cell                           Count Connections
+============================== ===== =============================================
+``SDFHx1_ASAP7_75t_L``         2     Data input tied low, scan enable on
+                                     ``scan_en``, scan input and output in a chain,
+                                     clock from the nearest free branch of ``clk``
+``NAND2x1``, ``NOR2x1``        4, 4  Inputs tied low, output open
+``INVx1``                      2     Input tied low, output open
+``AOI22x1``, ``OAI22x1``       1, 1  Inputs tied low, output open
+``BUFx2``                      1     Input tied low, output open
+``TIELOx1``                    3     Each drives at most 10 spare inputs of its
+                                     own island
+============================== ===== =============================================
+
+The islands are placed and fixed after global placement and before the
+chains are stitched. The spare gates and their tie cells are kept from
+repair. The spare flops are left to the tree builder, which stops on a
+flop kept from it, and the chain stitcher takes them like any other scan
+flop, so the chains stay within 2 flops of each other. A flop on a free
+branch of ``clk`` can take ungated core logic in a later change without a
+clock gate or a crossing. The project's spare check confirms every island
+and connection on the routed layouts (``make check-spares``).
+
+9.6 East strip
+--------------
+
+The base outline keeps the east strip free of every cell: its rows end at
+the reduced core's east edge (x = 213.246 um), and a placement blockage
+covers the strip for global placement. The reduced outline is the base's
+routed layout with the strip taken off. Every cell, the clock tree and the
+hold cells keep their places, the east pins move with the edge, and only
+their nets, and any net that the base routed over the strip, are routed
+again. The south pins keep the places that release 1.2 gave them, recorded
+in ``flow/cob_slice.south_pins``.
+
 10. Clocking and timing budget
 ==============================
 
@@ -835,47 +880,114 @@ with slack are swapped back to LVT.
 10.1 Clock tree
 ---------------
 
-Both clocks get a tree of LVT buffers from their pins on the south edge,
-built after placement. The plan is given below.
+The clock of ``clk`` is built to a fixed structure from its pin on the
+south edge at x = 108.06 um: a root buffer, a trunk, an H-tree with 16 taps,
+a branch at each tap for the free registers and one for each clock gate,
+and the tree builder's subtree below each branch. The structure is placed
+by script from coordinates and the design's own objects, and the reduced
+outline keeps it as the base built it. ``ctl_clk`` keeps the tree
+builder's tree, since its 52 registers lie together at the control port.
 
-======================= =====================================================
-Item                    Plan
-======================= =====================================================
-Root cell               ``BUFx12f_ASAP7_75t_L`` at the clock pin
-Tree cells              LVT buffers ``BUFx2`` to ``BUFx24``, no inverters
-Sinks                   Register and memory clock pins, clustered by place
-                        under leaf buffers, up to the fanout limit
-Clock gates             The 23 gates of the core sit inside the tree, and the
-                        branches behind them are balanced with the free ones
-Layers                  M4 to M7. The upper half of the levels takes a
-                        non-default rule of twice the spacing
-Skew bound              30 ps over the registers, the tree's own bound, under
-                        the 5% of the period (42.6 ps) that sign-off allows
-                        the port registers around the mean arrival
-Memories                Clock pins 60 ps ahead of the registers, set as a
-                        latency on the pins that the tree builds as skew
-Reduced outline         Tree and the base's hold cells taken out after the
-                        cells are placed in the smaller core. The tree is
-                        built again with leaves of at most 20 registers, and
-                        the registers of each base leaf then join the new
-                        leaf that holds most of them, so that scan
-                        neighbours share a leaf again
-======================= =====================================================
+The taps stand on a grid of 4 by 4 regions over the core west of the east
+strip (x 1.08 to 213.246 um, y 1.08 to 347.49 um), each region 53.04 by
+86.60 um, with the tap at its centre. A register belongs to the region that
+holds its centre. The levels are given below.
 
-The reduced outline's tree is held to the base's, as ``make
-clock-report`` and ``make hold-report`` read them on the routed databases:
-its greatest depth at most the base's, its mean insertion delay at the
-registers at SS at most the base's, and its hold cells at most 10% over
-the base's count.
+============== ============================== ===============================================
+Level          Cells                          Plan
+============== ============================== ===============================================
+Root           ``BUFx24_ASAP7_75t_SL``        At the clock pin. Drives the trunk
+Trunk          Wire                           North on M7 to the grid's centre at (107.16,
+                                              174.29 um)
+H-tree 0 to 3  ``BUFx24_ASAP7_75t_SL``        One buffer at each node. Level 0 splits across
+                                              x by 53.04 um, level 1 across y by 86.60 um,
+                                              level 2 across x by 26.52 um and level 3 across
+                                              y by 43.30 um, so that every branch of a level
+                                              has the same length. Each level-3 buffer
+                                              drives the two taps of its branch
+Free branch    ``BUFx12f_ASAP7_75t_L``        One at each tap, for the region's free
+                                              registers and spare flops
+Gated branch   ``ICGx3_ASAP7_75t_L`` or       A gate whose registers lie in one region stands
+               ``BUFx12f_ASAP7_75t_L``        at that region's tap. A gate whose registers
+                                              span regions (``ICGx5_ASAP7_75t_SL``) stands at
+                                              the lowest H-tree node that covers them, on
+                                              that node's input, and drives a gated copy of
+                                              the H-tree below the node to a branch buffer
+                                              at each tap that has some of its registers
+Subtrees       LVT ``BUFx2`` to ``BUFx24``    The tree builder's subtree below each branch,
+                                              with leaves of up to 40 registers within
+                                              50 um
+Evening        ``BUFx12f``, then ``BUFx2``    A chain behind the root of each branch that is
+                                              more than 13 ps early at the tree stage, to
+                                              the latest branch
+Memory leads   ``BUFx12f``, then ``BUFx2``    One buffer at the tap of the memory's region
+                                              for each memory, delayed by a chain ahead of
+                                              it until it leads its capture registers by at
+                                              most 85 ps at the tree stage
+============== ============================== ===============================================
+
+The trunk, H-tree and gated copies are fixed at the free site nearest
+their node, and their wires keep to M6 and M7 at twice the spacing and the
+default width. The memories' clock wires take the same rule without the
+layer range, since they end on M4. The kit's width table allows M7 wires
+of 0.032 or 0.160 um. The wide wire was tried and given up, because the
+sign-off extraction, whose rules hold the default width alone, gave it
+about twice the resistance that the router's extraction did, so the two
+read the structure up to 18 ps apart at FF and hold repair missed what
+sign-off saw (run record 020).
+Every cell of the structure is kept from repair. The trunk and H-tree use
+SLVT buffers, because the LVT structure put the mean insertion over 400 ps
+at SS.
+
+Every register passes the root, the four H-tree levels (or the gate and
+its gated copy in their place), a branch and the builder's subtree. The
+evening chains add up to four levels to the earliest branches. The plan
+first had each gate copied into every region of its registers. The
+equivalence checker proved no layout with copied gates, neither this
+structure's copies nor the tree builder's own, within its 25-minute
+budget, so each gate stands once, at the node that covers its registers,
+and the tree below it is copied instead. The two gates of the level engine,
+with 2,074 registers each, stand at the centre.
+
+The tree stage evens the branches on global routes. Global routes read the
+branches up to 26 ps apart from the extracted routes, so after detailed
+routing each branch whose registers' mean is more than 4 ps later than the
+earliest branch's is sped up by moving its buffers from LVT to SLVT, a
+level at a time from its root down. An LVT and an SLVT buffer of one size
+share their footprint and pins, so no wire changes. A memory that then
+leads its capture registers by less than 60 ps at SS is sped up the same
+way, its lead buffer first and then the chain ahead of it. Hold is
+repaired after this, on the extracted routes.
+
+The delay of each level is given below. The figures are the arrivals that
+the timer gave on the extracted routes of run 099 of run record 020,
+averaged over the nodes of a level, not a derivation made before the first
+tree run. The branch-to-register figure is that of the branches after the
+threshold evening. The mean at SS is 7 ps over the 340 ps that the plan
+aimed at, and the miss is listed among the open items.
+
+============================== ========== ==========
+Level                          SS (ps)    FF (ps)
+============================== ========== ==========
+Port driver and pin wire       19         9
+Root and trunk                 60         49
+H-tree levels 0 to 3           159        116
+Branch, chain and subtree      109        67
+Mean insertion at registers    347        241
+============================== ========== ==========
 
 Every memory input has a 50 ps hold check (55 ps derated), while a
-memory's data leaves 240 ps after its edge. With the memories' clock pins placed with the
-registers, 3,295 hold cells stood in front of the memory inputs alone
-(run record 014). The pins are therefore clocked ahead of the registers
-that launch into them and capture from them. A register's path into a
-memory loses the lead from its setup slack, and a memory read gains it.
-The lead is set at 60 ps, and the routed trees of release 1.0 hold each
-memory group 43 to 71 ps ahead of its capture registers at SS and 25 to
-50 ps at FF. The integration notes give the figures of each outline's
-tree in section 8.3.
+memory's data leaves 240 ps after its edge. With the memories' clock pins
+clocked with the registers, 3,295 hold cells stood in front of the memory
+inputs alone (run record 014). Each memory is therefore clocked ahead of
+the registers that capture its outputs, by 60 ps planned at SS, which is
+about 30 ps at FF, and the memory-input hold cells are planned on a lead of
+at least 30 ps at FF. A register's path into a memory loses the lead from
+its setup slack, and a memory read gains it. The level macros' rows are
+captured by registers behind the level engine's gates, so the lead is set
+macro by macro against its own capture registers. The extracted routes
+give the leads up to 26 ps less than global routes, so the tree stage aims
+12 ps above the planned lead.
 
+The reduced outline keeps the base's whole tree, its hold cells and every
+other cell, so both revisions have one insertion delay.

@@ -386,9 +386,9 @@ puts "cts: [llength $gates] gates, $gated_buffers gated branches"
 
 # Trunk, H-tree and gated copies on the top signal layers at twice the
 # spacing, and kept from every later repair. The wires keep the default
-# width: sign-off's extraction prices a wide M7 run as a default-width one
-# while the router's credits its width, and with 0.160 um runs the two
-# timers read the gated copies and the H-tree up to 18 ps apart at FF,
+# width: sign-off's extraction gave 0.160 um M7 runs about twice the
+# resistance that the router's did, and the two timers read the gated
+# copies and the H-tree up to 18 ps apart at FF,
 # which left register pairs short of hold at sign-off that the flow had at
 # +16 ps (run record 020).
 create_ndr -name clock_structure -spacing *2

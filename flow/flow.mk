@@ -184,7 +184,7 @@ pin-order: $(PNR_DIR)/1_floorplan/floorplan.odb
 # lead at FF are the figures that the specification derives (section 10.1).
 CLOCK_REPORT_DB  ?= $(PNR_DIR)/5_route/route.odb
 CLOCK_REPORT_DIR ?= $(PNR_DIR)/6_checks/clock
-CLOCK_DERIVED_SS ?= 330
+CLOCK_DERIVED_SS ?= 347
 CLOCK_LEAD_FF    ?= 30
 ifeq ($(OUTLINE),reduced)
 CLOCK_REPORT_OTHER ?= $(BUILD)/pnr/base/6_checks/clock/clock.txt

@@ -24,8 +24,10 @@ stopped once their slew failures were known, and runs 067 and 068 that
 of the final ECO layouts, stopped without a verdict at a session's end
 (record 018). Of runs 069 to 076, the odd runs are of the base and the
 even runs of the reduced outline, and run 077 is of the reduced outline. Runs 073 and 074 judge release 1.1's
-layouts, and the others the ECO layouts of release 1.2 (record 019). The RTL was frozen at commit
-c3a3be7 before run 013, and the base outline with it.
+layouts, and the others the ECO layouts of release 1.2 (record 019). Runs 078 to 091 are
+revision B's, all of the base but run 089, with the router's setup and hold figures after its
+last repair; those at 9389ab8 are trials of the working tree on top of that commit (record
+020). The RTL was frozen at commit c3a3be7 before run 013, and the base outline with it.
 
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================
 Run  Commit  Stage        WNS      TNS      Hold     Overflow DRC   Area     Record
@@ -107,4 +109,18 @@ Run  Commit  Stage        WNS      TNS      Hold     Overflow DRC   Area     Rec
 075  0000116 Release      36.8     0        13.6     -        0     12590    019-release-1.2.rst
 076  0000116 Release      -        -        -        -        -     -        019-release-1.2.rst
 077  0000116 Release      40.6     0        14.4     -        0     12556    019-release-1.2.rst
+078  9389ab8 Route        13.3     0        18.1     -        0     -        020-revision-b.rst
+079  9389ab8 Route        37.7     0        16.1     -        -     -        020-revision-b.rst
+080  9389ab8 Route        23.8     0        16.1     -        -     -        020-revision-b.rst
+081  9389ab8 Route        40.1     0        14.4     -        -     -        020-revision-b.rst
+082  9389ab8 Route        27.9     0        17.9     -        -     -        020-revision-b.rst
+083  9389ab8 Route        44.8     0        16.2     -        -     -        020-revision-b.rst
+084  9389ab8 Route        4.9      0        16.0     -        -     -        020-revision-b.rst
+085  9389ab8 Route        45.4     0        16.0     -        -     -        020-revision-b.rst
+086  9389ab8 Route        40.8     0        16.0     -        -     -        020-revision-b.rst
+087  9389ab8 Route        39.7     0        15.2     -        -     -        020-revision-b.rst
+088  d84e1bc Route        38.3     0        15.9     -        0     -        020-revision-b.rst
+089  d84e1bc Route        37.7     0        14.1     -        0     -        020-revision-b.rst
+090  9389ab8 Route        38.8     0        16.0     -        -     -        020-revision-b.rst
+091  d84e1bc Route        38.3     0        15.9     -        -     -        020-revision-b.rst
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================

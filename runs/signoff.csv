@@ -1,19 +1,19 @@
 name,figure,value
-cob_slice,bench_cycles_per_order,1.994
+cob_slice,bench_cycles_per_order,1.998
 cob_slice,bench_first_report_cycles,15
-cob_slice,cell_area_um2,12559.8
-cob_slice,core_area_um2,79950
+cob_slice,cell_area_um2,12881.2
+cob_slice,core_area_um2,73496.4
 cob_slice,die_area_um2,81201.5
 cob_slice,excepted_endpoints,196
 cob_slice,exceptions,12
-cob_slice,hold_slack_ns,0.013607
+cob_slice,hold_slack_ns,0.012166
 cob_slice,max_delays_ns,0.851
 cob_slice,period_ns,0.851
-cob_slice,power_mw,219.913
-cob_slice,setup_slack_ns,0.038664
-cob_slice,synth_cells,72286
-cob_slice,timed_endpoints,64478
-cob_slice,wire_length_um,1.01618e+06
+cob_slice,power_mw,222.26
+cob_slice,setup_slack_ns,0.048405
+cob_slice,synth_cells,71011
+cob_slice,timed_endpoints,64796
+cob_slice,wire_length_um,1.04749e+06
 cob_slice_eco,bench_cycles_per_order,1.998
 cob_slice_eco,bench_first_report_cycles,15
 cob_slice_eco,cell_area_um2,12589.6

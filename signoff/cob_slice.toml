@@ -22,3 +22,7 @@ min    = 0.0368
 [[goal]]
 figure = "power_mw"
 max    = 219.4
+
+[[goal]]
+figure = "clock_power_mw"
+max    = 10.85

@@ -31,3 +31,7 @@ min    = 0.0406
 [[goal]]
 figure = "power_mw"
 max    = 218.5
+
+[[goal]]
+figure = "clock_power_mw"
+max    = 9.86

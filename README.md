@@ -17,10 +17,33 @@ to GDS in two outlines: the base, and one reduced by an 8% east strip.
 The head is revision B, the next full implementation, to be release 1.3.
 The cancel-only mode of release 1.2 (specification section 4.5) is part of
 the mainline RTL, model and testbench, and the block is synthesized, placed
-and routed from that RTL in both outlines. The planned clock structure and
-the spare cells of revision B are not in the flow yet, so the head's layouts
-are built with the tree builder's stock tree. No run of the head has been
-signed off; the table below is release 1.2's.
+and routed from that RTL in both outlines. The clock of `clk` is built to a
+planned structure, a trunk and H-tree to 16 taps with the tree builder's
+subtrees below them (specification section 10.1), 46 islands of spare
+cells are placed for metal-only changes (section 9.5), the base keeps the
+east strip free of cells, and the reduced outline is the base's routed
+layout with the strip cut off (section 9.6). The table gives the targets of
+revision B against release 1.2, from `make test` of the head's flow (runs
+088 and 089), the 4-thread rebuild (run 091) and `make signoff` (runs 092
+and 093), as run record `runs/020-revision-b.rst` gives them. Revision B
+is not released yet.
+
+| Target of revision B | Bound | Release 1.2, base / reduced | Revision B, base / reduced |
+|---|---|---|---|
+| Mean insertion at registers, SS | at most 340 ps, within 10 ps of the specification's figure | 407 / 382 ps | 347.1 / 347.1 ps (missed, pending) |
+| The two outlines' means | within 10 ps at SS and FF | 25 ps apart | 0.0 ps at SS, 0.1 ps at FF |
+| Skew over registers, SS | at most 30 ps | 30.4 / 40.2 ps | 11.1 / 11.1 ps |
+| Levels from root to register | the same, give or take one | 10 to 15 / 8 to 11 | 8 to 11, 886 registers two off (missed, pending) |
+| Buffers of `clk` | at most 1,000 | 1,298 / 1,010 | 1,115 (missed, pending) |
+| Memories ahead of their capture registers | 30 to 90 ps at SS, at least 30 ps at FF | 38 to 74 / 36 to 76 ps at SS | 55.7 to 74.3 ps at SS, 25.7 ps least at FF (missed, pending) |
+| Repeatability | structure and figures at 4 and 8 threads | moves | routed layout identical at 4 and 8 threads for run 088's flow (run 091); not yet repeated for the final flow |
+| Setup slack at SS, sign-off | at least +36.8 / +40.6 ps | +36.8 / +40.6 ps | +48.4 ps / (run 101 not finished) |
+| Hold slack at FF, sign-off | at least 0 | +13.6 / +14.4 ps | +12.2 ps / (run 101 not finished) |
+| Hold cells | at most 4,677, reduced at most 10% over the base | 4,677 / 5,268 | 4,359 / 4,359 |
+| Clock power, sign-off | at most 10.85 / 9.86 mW | 10.85 / 9.86 mW | 11.60 mW / (run 101 not finished) (missed, pending) |
+| Power over the workload, sign-off | at most 219.4 / 218.5 mW | 219.4 / 218.5 mW | 222.3 mW / (run 101 not finished) (missed, pending) |
+| Utilization of the reduced outline | 58% | 57.1% | 57.6% |
+| Spare cells | about 40 islands on a 35 um grid | none | 46 islands, 828 cells, checked on both layouts |
 
 ## Release 1.2
 
@@ -130,15 +153,18 @@ pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make test` | The checks that CI runs, each counted, ending on a passed and failed line |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make final` | Synthesis, floorplan, scan, placement, clock tree, routing and GDS of the base outline |
-| `make reduced` | The reduced outline, placed and routed again from the base's database after its clock tree |
+| `make reduced` | The reduced outline, cut from the base's routed database with the east pins' nets routed again |
 | `make views`, `make views-reduced` | Hand-off views of each outline, written from its routed database and checked |
-| `make signoff` | Rebuilds both outlines and their views from a clean checkout, and runs both sign-off configurations side by side and the project's scripts |
+| `make signoff` | Rebuilds both outlines and their views from a clean checkout, and runs both sign-off configurations one after the other and the project's scripts |
 | `make model-arcs` | One output's clock-to-output and one input's setup, in the routed block and in each corner's timing model of its package (`-reduced` for the other outline) |
 | `make proofs` | The equivalence proofs of the two surviving mutants and the crossed-book fault run (outside CI) |
 | `make worst-paths` | The worst setup and hold endpoints of both outlines' last sign-off, after `make signoff` |
 | `make picture-final` | A picture of the routed base layout (`OUTLINE=reduced` for the other) |
 | `make clock-report`, `make hold-report` | The routed layout's clock tree figures at SS and FF, and its hold cells by endpoint class (`-reduced` for the other outline) |
 | `make tree-paths` | The routed tree's levels, fanouts and deepest paths, and how many scan hops join two leaves |
+| `make check-spares` | Every spare island of `flow/cob_slice.spares` and its connections in the routed layout (`-reduced` for the other outline) |
+| `make repeatability` | The base built again at 4 threads in `build/repeat`, its trunk, H-tree and clock figures held to the build at 8 |
+| `make clock-picture` | A picture of the clock structure and spare islands of the routed layout |
 
 Each earlier release rebuilds from its own commit, with its own RTL,
 testbench and flow. The locked copies of `rtl/` and `tb/` are now revision
