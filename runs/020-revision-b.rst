@@ -130,6 +130,14 @@ threshold evening ends at 11.1 ps of skew at SS. The mean insertion rises
 to 347.1 ps, 7 ps over the target, and the leads at FF reach 25.7 to 42.2
 ps, nine of them under 30.
 
+The routed base of run 099 and its clock structure are shown below. In
+the structure's picture the trunk and H-tree are red, the gated copies
+blue, the branch roots green, the memories' clock wires orange, the spare
+islands purple and the east strip shaded (``make clock-picture``).
+
+.. image:: 020-revision-b-base.png
+.. image:: 020-revision-b-clock.png
+
 3. Checks of the project's scripts
 ==================================
 
@@ -140,7 +148,15 @@ with ``FAIL /tmp/bad.rpt: 0 Total rows, expected one``.
 
 The repeatability check compares the trunk and H-tree cells, places and
 wires of two routed layouts and their clock figures. Run 091 at 4 threads
-gave a routed DEF identical, byte for byte, to run 088's at 8 threads.
+gave a routed DEF identical, byte for byte, to run 088's at 8 threads. For
+the final flow, run 099 at 6 threads and run 102, the rehearsal of the
+continuous integration at 8 threads on a fresh clone of commit 88336f4
+with an empty build folder and an empty HOME, gave identical routed DEFs,
+and ``scripts/check_repeat.py`` passed 6 of 6 on them. On a copy with one
+H-tree buffer moved it gave ``FAIL 16 trunk and H-tree cells, same masters
+and places``. ``make repeatability`` itself, which rebuilds at 4 threads,
+was not run on the final flow. Run 102 passed all 26 checks of ``make
+test``.
 
 4. Sign-off runs
 ================
@@ -178,4 +194,39 @@ flow again had at +16 ps, and the power goal (222.9 mW against 219.4, clock
 power 12.2 mW). Its reduced run was killed for want of memory while a
 trial flow ran beside it. Run 099 then took the default width for every
 wire of the structure.
+
+Runs 100 and 101 judged run 099's layouts, rebuilt from commit 2449d2e in
+the same build folder, the base first and then the reduced outline alone,
+after the reduced run had been killed for want of memory beside the base's
+a second time. Every check passed but the goals on power. Their verdict
+and figure lines were::
+
+    SIGNOFF FAIL cob_slice (not signed off): 27 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL cob_slice_reduced (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record
+    fail power_mw: 222.26 (at most 218.5)
+    fail clock_power_mw: 11.598 (at most 9.86)
+    figures: ... cell_area_um2=12881 power_mw=222.26 setup_slack_ns=0.048405 hold_slack_ns=0.012166
+
+The base run read ``signoff/pending`` before its power row was written,
+and the clock power goal was added after it started, so its line names
+only ``power_mw``. With the row the verdict of both is SIGNOFF OPEN. The
+project's own scripts in the same ``make signoff`` passed 19 of 19. The
+SLVT share is 19.5% against 1.3% in release 1.2, taken by the repairs on
+the routes and the threshold evening, and the power was not traded back.
+``runs/signoff.csv`` holds the figures of runs 100 and 101, and the rows of
+the retired ECO configurations were taken out.
+
+5. Not done or not checked
+==========================
+
+- No configuration is at SIGNOFF PASS: the power goals are missed, and
+  the clock report misses four targets (mean insertion, levels, buffer
+  count, the lead at FF), all listed in ``signoff/pending``.
+- The release run of item 10 (``--release`` on both configurations) was
+  not made, and the hand-off packages were rebuilt and checked by
+  ``make views`` only, without new integration notes or model arcs.
+- ``make repeatability`` was not run on the final flow; the 6- and
+  8-thread builds of runs 099 and 102 stand in.
+- ``make clock-report-signoff``, the clock figures on sign-off's
+  parasitics, was written but not run on the final layouts.
 

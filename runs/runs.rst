@@ -24,10 +24,10 @@ stopped once their slew failures were known, and runs 067 and 068 that
 of the final ECO layouts, stopped without a verdict at a session's end
 (record 018). Of runs 069 to 076, the odd runs are of the base and the
 even runs of the reduced outline, and run 077 is of the reduced outline. Runs 073 and 074 judge release 1.1's
-layouts, and the others the ECO layouts of release 1.2 (record 019). Runs 078 to 091 are
-revision B's, all of the base but run 089, with the router's setup and hold figures after its
-last repair; those at 9389ab8 are trials of the working tree on top of that commit (record
-020). The RTL was frozen at commit c3a3be7 before run 013, and the base outline with it.
+layouts, and the others the ECO layouts of release 1.2 (record 019). Runs 078 to 102 are
+revision B's, all of the base but runs 089 and 101, with the router's setup and hold figures after its
+last repair. Runs 078 to 087, 090 and 094 to 096 are trials of a working tree on top of the
+commit named, and run 102 is the rehearsal of the continuous integration (record 020). The RTL was frozen at commit c3a3be7 before run 013, and the base outline with it.
 
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================
 Run  Commit  Stage        WNS      TNS      Hold     Overflow DRC   Area     Record
@@ -123,4 +123,15 @@ Run  Commit  Stage        WNS      TNS      Hold     Overflow DRC   Area     Rec
 089  d84e1bc Route        37.7     0        14.1     -        0     -        020-revision-b.rst
 090  9389ab8 Route        38.8     0        16.0     -        -     -        020-revision-b.rst
 091  d84e1bc Route        38.3     0        15.9     -        -     -        020-revision-b.rst
+092  c727347 Sign-off     -        -        -        -        -     -        020-revision-b.rst
+093  c727347 Sign-off     37.2     0        -9.8     -        0     -        020-revision-b.rst
+094  c727347 Route        38.7     0        16.0     -        -     -        020-revision-b.rst
+095  bcd3265 Route        45.0     0        16.0     -        -     -        020-revision-b.rst
+096  bcd3265 Route        45.0     0        16.0     -        -     -        020-revision-b.rst
+097  d277627 Route        41.4     0        16.0     -        0     -        020-revision-b.rst
+098  d277627 Sign-off     43.8     0        -2.1     -        0     -        020-revision-b.rst
+099  2449d2e Route        41.1     0        15.8     -        0     -        020-revision-b.rst
+100  2449d2e Sign-off     48.4     0        12.2     -        0     12881    020-revision-b.rst
+101  2449d2e Sign-off     48.4     0        12.2     -        0     12881    020-revision-b.rst
+102  88336f4 Route        41.1     0        15.8     -        0     -        020-revision-b.rst
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================

@@ -14,48 +14,18 @@ cob_slice,setup_slack_ns,0.048405
 cob_slice,synth_cells,71011
 cob_slice,timed_endpoints,64796
 cob_slice,wire_length_um,1.04749e+06
-cob_slice_eco,bench_cycles_per_order,1.998
-cob_slice_eco,bench_first_report_cycles,15
-cob_slice_eco,cell_area_um2,12589.6
-cob_slice_eco,core_area_um2,79950
-cob_slice_eco,die_area_um2,81201.5
-cob_slice_eco,excepted_endpoints,198
-cob_slice_eco,exceptions,12
-cob_slice_eco,hold_slack_ns,0.013608
-cob_slice_eco,max_delays_ns,0.851
-cob_slice_eco,period_ns,0.851
-cob_slice_eco,power_mw,219.435
-cob_slice_eco,setup_slack_ns,0.036818
-cob_slice_eco,synth_cells,71011
-cob_slice_eco,timed_endpoints,64613
-cob_slice_eco,wire_length_um,1.02192e+06
-cob_slice_reduced,bench_cycles_per_order,1.994
+cob_slice_reduced,bench_cycles_per_order,1.998
 cob_slice_reduced,bench_first_report_cycles,15
-cob_slice_reduced,cell_area_um2,12526.5
+cob_slice_reduced,cell_area_um2,12881.2
 cob_slice_reduced,core_area_um2,73496.4
 cob_slice_reduced,die_area_um2,74707.6
 cob_slice_reduced,excepted_endpoints,196
 cob_slice_reduced,exceptions,12
-cob_slice_reduced,hold_slack_ns,0.015212
+cob_slice_reduced,hold_slack_ns,0.012166
 cob_slice_reduced,max_delays_ns,0.851
 cob_slice_reduced,period_ns,0.851
-cob_slice_reduced,power_mw,218.966
-cob_slice_reduced,setup_slack_ns,0.041474
-cob_slice_reduced,synth_cells,72286
-cob_slice_reduced,timed_endpoints,64478
-cob_slice_reduced,wire_length_um,1.01357e+06
-cob_slice_reduced_eco,bench_cycles_per_order,1.998
-cob_slice_reduced_eco,bench_first_report_cycles,15
-cob_slice_reduced_eco,cell_area_um2,12556
-cob_slice_reduced_eco,core_area_um2,73496.4
-cob_slice_reduced_eco,die_area_um2,74707.6
-cob_slice_reduced_eco,excepted_endpoints,198
-cob_slice_reduced_eco,exceptions,12
-cob_slice_reduced_eco,hold_slack_ns,0.014395
-cob_slice_reduced_eco,max_delays_ns,0.851
-cob_slice_reduced_eco,period_ns,0.851
-cob_slice_reduced_eco,power_mw,218.537
-cob_slice_reduced_eco,setup_slack_ns,0.040646
-cob_slice_reduced_eco,synth_cells,71011
-cob_slice_reduced_eco,timed_endpoints,64613
-cob_slice_reduced_eco,wire_length_um,1.01804e+06
+cob_slice_reduced,power_mw,222.26
+cob_slice_reduced,setup_slack_ns,0.048405
+cob_slice_reduced,synth_cells,71011
+cob_slice_reduced,timed_endpoints,64796
+cob_slice_reduced,wire_length_um,1.04685e+06

@@ -23,25 +23,28 @@ subtrees below them (specification section 10.1), 46 islands of spare
 cells are placed for metal-only changes (section 9.5), the base keeps the
 east strip free of cells, and the reduced outline is the base's routed
 layout with the strip cut off (section 9.6). The table gives the targets of
-revision B against release 1.2, from `make test` of the head's flow (runs
-088 and 089), the 4-thread rebuild (run 091) and `make signoff` (runs 092
-and 093), as run record `runs/020-revision-b.rst` gives them. Revision B
-is not released yet.
+revision B against release 1.2. The flow's figures come from `make test`
+on a fresh clone of commit 88336f4 (run 102), whose layouts are identical
+to those that sign-off judged (runs 100 and 101, one configuration at a
+time), as run record `runs/020-revision-b.rst` gives them. Both
+configurations passed every check but their goals on power, so neither is
+at SIGNOFF PASS, and the misses stand in `signoff/pending`. Revision B is
+not released yet.
 
 | Target of revision B | Bound | Release 1.2, base / reduced | Revision B, base / reduced |
 |---|---|---|---|
 | Mean insertion at registers, SS | at most 340 ps, within 10 ps of the specification's figure | 407 / 382 ps | 347.1 / 347.1 ps (missed, pending) |
-| The two outlines' means | within 10 ps at SS and FF | 25 ps apart | 0.0 ps at SS, 0.1 ps at FF |
+| The two outlines' means | within 10 ps at SS and FF | 25 ps apart | 0.0 ps at SS and FF |
 | Skew over registers, SS | at most 30 ps | 30.4 / 40.2 ps | 11.1 / 11.1 ps |
 | Levels from root to register | the same, give or take one | 10 to 15 / 8 to 11 | 8 to 11, 886 registers two off (missed, pending) |
 | Buffers of `clk` | at most 1,000 | 1,298 / 1,010 | 1,115 (missed, pending) |
 | Memories ahead of their capture registers | 30 to 90 ps at SS, at least 30 ps at FF | 38 to 74 / 36 to 76 ps at SS | 55.7 to 74.3 ps at SS, 25.7 ps least at FF (missed, pending) |
-| Repeatability | structure and figures at 4 and 8 threads | moves | routed layout identical at 4 and 8 threads for run 088's flow (run 091); not yet repeated for the final flow |
-| Setup slack at SS, sign-off | at least +36.8 / +40.6 ps | +36.8 / +40.6 ps | +48.4 ps / (run 101 not finished) |
-| Hold slack at FF, sign-off | at least 0 | +13.6 / +14.4 ps | +12.2 ps / (run 101 not finished) |
+| Repeatability | structure and figures at 4 and 8 threads | moves | routed layout identical at 6 and 8 threads (runs 099 and 102), and at 4 and 8 for an earlier flow (run 091) |
+| Setup slack at SS, sign-off | at least +36.8 / +40.6 ps | +36.8 / +40.6 ps | +48.4 / +48.4 ps |
+| Hold slack at FF, sign-off | at least 0 | +13.6 / +14.4 ps | +12.2 / +12.2 ps |
 | Hold cells | at most 4,677, reduced at most 10% over the base | 4,677 / 5,268 | 4,359 / 4,359 |
-| Clock power, sign-off | at most 10.85 / 9.86 mW | 10.85 / 9.86 mW | 11.60 mW / (run 101 not finished) (missed, pending) |
-| Power over the workload, sign-off | at most 219.4 / 218.5 mW | 219.4 / 218.5 mW | 222.3 mW / (run 101 not finished) (missed, pending) |
+| Clock power, sign-off | at most 10.85 / 9.86 mW | 10.85 / 9.86 mW | 11.60 / 11.60 mW (missed, pending) |
+| Power over the workload, sign-off | at most 219.4 / 218.5 mW | 219.4 / 218.5 mW | 222.3 / 222.3 mW (missed, pending) |
 | Utilization of the reduced outline | 58% | 57.1% | 57.6% |
 | Spare cells | about 40 islands on a 35 um grid | none | 46 islands, 828 cells, checked on both layouts |
 
