@@ -49,12 +49,6 @@ set_keep_registers
 
 read_sdc -read_dir /opt/signoff constraints/cob_slice.func.sdc
 
-# The netlist was frozen with the memories' setup and hold checks at their
-# library values. Their 10% derate is a layout and sign-off margin, so
-# synthesis takes it off again and keeps the frozen netlist.
-set_timing_derate -early 1.0 -cell_check [get_lib_cells */fakeram*]
-set_timing_derate -late  1.0 -cell_check [get_lib_cells */fakeram*]
-
 # ============================================================================
 #  Build
 # ============================================================================
