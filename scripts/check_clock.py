@@ -44,43 +44,72 @@ def main():
             sys.exit(f"FAIL {key}: missing from {args.figures}")
         return figures[key]
 
-    # Target, measured value and whether it is met
+    # Targets by key
     targets = [
-        ("mean insertion at registers, SS, at most 340 ps",
+        ("mean_insertion_ss", "mean insertion at registers, SS, at most 340 ps",
          figure("slow.register_insertion_mean"), figure("slow.register_insertion_mean") <= 340.0),
-        (f"mean insertion at registers, SS, within 10 ps of the derived {args.derived_ss:.1f} ps",
+        ("mean_insertion_derived_ss",
+         f"mean insertion at registers, SS, within 10 ps of the derived {args.derived_ss:.1f} ps",
          figure("slow.register_insertion_mean"), abs(figure("slow.register_insertion_mean") - args.derived_ss) <= 10.0),
-        ("skew over registers, SS, at most 30 ps",
+        ("skew_ss", "skew over registers, SS, at most 30 ps",
          figure("slow.skew_registers"), figure("slow.skew_registers") <= 30.0),
-        (f"registers more than one level off the usual {figure('tree.clk_level_usual'):.0f}, none",
+        ("registers_off_level",
+         f"registers more than one level off the usual {figure('tree.clk_level_usual'):.0f}, none",
          figure("tree.clk_registers_off_level"), figure("tree.clk_registers_off_level") == 0),
-        ("buffers and inverters of clk, gate copies apart, at most 1,000",
+        ("clock_buffers", "buffers and inverters of clk, gate copies apart, at most 1,000",
          figure("tree.clk_buffers") + figure("tree.clk_inverters"),
          figure("tree.clk_buffers") + figure("tree.clk_inverters") <= 1000),
-        ("least memory lead over its capture registers, SS, at least 30 ps",
+        ("memory_lead_min_ss", "least memory lead over its capture registers, SS, at least 30 ps",
          figure("slow.memory_lead_min"), figure("slow.memory_lead_min") >= 30.0),
-        ("greatest memory lead over its capture registers, SS, at most 90 ps",
+        ("memory_lead_max_ss", "greatest memory lead over its capture registers, SS, at most 90 ps",
          figure("slow.memory_lead_max"), figure("slow.memory_lead_max") <= 90.0),
-        (f"least memory lead over its capture registers, FF, at least {args.lead_ff:.1f} ps",
+        ("memory_lead_min_ff",
+         f"least memory lead over its capture registers, FF, at least {args.lead_ff:.1f} ps",
          figure("fast.memory_lead_min"), figure("fast.memory_lead_min") >= args.lead_ff),
     ]
     if "slow.outline_mean_difference" in figures:
         for corner, label in (("slow", "SS"), ("fast", "FF")):
             value = figure(f"{corner}.outline_mean_difference")
-            targets.append((f"mean insertion against the other outline, {label}, within 10 ps",
+            targets.append((f"outline_mean_{label.lower()}",
+                            f"mean insertion against the other outline, {label}, within 10 ps",
                             value, abs(value) <= 10.0))
 
+    return judge(targets, args.key, pending, args.pending, ".1f")
+
+
+def judge(targets, check, pending, pending_path, style):
+    """A missed target passes only while its own key is listed."""
+    keys = [f"{check}.{name}" for name, _, _, _ in targets]
+    width = max(len(key) for key in keys)
+    for key, (_, text, value, met) in zip(keys, targets):
+        print(f"{'PASS' if met else 'MISS'} {key:<{width}}  {text}: {value:{style}}")
+
     missed = 0
-    for text, value, met in targets:
-        print(f"{'PASS' if met else 'MISS'} {text}: {value:.1f}")
-        missed += not met
+    unlisted = 0
+    for key, (_, _, value, met) in zip(keys, targets):
+        if met:
+            if key in pending:
+                print(f"NOTE {key}: met, but still listed in {pending_path}")
+            continue
+        missed += 1
+        if key in pending:
+            print(f"OPEN {key}: {value:{style}} (listed: {pending[key]})")
+        else:
+            print(f"FAIL {key}: {value:{style}}, not listed in {pending_path}")
+            unlisted += 1
+
+    # Rows of this check that name no target waive nothing
+    for row in pending:
+        if (row == check or row.startswith(check + ".")) and row not in keys:
+            print(f"NOTE {row}: listed in {pending_path}, but names no target of this check")
+
     if not missed:
-        print(f"{args.key}: {len(targets)} targets met")
+        print(f"{check}: {len(targets)} targets met")
         return 0
-    if args.key in pending:
-        print(f"OPEN {args.key}: {missed} of {len(targets)} targets missed (listed: {pending[args.key]})")
+    if not unlisted:
+        print(f"OPEN {check}: {missed} of {len(targets)} targets missed, each listed")
         return 0
-    print(f"FAIL {args.key}: {missed} of {len(targets)} targets missed, not listed in {args.pending}")
+    print(f"FAIL {check}: {missed} of {len(targets)} targets missed, {unlisted} not listed in {pending_path}")
     return 1
 
 

@@ -12,6 +12,7 @@ import re
 import sys
 from pathlib import Path
 
+from check_clock import judge
 from check_route import read_pending
 
 TOTAL = re.compile(r"^Total\s+(\d+)\s+(\d+)\s+([0-9.]+)\s*$")
@@ -40,25 +41,15 @@ def main():
 
     cells = hold_cells(Path(args.report))
     pending = read_pending(Path(args.pending))
-    targets = [(f"hold cells, at most {args.max_cells:,}", cells, cells <= args.max_cells)]
+    targets = [("cells", f"hold cells, at most {args.max_cells:,}", cells, cells <= args.max_cells)]
     if args.base:
         base = hold_cells(Path(args.base))
         bound = base * (1 + args.max_over_base)
-        targets.append((f"hold cells, at most {args.max_over_base:.0%} over the base's {base:,} ({bound:,.0f})",
+        targets.append(("over_base",
+                        f"hold cells, at most {args.max_over_base:.0%} over the base's {base:,} ({bound:,.0f})",
                         cells, cells <= bound))
 
-    missed = 0
-    for text, value, met in targets:
-        print(f"{'PASS' if met else 'MISS'} {text}: {value:,}")
-        missed += not met
-    if not missed:
-        print(f"{args.key}: {len(targets)} targets met")
-        return 0
-    if args.key in pending:
-        print(f"OPEN {args.key}: {missed} of {len(targets)} targets missed (listed: {pending[args.key]})")
-        return 0
-    print(f"FAIL {args.key}: {missed} of {len(targets)} targets missed, not listed in {args.pending}")
-    return 1
+    return judge(targets, args.key, pending, args.pending, ",")
 
 
 if __name__ == "__main__":
