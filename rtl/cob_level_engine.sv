@@ -826,8 +826,17 @@ module cob_level_engine
     end
 
     // Cancel
+    // A pool entry holds its client tag mixed with the key of its level, so
+    // that a cancel whose handle now rests in another level fails the tag
+    // compare, also when the new order carries the same tag.
+    logic [23:0] order_key;
+    logic [23:0] order_stored_tag;
+
+    assign order_key        = lu_order.price ^ {lu_order.sig, 16'h0000};
+    assign order_stored_tag = lu_order.tag ^ order_key;
+
     assign found       = exists && live;
-    assign tag_match   = resting.tag == lu_order.tag;
+    assign tag_match   = resting.tag == order_stored_tag;
     assign cancel_ok   = step && order_cancel && found && tag_match;
     assign cancel_head = lu_order.handle == level_at_price.head;
     assign cancel_tail = lu_order.handle == level_at_price.tail;
@@ -1078,7 +1087,7 @@ module cob_level_engine
         if (pool_write_rest) begin
             pool_write_entry.next     = '0;
             pool_write_entry.previous = exists ? level_at_price.tail : '0;
-            pool_write_entry.tag      = lu_order.tag;
+            pool_write_entry.tag      = order_stored_tag;
             pool_write_entry.quantity = leftover;
         end else begin
             pool_write_entry          = resting;
@@ -1273,7 +1282,7 @@ module cob_level_engine
         fill.quantity    = fill_quantity;
         fill.handle      = read_handle;
         fill.tag         = lu_order.tag;
-        fill.resting_tag = resting.tag;
+        fill.resting_tag = resting.tag ^ opposite_first.price ^ {lu_order.sig, 16'h0000};
     end
 
     // Live signatures

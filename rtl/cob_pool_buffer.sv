@@ -28,6 +28,7 @@ module cob_pool_buffer #(
     output logic                   drain_valid,
     output logic [7:0]             drain_address,
     output logic [63:0]            drain_data,
+    output logic                   drain_ordered,
     output logic [2:0]             count
 );
 
@@ -40,6 +41,7 @@ module cob_pool_buffer #(
     logic [DEPTH-1:0] first_vacant;
     logic [DEPTH-1:0] second_vacant;
     logic [DEPTH-1:0] first_valid;
+    logic [DEPTH-1:0] ordered;
     logic             write_allocates;
     logic             refill_allocates;
     logic             refill_accepted;
@@ -85,10 +87,12 @@ module cob_pool_buffer #(
         drain_valid   = |(first_valid & ~patch_pending);
         drain_address = '0;
         drain_data    = '0;
+        drain_ordered = 1'b0;
         for (int entry = 0; entry < DEPTH; entry++) begin
             if (first_valid[entry]) begin
                 drain_address = address[entry];
                 drain_data    = data[entry];
+                drain_ordered = ordered[entry];
             end
         end
     end
@@ -122,6 +126,11 @@ module cob_pool_buffer #(
                 address[entry] <= write_address;
             end else if (refill_new[entry]) begin
                 address[entry] <= refill_address;
+            end
+            if (write_hit[entry] || write_new[entry]) begin
+                ordered[entry] <= 1'b1;
+            end else if (refill_hit[entry] || refill_new[entry]) begin
+                ordered[entry] <= 1'b0;
             end
         end
     end

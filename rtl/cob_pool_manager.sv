@@ -30,7 +30,7 @@ module cob_pool_manager (
     output logic            ready
 );
 
-    localparam int BUFFER_DEPTH = 4;
+    localparam int BUFFER_DEPTH = 5;
     localparam int PATCH_DEPTH  = 8;
     localparam int SLOTS        = 4 * BUFFER_DEPTH;
 
@@ -169,6 +169,7 @@ module cob_pool_manager (
     logic [3:0]             drain_valid;
     logic [3:0][7:0]        drain_address;
     logic [3:0][63:0]       drain_data;
+    logic [3:0]             drain_ordered;
     logic [3:0]             drain_grant;
     logic [3:0][2:0]        buffer_count;
     logic [3:0]             refill_valid;
@@ -236,6 +237,7 @@ module cob_pool_manager (
             .drain_valid         (drain_valid[macro]),
             .drain_address       (drain_address[macro]),
             .drain_data          (drain_data[macro]),
+            .drain_ordered       (drain_ordered[macro]),
             .count               (buffer_count[macro])
         );
 
@@ -252,7 +254,8 @@ module cob_pool_manager (
 
     // An order read takes its macro in any cycle. A patch read, which
     // refreshes one entry with its pending links, comes next, and a buffer
-    // drain takes a macro that neither uses.
+    // drain takes a macro that neither uses. A patch read of an entry with a
+    // row copy takes no macro at all.
     logic [3:0]             order_read;
     logic [PATCH_DEPTH-1:0] refill_eligible;
     logic                   refill_candidate;
@@ -268,6 +271,10 @@ module cob_pool_manager (
     logic [3:0]             buffer_space;
     logic [3:0]             buffer_reserve;
     logic [3:0][63:0]       ram_rdata;
+    logic                   refill_copy_hit;
+    logic [63:0]            refill_copy_data;
+    logic                   refill_from_copy;
+    logic [63:0]            refill_copy_row;
 
     for (genvar macro = 0; macro < 4; macro++) begin : g_space
         logic [2:0] claimed;
@@ -301,7 +308,7 @@ module cob_pool_manager (
     end
 
     assign refill_next_alive = refill_next_valid && (|(refill_next_entry & patch_valid)) && !(write_pending && (write_pending_handle == refill_next_handle)) && !(refill_pending && (refill_handle == refill_next_handle));
-    assign refill_issue      = refill_next_alive && buffer_space[refill_next_handle[9:8]] && !order_read[refill_next_handle[9:8]];
+    assign refill_issue      = refill_next_alive && buffer_space[refill_next_handle[9:8]] && (refill_copy_hit || !order_read[refill_next_handle[9:8]]);
     assign refill_next_keep  = refill_next_alive && !refill_issue;
 
     always_ff @(posedge clk) begin
@@ -324,7 +331,7 @@ module cob_pool_manager (
         logic        write;
         logic [7:0]  ram_address;
 
-        assign refill_read[macro] = refill_issue && (refill_next_handle[9:8] == 2'(macro));
+        assign refill_read[macro] = refill_issue && !refill_copy_hit && (refill_next_handle[9:8] == 2'(macro));
         assign drain_grant[macro] = drain_valid[macro] && !order_read[macro] && !refill_read[macro];
         assign enable             = order_read[macro] || refill_read[macro] || drain_grant[macro];
         assign write              = drain_grant[macro];
@@ -347,6 +354,109 @@ module cob_pool_manager (
             .wdata (drain_data[macro]),
             .rdata (ram_rdata[macro])
         );
+    end
+
+    // ========================================================================
+    //  Row copies
+    // ========================================================================
+
+    // The rows that orders last wrote to the macros are kept, so that a link
+    // patch of one of them, such as the next link of a level's last entry,
+    // needs no read of its macro. A copy is dropped once its entry enters a
+    // write buffer again, so it always equals the row in the macro.
+    localparam int COPIES = 8;
+
+    logic [COPIES-1:0]       copy_valid;
+    logic [COPIES-1:0][9:0]  copy_handle;
+    logic [COPIES-1:0][63:0] copy_data;
+    logic [COPIES-1:0]       copy_drop;
+    logic [COPIES-1:0]       copy_take;
+    logic [COPIES-1:0]       copy_free;
+    logic [COPIES-1:0]       refill_copy_match;
+    logic [2:0]              copy_victim;
+    logic                    capture_valid;
+    logic [9:0]              capture_handle;
+    logic [63:0]             capture_data;
+    logic                    capture_blocked;
+
+    // One drain of an order's row a cycle, the lowest macro first
+    always_comb begin
+        capture_valid  = 1'b0;
+        capture_handle = '0;
+        capture_data   = '0;
+        for (int macro = 3; macro >= 0; macro--) begin
+            if (drain_grant[macro] && drain_ordered[macro]) begin
+                capture_valid  = 1'b1;
+                capture_handle = {2'(macro), drain_address[macro]};
+                capture_data   = drain_data[macro];
+            end
+        end
+    end
+
+    assign capture_blocked = (write_pending && (write_pending_handle == capture_handle)) ||
+                             (refill_pending && (refill_handle == capture_handle));
+
+    for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy_drop
+        assign copy_drop[copy] = copy_valid[copy] &&
+                                 ((write_pending && (write_pending_handle == copy_handle[copy])) ||
+                                  (refill_pending && (refill_handle == copy_handle[copy])) ||
+                                  (free_valid && (free_handle == copy_handle[copy])));
+        assign refill_copy_match[copy] = copy_valid[copy] && (copy_handle[copy] == refill_next_handle);
+    end
+
+    // Vacant copy, else the victim in turn
+    always_comb begin
+        copy_free = '0;
+        for (int copy = COPIES - 1; copy >= 0; copy--) begin
+            if (!copy_valid[copy]) begin
+                copy_free       = '0;
+                copy_free[copy] = 1'b1;
+            end
+        end
+        copy_take = '0;
+        if (capture_valid && !capture_blocked) begin
+            copy_take = (|copy_free) ? copy_free : COPIES'(1) << copy_victim;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || init_active) begin
+            copy_valid  <= '0;
+            copy_victim <= '0;
+        end else begin
+            for (int copy = 0; copy < COPIES; copy++) begin
+                copy_valid[copy] <= copy_take[copy] || (copy_valid[copy] && !copy_drop[copy]);
+            end
+            if (capture_valid && !capture_blocked && !(|copy_free)) begin
+                copy_victim <= copy_victim + 3'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int copy = 0; copy < COPIES; copy++) begin
+            if (copy_take[copy]) begin
+                copy_handle[copy] <= capture_handle;
+                copy_data[copy]   <= capture_data;
+            end
+        end
+    end
+
+    always_comb begin
+        refill_copy_hit  = |refill_copy_match;
+        refill_copy_data = '0;
+        for (int copy = 0; copy < COPIES; copy++) begin
+            if (refill_copy_match[copy]) begin
+                refill_copy_data = refill_copy_data | copy_data[copy];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (refill_issue) begin
+            refill_from_copy <= refill_copy_hit;
+            refill_copy_row  <= refill_copy_data;
+        end
     end
 
     // ========================================================================
@@ -416,7 +526,7 @@ module cob_pool_manager (
         end
     end
 
-    assign refill_raw = ram_rdata[refill_handle[9:8]];
+    assign refill_raw = refill_from_copy ? refill_copy_row : ram_rdata[refill_handle[9:8]];
 
     always_comb begin
         for (int quarter = 0; quarter < 4; quarter++) begin
