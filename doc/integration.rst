@@ -184,8 +184,11 @@ Signal                           From             To               Crossing
 ================================ ================ ================ ==================================
 Request                          ``ctl_clk`` flop ``clk``          Two-stage synchronizer
 Acknowledge                      ``clk`` flop     ``ctl_clk``      Two-stage synchronizer
-``ctl_we``, ``ctl_addr``,        Ports            ``clk`` flops    Taken once the synchronized
-``ctl_wdata``                                                      request is high, no synchronizer
+Copies of ``ctl_we``,            ``ctl_clk``      ``clk`` flops    Registered on ``ctl_clk`` in every
+``ctl_addr`` bits 11:2 and       flops                             cycle without a request and frozen
+``ctl_wdata`` bits 2 and 0                                         while it stands. Taken once the
+                                                                   synchronized request is high, no
+                                                                   synchronizer
 Read data                        ``clk`` flops    ``ctl_rdata``    Taken once the synchronized
                                                                    acknowledge is high, no
                                                                    synchronizer

@@ -34,16 +34,23 @@ book after the order word that caused it and after every earlier one.
 2.2 Rates and latency
 ---------------------
 
-The figures below hold with ``rpt_ready`` high, credits returned at once
-and intake enabled, whether ``MODE.CANCEL_ONLY`` is 0 or 1.
+The figures below hold with ``rpt_ready`` high, each credit returned in
+the cycle after its word and intake enabled, whether ``MODE.CANCEL_ONLY`` is
+0 or 1.
 
 ================================= ===========================================
 Quantity                          Value
 ================================= ===========================================
-Order words accepted              One every two cycles, on any signature mix
+Order words accepted              One every two cycles, on any signature mix,
+                                  but for the two cases of specification
+                                  section 7.3 in which the free pool entries
+                                  lie in one macro
 Cycles added by fills             One for each fill beyond the first
 Report words transferred          One on every edge while words wait
-First report after acceptance     At most 15 cycles on an idle slice
+First report after acceptance     At most 15 cycles on an idle slice (every
+                                  report and top-of-book word of earlier
+                                  order words sent, and ``rpt_ready`` high
+                                  until the first report)
 ``ord_ready`` after a core reset  Low for the reset and the 256-cycle sweep
 ``ctl_ack`` after ``ctl_req``     At most 12 ``ctl_clk`` cycles
 ================================= ===========================================
@@ -104,14 +111,19 @@ Requests that meet                          Outcome
                                             next update's words the engine stalls, and
                                             ``ord_ready`` falls once the pipeline and the input
                                             buffer are full. No word is lost or reordered
-No top-of-book credit while words wait      Words wait in their queue, and the engine stalls when it
-                                            is full, which also stops reports. Sending resumes one
-                                            word a cycle as credits return
+No top-of-book credit while words wait      Words wait in their queue. No order starts while the
+                                            queue has room for fewer than two more words, so the
+                                            reports of later order words stop too. Sending resumes
+                                            one word a cycle as credits return
 A credit returned in a cycle in which a     The count is unchanged
 word is sent
 A credit that would take the count past 8   Ignored, and ``STATUS.credit_error`` is set until
                                             written with 1
-Credits during a core reset or the sweep    Ignored. The count is 8 when the sweep ends
+A credit past 8 and a write of 1 to         The later one decides, and in the same cycle the bit
+``STATUS`` bit 2 close together             stays set. The credit sets the bit at the second
+                                            ``clk`` edge after the one that samples it
+Credits during a core reset or the sweep    Ignored, and ``STATUS.credit_error`` is not set. The
+                                            count is 8 when the sweep ends
 ``ord_valid`` high through a core reset     Not accepted while the synchronized reset is asserted
                                             or the sweep runs. Accepted in the first cycle in which
                                             ``ord_ready`` is high again
@@ -128,14 +140,22 @@ Requests that meet                          Outcome
 A counter read while its count changes      The value is the count at the core cycle in which the
                                             access is performed. Counters of words transferred match
                                             the words seen on the link once it is idle
-``ENABLE`` cleared during traffic           ``ord_ready`` falls within three cycles of the access.
-                                            Words already accepted complete and report normally
+``ENABLE`` cleared during traffic           ``ord_ready`` falls within three cycles of the access,
+                                            and is low at every ``clk`` edge after ``ctl_ack``
+                                            rises for the write. Words already accepted complete
+                                            and report normally
 Directory clear during traffic              Intake stops, every accepted word completes, the ways of
                                             empty books are freed, and intake resumes.
-                                            ``STATUS.clear`` is high meanwhile
+                                            ``STATUS.clear`` is high meanwhile. ``ord_ready``
+                                            falls within three cycles of the access, as for
+                                            ``ENABLE``, so the clear follows every order word
+                                            accepted before then and precedes every word accepted
+                                            after ``ord_ready`` rises again
 Directory clear during the sweep            It starts once the sweep has ended
-A control request across a core reset       Performed once the core reset and its synchronizer have
-                                            released. A write lands in the reset registers
+A control request across a core reset       A write whose ``ctl_ack`` rises before ``rst_n`` falls
+                                            is lost in the reset. One requested after the reset is
+                                            asserted inside the slice lands in the reset registers.
+                                            Between these it may do either
 A control reset during a request            The request may or may not have been performed, never
                                             twice, and its acknowledge is not delivered. The host
                                             repeats it after the reset
@@ -190,9 +210,12 @@ Reset         Seen at the ports
 ============= ===================================================================
 ``rst_n``     ``ord_ready``, ``rpt_valid`` and ``tob_valid`` low from the second
               ``clk`` edge of the reset. Words in flight are dropped without
-              reports. After release, the sweep takes 256 cycles, then
-              ``ord_ready`` rises. Registers read their reset values, and the
-              order sequence number restarts at zero. ``MODE`` reads 0
+              reports. The sweep ends at the 256th ``clk`` edge after the
+              synchronized release. Credits sampled after it are counted, and
+              ``ord_ready`` is first high at the 258th edge when ``ENABLE``
+              is 1 and no clear is pending. Registers read their reset
+              values, and the order sequence number restarts at zero.
+              ``MODE`` reads 0
 ``ctl_rst_n`` ``ctl_ack`` low from the second ``ctl_clk`` edge of the reset. The
               order, report and top-of-book links are unaffected, and
               ``MODE`` keeps its value

@@ -358,11 +358,13 @@ quantity.
 --------------------------
 
 The pool holds 1,024 entries in four macros of 256. A handle is
-``{macro[1:0], address[7:0]}``. An entry holds quantity (20 bits), client
-tag (24), previous handle (10) and next handle (10). The level's first and
-last handles are authoritative, so the first entry's previous link and the
-last entry's next link are never used. Free entries are kept in a
-1,024-bit register, one bit an entry.
+``{macro[1:0], address[7:0]}``. An entry holds quantity (20 bits), stored
+tag (24), previous handle (10) and next handle (10). The stored tag is the
+client tag XOR the key of the entry's level, where the key is the level's
+canonical price XOR ``{signature, 16'h0000}``. Reports give the client tag
+again. The level's first and last handles are authoritative, so the first
+entry's previous link and the last entry's next link are never used. Free
+entries are kept in a 1,024-bit register, one bit an entry.
 
 The handle of a resting remainder is chosen as follows, from the pool as
 it stood before the order's own fills.
@@ -377,9 +379,20 @@ Reason 8 rejects only when no macro has a free entry.
 
 The client tag must be unique among the live orders of the slice, and a
 cancel must repeat its order's legs and price. The sequencer guarantees
-both. A cancel of a filled order whose handle has been reused by another
-order then fails the tag check and is rejected with reason 10, and a cancel
-of a free handle is rejected with reason 9.
+both. A tag may be given again once its order is no longer live.
+
+A cancel removes its order only when the level at its signature, side and
+price exists, its handle is live, and the entry's stored tag equals the
+cancel's client tag XOR the key of that level. Otherwise a live handle is
+rejected with reason 10, and a missing level or a free handle with
+reason 9. A cancel of a filled order whose handle has been taken by
+another order is therefore rejected with reason 10, also when the new order
+carries the same tag. Within one signature the key tells every level
+apart, because a bid and an ask level never share a price. Across
+signatures two levels share a key only when their prices agree in bits
+15:0 and differ in bits 23:16 by the XOR of the two signatures. A late
+cancel whose handle has been taken by an order of the same tag at such a
+level is outside the contract, and the sequencer must not send it.
 
 4.4 Details
 -----------
@@ -469,7 +482,7 @@ Address   Name           Access Reset    Function
                                          434F4201
 0x004     ENABLE         RW     1        Bit 0: order intake enabled
 0x008     CONTROL        WO     0        Bit 0: write 1 to clear the
-                                         directory (section 4.1)
+                                         directory (section 4.1). Reads 0
 0x00C     STATUS         RO/W1C 1        Bit 0 initializing (RO), bit 1
                                          directory clear in progress (RO),
                                          bit 2 credit error (W1C)
@@ -498,15 +511,17 @@ The two clocks are asynchronous to each other.
 Clock       Period     Registers
 =========== ========== ====================================================
 ``clk``     0.851 ns   All of the slice but the control handshake
-``ctl_clk`` 10 ns      Control handshake and its read data register
+``ctl_clk`` 10 ns      Control handshake, held access fields and read data
 =========== ========== ====================================================
 
 Only the control port crosses between them. ``ctl_req`` crosses into the
 core domain through a two-stage synchronizer, and the core's acknowledge
 crosses back through another. ``ctl_we``, ``ctl_addr`` and ``ctl_wdata``
-are held by the host and are read by the core only once the synchronized
-request is high. The read data is held by the core and is captured in the
-control domain only once the synchronized acknowledge is high.
+are registered on ``ctl_clk`` in every cycle without a request and frozen
+while a request stands. The core reads these registers, not the ports,
+and only once the synchronized request is high. The read data is held by
+the core and is captured in the control domain only once the synchronized
+acknowledge is high.
 
 6.2 Resets
 ----------
@@ -624,7 +639,8 @@ Level rows     LR               Two or three cycles   New rows to the next ST
 Signature      LR               With the rows         New word to the next ST
 Pool           ST, and each LU  Drained from the      Write buffer and pending
                cycle of a fill  write buffer in       link patches to every read
-               chain            cycles with no read
+               chain, and patch cycles with no read
+               reads
 ============== ================ ===================== ==========================
 
 7.3 Forwarding and hazards
@@ -640,20 +656,49 @@ Each path below makes a later order see every earlier one, with no stall.
   LU are registered and forwarded to the next order of the same signature
   in its ST cycle, ahead of the update logic. The update itself takes one
   cycle, so an order of the same signature can follow two cycles later.
-- Pool write buffer. A pool write waits in a buffer of its macro, which is
-  forwarded to every read of the same entry and drained in cycles with no
-  read of that macro.
+- Pool write buffer. A pool write waits in a buffer of five entries of its
+  macro, which is forwarded to every read of the same entry and drained in
+  cycles with no read of that macro.
 - Link patches. An append changes the next link of the old last entry, and
   a middle cancel the links of both neighbours. Each change is held as a
   patch (entry, field, handle) from the row update on, applied to every
   read of that entry, and retired once the entry has been read and its
   rewritten row has entered the write buffer. A patch of an entry that is
   freed first is dropped.
+- Row copies. The pool keeps copies of the last eight rows that order
+  words wrote to the macros, and drops a copy when its entry enters a
+  write buffer again, so each copy equals its macro row. A patch of an
+  entry with a copy reads the copy and takes no macro cycle. A level's
+  last entry is such a row, so an append costs its macro two writes and
+  no read.
 - Free register. A complete fill frees its entry in the free register and
   writes no pool row.
 
-The engine stalls only when the report or top-of-book queue cannot take
-the words of the next update, or a write buffer or the patch queue is full.
+The engine stalls only when the report queue cannot take the words of the
+next update, the top-of-book queue has room for fewer than two more words,
+or a write buffer or the patch queue is full. An order starts only while
+every write buffer has room for one more row beyond the rows already on
+their way to it.
+
+A pool macro has one access a cycle, two in the time of one order. The
+buffers hold the engine at one order every two cycles as long as the
+orders ask no macro for more than that on average. The allocation of
+section 4.3 puts consecutive entries of a level in different macros, so an
+order's accesses spread over the macros. When the free entries lie in one
+macro, the rows that orders write there meet in it, and the write buffer
+of that macro is full in the following cases.
+
+- Appends to more levels than the copies hold, whose last entries all lie
+  in that macro. Each append then reads its old last entry as well, three
+  accesses of one macro.
+- Cancels of middle orders whose entry and both neighbours lie in that
+  macro. Each needs a read of the entry and a read and a write of each
+  neighbour.
+
+An order starts only while the top-of-book queue has room for two words
+beyond those already on their way to it, whatever the order itself sends.
+Withheld credits therefore stop the reports of every later order word,
+cancels and rejects included.
 
 7.4 Memories
 ------------
@@ -687,12 +732,15 @@ For IR analysis each 256x128 macro draws 5 mW and every other macro 3 mW.
 8. Throughput and latency
 =========================
 
-With ``rpt_ready`` high, credits returned at once and ``ENABLE`` set, the
-slice accepts one order word every two cycles, also when every order goes
-to one signature. Each fill beyond the first of an order adds one cycle.
-On an idle slice the first report of an order is transferred at most 15
-cycles after the order word. Both figures also hold with ``CANCEL_ONLY``
-set, because a reason-11 reject takes the slot of a reason 1 to 4 reject.
+With ``rpt_ready`` high, each credit returned in the cycle after its word
+and ``ENABLE`` set, the slice accepts one order word every two cycles, also
+when every order goes to one signature. Each fill beyond the first of an
+order adds one cycle. The pool can hold the rate lower only in the two
+cases of section 7.3, when the free entries lie in one macro. On an idle slice (every report and top-of-book word of
+earlier order words sent, and ``rpt_ready`` high until the first report) the
+first report of an order is transferred at most 15 cycles after the order
+word. Both figures also hold with ``CANCEL_ONLY`` set, because a reason-11
+reject takes the slot of a reason 1 to 4 reject.
 
 The testbench measures both. ``FIGURE cycles_per_order`` is the number of
 core cycles between the first and the last accepted order word, less one

@@ -170,12 +170,11 @@ pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make clock-picture` | A picture of the clock structure and spare islands of the routed layout |
 
 Each earlier release rebuilds from its own commit, with its own RTL,
-testbench and flow. The locked copies of `rtl/` and `tb/` are now revision
-B's, so at the commits of releases 1.2, 1.1 and 1.0 the sign-off check
-`lock` compares their files with the present locked copies and fails on the
-five files that revision B changed (`rtl/cob_canonicalizer.sv`,
-`rtl/cob_control.sv`, `rtl/cob_pkg.sv`, `rtl/cob_slice.sv` and
-`tb/cob_slice_tb.sv`); every other check runs as it did at the release.
+testbench and flow. The locked copies hold the limits and the scan shift
+testbench with its cell models, which no release changed, and no longer
+`rtl/` or the main testbench, so at the commits of releases 1.2, 1.1 and
+1.0 the sign-off check `lock` passes (`signoff run signoff/cob_slice.toml
+--only lock` at 0000116, 0bf4cf3 and 1907272: 3 of 3 items each).
 
 To rebuild release 1.2 from nothing, clone the repository, check out
 commit 0000116,
