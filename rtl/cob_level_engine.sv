@@ -1282,7 +1282,7 @@ module cob_level_engine
         fill.quantity    = fill_quantity;
         fill.handle      = read_handle;
         fill.tag         = lu_order.tag;
-        fill.resting_tag = resting.tag ^ opposite_first.price ^ {lu_order.sig, 16'h0000};
+        fill.resting_tag = resting.tag;
     end
 
     // Live signatures

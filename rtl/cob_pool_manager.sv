@@ -379,28 +379,61 @@ module cob_pool_manager (
     logic [63:0]             capture_data;
     logic                    capture_blocked;
 
-    // One drain of an order's row a cycle, the lowest macro first
+    // The order's row of the lowest macro that drains is taken into a copy a
+    // cycle after its drain, which keeps the late drain grant to one flop.
+    // An entry that enters a buffer in either cycle is not taken.
+    logic       capture_macro_valid;
+    logic [1:0] capture_macro;
+    logic       capture_held;
+    logic [9:0] capture_held_handle;
+    logic [63:0] capture_held_data;
+    logic       capture_held_blocked;
+    logic       free_held;
+    logic [9:0] free_held_handle;
+
     always_comb begin
-        capture_valid  = 1'b0;
-        capture_handle = '0;
-        capture_data   = '0;
+        capture_macro_valid = 1'b0;
+        capture_macro       = '0;
         for (int macro = 3; macro >= 0; macro--) begin
-            if (drain_grant[macro] && drain_ordered[macro]) begin
-                capture_valid  = 1'b1;
-                capture_handle = {2'(macro), drain_address[macro]};
-                capture_data   = drain_data[macro];
+            if (drain_valid[macro] && drain_ordered[macro]) begin
+                capture_macro_valid = 1'b1;
+                capture_macro       = 2'(macro);
             end
         end
     end
 
+    assign capture_valid   = capture_macro_valid && drain_grant[capture_macro];
+    assign capture_handle  = {capture_macro, drain_address[capture_macro]};
+    assign capture_data    = drain_data[capture_macro];
     assign capture_blocked = (write_pending && (write_pending_handle == capture_handle)) ||
                              (refill_pending && (refill_handle == capture_handle));
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || init_active) begin
+            capture_held <= 1'b0;
+            free_held    <= 1'b0;
+        end else begin
+            capture_held <= capture_valid && !capture_blocked;
+            free_held    <= free_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (capture_macro_valid) begin
+            capture_held_handle <= capture_handle;
+            capture_held_data   <= capture_data;
+        end
+        free_held_handle <= free_handle;
+    end
+
+    assign capture_held_blocked = (write_pending && (write_pending_handle == capture_held_handle)) ||
+                                  (refill_pending && (refill_handle == capture_held_handle));
 
     for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy_drop
         assign copy_drop[copy] = copy_valid[copy] &&
                                  ((write_pending && (write_pending_handle == copy_handle[copy])) ||
                                   (refill_pending && (refill_handle == copy_handle[copy])) ||
-                                  (free_valid && (free_handle == copy_handle[copy])));
+                                  (free_held && (free_held_handle == copy_handle[copy])));
         assign refill_copy_match[copy] = copy_valid[copy] && (copy_handle[copy] == refill_next_handle);
     end
 
@@ -414,7 +447,7 @@ module cob_pool_manager (
             end
         end
         copy_take = '0;
-        if (capture_valid && !capture_blocked) begin
+        if (capture_held && !capture_held_blocked) begin
             copy_take = (|copy_free) ? copy_free : COPIES'(1) << copy_victim;
         end
     end
@@ -427,7 +460,7 @@ module cob_pool_manager (
             for (int copy = 0; copy < COPIES; copy++) begin
                 copy_valid[copy] <= copy_take[copy] || (copy_valid[copy] && !copy_drop[copy]);
             end
-            if (capture_valid && !capture_blocked && !(|copy_free)) begin
+            if (capture_held && !capture_held_blocked && !(|copy_free)) begin
                 copy_victim <= copy_victim + 3'd1;
             end
         end
@@ -436,8 +469,8 @@ module cob_pool_manager (
     always_ff @(posedge clk) begin
         for (int copy = 0; copy < COPIES; copy++) begin
             if (copy_take[copy]) begin
-                copy_handle[copy] <= capture_handle;
-                copy_data[copy]   <= capture_data;
+                copy_handle[copy] <= capture_held_handle;
+                copy_data[copy]   <= capture_held_data;
             end
         end
     end

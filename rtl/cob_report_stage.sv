@@ -2,7 +2,9 @@
 //  cob_report_stage.sv  Report and top-of-book output queues
 // ============================================================================
 
-module cob_report_stage (
+module cob_report_stage
+    import cob_pkg::*;
+(
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_en,
@@ -36,6 +38,19 @@ module cob_report_stage (
     logic             rpt_waiting;
     logic             rpt_pop;
 
+    // A fill leaves the engine with the resting order's stored tag, which
+    // is its client tag XOR the key of the filled level. The key is taken
+    // off here, from the word's own price and signature, to keep it off the
+    // pool's read path.
+    logic [127:0] rpt_word_client;
+
+    always_comb begin
+        rpt_word_client = rpt_word;
+        if (rpt_word[3:0] == KIND_FILL) begin
+            rpt_word_client[127:104] = rpt_word[127:104] ^ rpt_word[49:26] ^ {rpt_word[23:16], 16'h0000};
+        end
+    end
+
     for (genvar i = 0; i < DEPTH; i++) begin : g_rpt_entry
         cob_clock_gate u_gate (
             .clk         (clk),
@@ -47,7 +62,7 @@ module cob_report_stage (
         logic [127:0] word;
 
         always_ff @(posedge rpt_entry_clk[i]) begin
-            word <= rpt_word;
+            word <= rpt_word_client;
         end
 
         assign rpt_entry[i] = word;
