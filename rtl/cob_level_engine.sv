@@ -828,18 +828,19 @@ module cob_level_engine
     // Cancel
     // A pool entry holds its client tag mixed with the key of its level, so
     // that a cancel whose handle now rests in another level fails the tag
-    // compare, also when the new order carries the same tag.
-    logic [23:0] order_key;
+    // compare, also when the new order carries the same tag. A level of one
+    // order holds no other handle, which the row tells exactly.
     logic [23:0] order_stored_tag;
+    logic        cancel_alone;
 
-    assign order_key        = lu_order.price ^ {lu_order.sig, 16'h0000};
-    assign order_stored_tag = lu_order.tag ^ order_key;
+    assign order_stored_tag = lu_order.tag ^ level_key(lu_order.sig, lu_order.price);
 
-    assign found       = exists && live;
-    assign tag_match   = resting.tag == order_stored_tag;
-    assign cancel_ok   = step && order_cancel && found && tag_match;
-    assign cancel_head = lu_order.handle == level_at_price.head;
-    assign cancel_tail = lu_order.handle == level_at_price.tail;
+    assign found        = exists && live;
+    assign cancel_head  = lu_order.handle == level_at_price.head;
+    assign cancel_tail  = lu_order.handle == level_at_price.tail;
+    assign cancel_alone = level_at_price.head == level_at_price.tail;
+    assign tag_match    = (resting.tag == order_stored_tag) && (cancel_head || !cancel_alone);
+    assign cancel_ok    = step && order_cancel && found && tag_match;
 
     // Own row operation
     logic   own_modify;

@@ -29,6 +29,15 @@ package cob_pkg;
     localparam logic [1:0] OP_NEW    = 2'd0;
     localparam logic [1:0] OP_CANCEL = 2'd1;
 
+    // Key of a level, mixed into the tag that its pool entries store. The
+    // rotations spread a small price difference into the upper bits, and
+    // they are invertible, so two prices of one signature never share a key.
+    function automatic logic [23:0] level_key(logic [7:0] sig, logic [23:0] price);
+        logic [23:0] folded;
+        folded = price ^ {sig, 16'h0000};
+        return folded ^ {folded[14:0], folded[23:15]} ^ {folded[6:0], folded[23:7]};
+    endfunction
+
     // Canonical order as it leaves the directory
     typedef struct packed {
         logic        cancel;

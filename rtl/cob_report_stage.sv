@@ -40,14 +40,14 @@ module cob_report_stage
 
     // A fill leaves the engine with the resting order's stored tag, which
     // is its client tag XOR the key of the filled level. The key is taken
-    // off here, from the word's own price and signature, to keep it off the
+    // off here, from the word's own signature and price, to keep it off the
     // pool's read path.
     logic [127:0] rpt_word_client;
 
     always_comb begin
         rpt_word_client = rpt_word;
         if (rpt_word[3:0] == KIND_FILL) begin
-            rpt_word_client[127:104] = rpt_word[127:104] ^ rpt_word[49:26] ^ {rpt_word[23:16], 16'h0000};
+            rpt_word_client[127:104] = rpt_word[127:104] ^ level_key(rpt_word[23:16], rpt_word[49:26]);
         end
     end
 
