@@ -76,7 +76,8 @@
       "+test=control",
       "+test=random1",
       "+test=random2",
-      "+test=cancel_only"
+      "+test=cancel_only",
+      "+test=pool_rate"
     ],
     "timescale": "1ns/1ps"
   },

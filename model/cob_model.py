@@ -313,6 +313,16 @@ def crosses(side, order_price, level_price):
     return level_price >= order_price
 
 
+def rotate_left(value, count, width=24):
+    mask = (1 << width) - 1
+    return (value << count | value >> (width - count)) & mask
+
+
+def level_key(signature, price):
+    folded = unsigned(price, 24) ^ signature << 16
+    return folded ^ rotate_left(folded, 9) ^ rotate_left(folded, 17)
+
+
 class ContractError(Exception):
     """The order stream broke a rule that the sequencer guarantees."""
 
@@ -483,20 +493,13 @@ class Slice:
                                 side=order.side, price=order.price,
                                 handle=order.handle, tag=order.tag)], []
 
-        signature = self.lookup(order)
-        if signature is None:
-            return reject(UNKNOWN_HANDLE)
-        book = self.books[signature]
-        level = book.level(order.side, order.price)
-        handle = order.handle
-        if level is None or handle not in self.pool:
-            return reject(UNKNOWN_HANDLE, signature)
-        entry = self.pool[handle]
-        if entry.tag != order.tag:
-            return reject(TAG_MISMATCH, signature)
-        if handle not in level.handles:
-            raise ContractError("cancel of handle %03x names another level" % handle)
+        signature, level, reason = self.cancel_target(order)
+        if reason:
+            return reject(reason, signature or 0)
 
+        book = self.books[signature]
+        handle = order.handle
+        entry = self.pool[handle]
         before = (book.best(BID), book.best(ASK))
         level.handles.remove(handle)
         level.aggregate -= entry.quantity
@@ -507,6 +510,30 @@ class Slice:
                                price=order.price, quantity=entry.quantity,
                                handle=handle, tag=order.tag)]
         return reports, self.top_of_book(signature, before)
+
+    def cancel_target(self, order):
+        """Signature and level of a cancel, or the reason that rejects it."""
+        signature = self.lookup(order)
+        if signature is None:
+            return None, None, UNKNOWN_HANDLE
+        level = self.books[signature].level(order.side, order.price)
+        handle = order.handle
+        if level is None or handle not in self.pool:
+            return signature, None, UNKNOWN_HANDLE
+
+        # The entry keeps its tag folded with the key of its own level. A
+        # reused entry of another level then fails the compare, unless the
+        # two tags differ in exactly the bits in which the two keys differ.
+        # A level of one order takes only that order's handle.
+        entry = self.pool[handle]
+        stored = entry.tag ^ level_key(entry.signature, entry.price)
+        if stored != order.tag ^ level_key(signature, order.price):
+            return signature, None, TAG_MISMATCH
+        if len(level.handles) == 1 and level.handles[0] != handle:
+            return signature, None, TAG_MISMATCH
+        if handle not in level.handles:
+            raise ContractError("cancel of handle %03x matches the key of another level" % handle)
+        return signature, level, 0
 
     def top_of_book(self, signature, before):
         book = self.books[signature]

@@ -26,6 +26,7 @@ RPT_MODE     = 0x07
 TOB_MODE     = 0x08
 EXTRA_CREDIT = 0x09
 WAIT         = 0x0A
+RATE_WINDOW  = 0x0B
 END          = 0xFF
 
 FULL_MASK    = 0xFFFFFFFF
@@ -231,6 +232,7 @@ class Run:
         self.switches  = []
         self.mode_writes = 0
         self.detached  = False
+        self.rate_first = None
 
     # ------------------------------------------------------------------------
     #  Orders
@@ -281,6 +283,18 @@ class Run:
         resting = self.live[handle]
         word = cancel_of(resting.word, handle, quantity)
         return self.order(word, gap, resting.strategy, detached)
+
+    def meets_other_level(self, word):
+        """A cancel whose folded tag equals that of an entry in another level."""
+        order = model.Canonical(word)
+        if order.reason or order.opcode != CANCEL:
+            return False
+        for slice_model in self.models():
+            try:
+                slice_model.cancel_target(order)
+            except model.ContractError:
+                return True
+        return False
 
     def live_handles(self, strategy):
         return [handle for handle, resting in self.live.items() if resting.strategy is strategy]
@@ -381,7 +395,7 @@ class Run:
         return expected
 
     def core_reset(self, cycles=8):
-        assert cycles >= 4
+        assert cycles >= 4 and self.rate_first is None
         if self.window:
             assert self.window.ordinal is not None, "core reset before the window's write"
             self.close_window(False)
@@ -444,6 +458,16 @@ class Run:
         self.stim.append(command(WAIT, cycles))
         self.cycles += cycles
 
+    # The bench times the orders accepted between the two commands alone.
+    def rate_window(self, opened):
+        if opened:
+            assert self.rate_first is None
+            self.rate_first = len(self.index)
+        else:
+            assert len(self.index) - self.rate_first >= 2, "rate window of fewer than two orders"
+            self.rate_first = None
+        self.stim.append(command(RATE_WINDOW, int(opened)))
+
     def settle(self):
         """Top-of-book words sent and credits returned as the bench behaves."""
         if self.window:
@@ -468,6 +492,7 @@ class Run:
     # ------------------------------------------------------------------------
 
     def write(self, directory):
+        assert self.rate_first is None, "rate window left open"
         if self.window:
             assert self.window.ordinal is not None, "window with no write"
             self.close_window(True)
@@ -577,6 +602,8 @@ class Market:
     def send(self, word, strategy, leg_count=None):
         if self.noise:
             word = self.add_noise(word, leg_count or len(strategy.legs))
+        if self.run.meets_other_level(word):
+            return None
         return self.run.order(word, self.gap(), strategy, self.detached)
 
     def add_noise(self, word, leg_count):
@@ -1642,6 +1669,79 @@ def block_buffered_patches(run):
     run.drain()
 
 
+# A late cancel of a filled order whose entry and tag a new order took, sent
+# back to back with that order, once it is answered, or after other traffic.
+# The second order rests in another level of the same book or in a book of
+# another strategy with the same pool macro. One or two orders stay at the
+# cancel's price, so either the row or the key rejects the cancel. In the
+# last cases the second order has the first's key in the other book, and
+# only the row of one order rejects the cancel.
+def block_late_cancel(run):
+    first = Strategy([(0x0C200, 1, 0)])
+    others = [Strategy([(0x0C210 + index, 1, 0)]) for index in range(4)]
+    other = next(strategy for strategy in others if strategy.set != first.set)
+    bystander = next(strategy for strategy in others
+                     if strategy.set not in (first.set, other.set))
+    price = 300
+    timings = ("back to back", "answered", "later")
+    cases = [(reuse, timing, behind) for behind in (1, 2) for reuse in ("price", "strategy")
+             for timing in timings]
+    cases += [("key", timing, 1) for timing in timings]
+    for reuse, timing, behind in cases:
+        run.core_reset(8)
+        run.isolated = True
+        if reuse == "key":
+            placed = run.new(other, BID, price, 1)
+            run.expect(placed, model.ACK_REST)
+            run.expect(run.cancel(placed[-1]["handle"]), model.ACK_CANCEL)
+        tag = run.tag()
+        original = first.word(BID, price, 5, tag)
+        handle = run.expect(run.order(original, strategy=first), model.ACK_REST)["handle"]
+        signature = run.signature(first)
+        assert handle == (signature % 4) << 8
+        run.expect(run.new(first, BID, price, 2), model.ACK_REST)
+        if behind == 2:
+            run.expect(run.new(first, BID, price, 3), model.ACK_REST)
+        fill = run.new(first, ASK, price, 5)
+        run.expect(fill, model.ACK_DONE, fills=1)
+        assert fill[0]["handle"] == handle and fill[0]["filled"]
+
+        if reuse == "price":
+            strategy, reused = first, first.word(BID, price - 1, 8, tag)
+        elif reuse == "strategy":
+            strategy, reused = other, other.word(BID, price, 8, tag)
+        else:
+            # The same key in the other book, which only the row of one
+            # order tells apart.
+            shifted = price ^ (signature ^ run.signature(other)) << 16
+            assert model.level_key(run.signature(other), shifted) == model.level_key(signature, price)
+            strategy, reused = other, other.word(BID, shifted, 8, tag)
+        ack = run.expect(run.order(reused, strategy=strategy), model.ACK_REST)
+        assert ack["handle"] == handle and ack["signature"] % 4 == signature % 4
+
+        if timing == "back to back":
+            run.isolated = False
+        elif timing == "later":
+            handles = [run.new(bystander, ASK, 20 + index, 3)[-1]["handle"]
+                       for index in range(4)]
+            for extra in handles:
+                run.cancel(extra)
+            run.wait(200)
+        late = cancel_of(original, handle)
+        reject = run.expect(run.order(late), model.REJECT, model.TAG_MISMATCH)
+        assert (reject["signature"], reject["side"], reject["price"], reject["handle"]) \
+            == (signature, BID, price, handle)
+
+        run.isolated = True
+        cancelled = run.expect(run.cancel(handle), model.ACK_CANCEL)
+        assert cancelled["quantity"] == 8
+        rest = run.new(first, ASK, price, 5 if behind == 2 else 2)
+        run.expect(rest, model.ACK_DONE, fills=behind)
+        assert rest[0]["quantity"] == 2 and rest[0]["filled"]
+        run.isolated = False
+        run.drain()
+
+
 def run_directed(run):
     block_directory_full(run)
     block_price_range(run)
@@ -1666,6 +1766,7 @@ def run_directed(run):
     block_deep_rows(run)
     block_c6(run)
     block_buffered_patches(run)
+    block_late_cancel(run)
 
 
 # ----------------------------------------------------------------------------
@@ -2630,6 +2731,90 @@ def run_cancel_only(run):
 
 
 # ----------------------------------------------------------------------------
+#  Pool rate run
+# ----------------------------------------------------------------------------
+
+# Appends at full rate while every free entry lies in one pool macro. The
+# pool is filled by eight books that do not trade, and most entries of the
+# macro are then cancelled, never the last order of a level.
+def rate_one_macro(run, macro, seed):
+    rng = random.Random(seed)
+    strategies = [Strategy([(0x0C400 + 0x20 * macro + index, 1, 0)]) for index in range(8)]
+    mids = [rng.randrange(-3000, 3000) for _ in strategies]
+
+    # Full pool
+    owners = [index for index in range(len(strategies))
+              for _ in range(model.POOL_ENTRIES // len(strategies))]
+    rng.shuffle(owners)
+    for index in owners:
+        depth = rng.randrange(run.levels)
+        if rng.randrange(2):
+            run.expect(run.new(strategies[index], BID, mids[index] - depth, 1), model.ACK_REST)
+        else:
+            run.expect(run.new(strategies[index], ASK, mids[index] + 1 + depth, 1), model.ACK_REST)
+    assert run.model.free_entries() == 0
+
+    # Free entries in one macro
+    victims = [handle for handle in run.live if handle >> 8 == macro]
+    rng.shuffle(victims)
+    freed = 0
+    for handle in victims:
+        resting = run.live[handle]
+        level = run.model.books[resting.signature].level(resting.side, resting.price)
+        if freed < model.POOL_DEPTH * 4 // 5 and len(level.handles) > 1:
+            run.expect(run.cancel(handle), model.ACK_CANCEL)
+            freed += 1
+    run.drain()
+
+    # Appends to the six inner levels of one book
+    index = rng.randrange(len(strategies))
+    strategy = strategies[index]
+    run.rate_window(True)
+    for _ in range(190):
+        if rng.randrange(2):
+            side, price = BID, mids[index] - rng.randrange(3)
+        else:
+            side, price = ASK, mids[index] + 1 + rng.randrange(3)
+        assert run.book(strategy).level(side, price) is not None
+        ack = run.expect(run.new(strategy, side, price, 1), model.ACK_REST, fills=0)
+        assert ack["handle"] >> 8 == macro
+    run.rate_window(False)
+    run.drain()
+
+
+# Partial fills of one large ask, each pair followed by a middle cancel and
+# an append on the bid level below it
+def rate_partial_fills(run, seed):
+    rng = random.Random(seed)
+    strategy = Strategy([(0x0C500, 1, 0), (0x0C501, 2, 1)])
+    offer = 700
+    bid = 690
+    run.expect(run.new(strategy, ASK, offer, 900000), model.ACK_REST)
+    for _ in range(40):
+        run.expect(run.new(strategy, BID, bid, rng.randint(1, 3)), model.ACK_REST)
+    run.drain()
+
+    run.rate_window(True)
+    for _ in range(300):
+        for _ in range(2):
+            run.expect(run.new(strategy, BID, offer, rng.randint(1, 7)), model.ACK_DONE, fills=1)
+        second = run.book(strategy).level(BID, bid).handles[1]
+        run.expect(run.cancel(second), model.ACK_CANCEL)
+        run.expect(run.new(strategy, BID, bid, rng.randint(1, 3)), model.ACK_REST)
+    run.rate_window(False)
+    run.drain()
+
+
+def run_pool_rate(run):
+    for macro in range(model.POOL_MACROS):
+        if macro:
+            run.core_reset(8)
+        rate_one_macro(run, macro, 700 + macro)
+    run.core_reset(8)
+    rate_partial_fills(run, 710)
+
+
+# ----------------------------------------------------------------------------
 #  Main
 # ----------------------------------------------------------------------------
 
@@ -2645,6 +2830,7 @@ RUNS = (
     ("random1",      lambda run: run_random(run, 1)),
     ("random2",      lambda run: run_random(run, 2)),
     ("cancel_only",  run_cancel_only),
+    ("pool_rate",    run_pool_rate),
 )
 
 

@@ -2,6 +2,8 @@
 #  test_model.py  Hand-worked cases for the reference model
 # ============================================================================
 
+import pytest
+
 import cob_model as model
 
 BUY  = 0
@@ -204,9 +206,117 @@ def test_late_cancel_of_reused_handle():
     core.order(ask(0x5, 90, 4, 1))
     core.order(ask(0x5, 90, 6, 2))
     core.order(bid(0x5, 90, 4, 3))
-    assert core.order(ask(0x5, 95, 7, 4))[0][0] >> 70 & 0x3FF == 0
+    assert core.order(ask(0x5, 95, 7, 0x40))[0][0] >> 70 & 0x3FF == 0
     assert core.order(cancel(0x5, SELL, 90, 0x000, 1)) == (
         [0x000000000001000000000001690404a5], [])
+
+
+def late_cancel_setup(core):
+    """Order 0x77 rests at 0x000, is filled, and a second bid keeps the level."""
+    assert core.order(bid(0x5, 40, 5, 0x77))[0][-1] >> 70 & 0x3FF == 0x000
+    assert core.order(bid(0x5, 40, 2, 0x78))[0][-1] >> 70 & 0x3FF == 0x100
+    assert core.order(ask(0x5, 40, 5, 0x79))[0][0] >> 25 & 1 == 1
+
+
+def test_late_cancel_after_tag_reused_at_another_price():
+    core = model.Slice()
+    late_cancel_setup(core)
+    assert core.order(bid(0x5, 39, 8, 0x77))[0] == [
+        model.report_word(model.ACK_REST, 3, signature=4, price=39, quantity=8, handle=0x000,
+                          tag=0x77)]
+    assert core.order(cancel(0x5, BUY, 40, 0x000, 0x77)) == ([
+        model.report_word(model.REJECT, 4, model.TAG_MISMATCH, signature=4, price=40,
+                          handle=0x000, tag=0x77)], [])
+    assert core.order(cancel(0x5, BUY, 39, 0x000, 0x77))[0] == [
+        model.report_word(model.ACK_CANCEL, 5, signature=4, price=39, quantity=8, handle=0x000,
+                          tag=0x77)]
+    assert core.order(ask(0x5, 40, 2, 0x7A))[0] == [
+        model.report_word(model.FILL, 6, signature=4, side=SELL, filled=1, price=40, quantity=2,
+                          handle=0x100, tag=0x7A, resting_tag=0x78),
+        model.report_word(model.ACK_DONE, 6, signature=4, side=SELL, price=40, quantity=2,
+                          tag=0x7A)]
+
+
+def test_late_cancel_after_tag_reused_by_another_strategy():
+    core = model.Slice()
+    late_cancel_setup(core)
+    assert core.order(bid(0x6, 40, 8, 0x77))[0] == [
+        model.report_word(model.ACK_REST, 3, signature=8, price=40, quantity=8, handle=0x000,
+                          tag=0x77)]
+    assert core.order(cancel(0x5, BUY, 40, 0x000, 0x77)) == ([
+        model.report_word(model.REJECT, 4, model.TAG_MISMATCH, signature=4, price=40,
+                          handle=0x000, tag=0x77)], [])
+    assert core.order(cancel(0x6, BUY, 40, 0x000, 0x77))[0][0] >> 50 & 0xFFFFF == 8
+    assert core.order(ask(0x5, 40, 2, 0x7A))[0][-1] == model.report_word(
+        model.ACK_DONE, 6, signature=4, side=SELL, price=40, quantity=2, tag=0x7A)
+
+
+def test_cancel_with_its_own_tag_and_level():
+    core = model.Slice()
+    core.order(bid(0x5, 40, 5, 0x31))
+    core.order(bid(0x5, 40, 6, 0x32))
+    assert core.order(cancel(0x5, BUY, 40, 0x100, 0x32)) == (
+        [model.report_word(model.ACK_CANCEL, 2, signature=4, price=40, quantity=6, handle=0x100,
+                           tag=0x32)],
+        [model.tob_word(4, BUY, 0, 40, 5, 3)])
+
+
+# A level of two orders leaves the key alone to tell a reused handle apart.
+def test_late_cancel_rejected_by_the_key():
+    core = model.Slice()
+    core.order(bid(0x5, 40, 5, 0x77))
+    core.order(bid(0x5, 40, 2, 0x78))
+    core.order(bid(0x5, 40, 3, 0x7B))
+    core.order(ask(0x5, 40, 5, 0x79))
+    core.order(bid(0x5, 39, 8, 0x77))
+    assert core.order(cancel(0x5, BUY, 40, 0x000, 0x77)) == ([
+        model.report_word(model.REJECT, 5, model.TAG_MISMATCH, signature=4, price=40,
+                          handle=0x000, tag=0x77)], [])
+
+
+# Signatures 4 and 5 differ in bit 16 of the folded key, so a price 0x10000
+# apart gives the same key in another book. The cancel's level holds two
+# orders, so the row cannot tell the handle apart either.
+def test_key_collision_is_outside_the_contract():
+    core = model.Slice()
+    core.order(bid(SET_ONE[0], 100, 1, 0x40))
+    core.order(bid(SET_ONE[1], 100 + 0x10000, 1, 0x41))
+    core.order(bid(SET_ONE[1], 100 + 0x10000, 1, 0x42))
+    with pytest.raises(model.ContractError):
+        core.order(cancel(SET_ONE[1], BUY, 100 + 0x10000, 0x000, 0x40))
+
+
+# Tags 1 and 4 differ by the same bits as prices 90 and 95, which the plain
+# folded key would have matched. The rotations keep them apart.
+def test_tag_difference_equal_to_price_difference():
+    core = model.Slice()
+    core.order(ask(0x5, 90, 4, 1))
+    core.order(ask(0x5, 90, 6, 2))
+    core.order(ask(0x5, 90, 3, 5))
+    core.order(bid(0x5, 90, 4, 3))
+    core.order(ask(0x5, 95, 7, 4))
+    reports, _ = core.order(cancel(0x5, SELL, 90, 0x000, 1))
+    fields = model.report_fields(reports[-1])
+    assert (fields["kind"], fields["reason"]) == (model.REJECT, model.TAG_MISMATCH)
+
+
+# Tags that differ by exactly the two levels' key difference still match.
+def test_tag_difference_equal_to_key_difference():
+    core = model.Slice()
+    core.order(ask(0x5, 90, 4, 1))
+    core.order(ask(0x5, 90, 6, 2))
+    core.order(ask(0x5, 90, 3, 5))
+    core.order(bid(0x5, 90, 4, 3))
+    signature = 4
+    reused_tag = 1 ^ model.level_key(signature, 90) ^ model.level_key(signature, 95)
+    core.order(ask(0x5, 95, 7, reused_tag))
+    with pytest.raises(model.ContractError):
+        core.order(cancel(0x5, SELL, 90, 0x000, 1))
+
+
+def test_level_key_rotations():
+    assert model.level_key(0, 5) == 5 | 5 << 9 | 5 << 17
+    assert model.level_key(1, 0) == (1 << 16 | 1 << 1 | 1 << 9) & 0xFFFFFF
 
 
 # ----------------------------------------------------------------------------

@@ -20,6 +20,7 @@ module cob_slice_tb;
     localparam logic [7:0] OP_TOB_MODE     = 8'h08;
     localparam logic [7:0] OP_EXTRA_CREDIT = 8'h09;
     localparam logic [7:0] OP_WAIT         = 8'h0A;
+    localparam logic [7:0] OP_RATE_WINDOW  = 8'h0B;
     localparam logic [7:0] OP_END          = 8'hFF;
 
     // An order with this argument bit is fed in the background, so that the
@@ -187,6 +188,7 @@ module cob_slice_tb;
     int           book_base       [ORDER_DEPTH + 1];
     int           order_switch    [ORDER_DEPTH];
     real          accept_time     [ORDER_DEPTH];
+    int           accept_cycle    [ORDER_DEPTH];
 
     // MODE writes that change the mode, each with the orders of its window
     int           switch_total                     = 0;
@@ -250,6 +252,12 @@ module cob_slice_tb;
     int  first_accept_cycle = -1;
     int  last_accept_cycle  = -1;
     int  extra_fills        = 0;
+
+    // rate windows
+    int  rate_windows       = 0;
+    bit  rate_open          = 1'b0;
+    int  rate_first         = 0;
+    int  rate_fills         = 0;
 
     // report link
     int  report_index       = 0;
@@ -1093,7 +1101,8 @@ module cob_slice_tb;
             first_accept_cycle = cycle;
         end
         last_accept_cycle = cycle;
-        accept_time[order] = $realtime;
+        accept_time[order]  = $realtime;
+        accept_cycle[order] = cycle;
         fills = order_reports(order) - 1;
         if (fills > 1) begin
             extra_fills += fills - 1;
@@ -1512,6 +1521,9 @@ module cob_slice_tb;
             report_fatal($sformatf("CORE_RESET of %0d cycles, the case format asks at least 4", hold));
         end
         await_feed();
+        if (rate_open) begin
+            report_error($sformatf("core reset inside rate window %0d", rate_windows));
+        end
         if (held_write) begin
             if (next_op() != OP_CTL_WRITE) begin
                 report_fatal("CORE_RESET with a held write is not followed by a control write");
@@ -1590,6 +1602,45 @@ module cob_slice_tb;
         end
     endtask
 
+    // A rate window holds the orders accepted between its two commands, and
+    // its rate is counted as cycles_per_order over those orders alone. It is
+    // printed without the FIGURE prefix, so that the sign-off's figures of
+    // that name stay those of the workload run.
+    task automatic run_rate_window(input bit opening);
+        int  orders;
+        int  last;
+        real cycles_per_order;
+
+        await_feed();
+        if (opening) begin
+            if (rate_open) begin
+                report_error($sformatf("rate window %0d opened inside rate window %0d", rate_windows + 1, rate_windows));
+            end
+            rate_windows++;
+            rate_open  = 1'b1;
+            rate_first = orders_accepted;
+            rate_fills = extra_fills;
+            return;
+        end
+        if (!rate_open) begin
+            report_error("rate window closed with none open");
+            return;
+        end
+        rate_open = 1'b0;
+        orders    = orders_accepted - rate_first;
+        last      = orders_accepted - 1;
+        if (orders < 2) begin
+            report_error($sformatf("rate window %0d holds %0d orders, at least 2 are needed", rate_windows, orders));
+            return;
+        end
+        cycles_per_order = $itor(accept_cycle[last] - accept_cycle[rate_first] - (extra_fills - rate_fills)) / $itor(orders - 1);
+        $display("rate window %0d: %0.3f cycles per order over orders %0d to %0d, %0d cycles from the first to the last, %0d fills beyond the first",
+                 rate_windows, cycles_per_order, rate_first, last, accept_cycle[last] - accept_cycle[rate_first], extra_fills - rate_fills);
+        if (cycles_per_order > CYCLES_PER_ORDER_MAX) begin
+            report_error($sformatf("rate window %0d: %0.3f cycles per order, above %0.1f", rate_windows, cycles_per_order, CYCLES_PER_ORDER_MAX));
+        end
+    endtask
+
     task automatic run_command();
         logic [287:0] entry;
         logic [7:0]   op;
@@ -1629,6 +1680,7 @@ module cob_slice_tb;
                     @(negedge clk);
                 end
             end
+            OP_RATE_WINDOW: run_rate_window(argument != 0);
             OP_END:  run_end();
             default: report_fatal($sformatf("unknown command %h at line %0d", op, command + 1));
         endcase
@@ -1645,6 +1697,9 @@ module cob_slice_tb;
         run_drain();
         if (open_switch >= 0) begin
             report_error($sformatf("window of MODE write %0d still open at END", switch_ordinal[open_switch]));
+        end
+        if (rate_open) begin
+            report_error($sformatf("rate window %0d still open at END", rate_windows));
         end
         for (int w = 0; w < switch_total; w++) begin
             if (switch_ordinal[w] >= mode_writes) begin
