@@ -364,7 +364,7 @@ module cob_pool_manager (
     // patch of one of them, such as the next link of a level's last entry,
     // needs no read of its macro. A copy is dropped once its entry enters a
     // write buffer again, so it always equals the row in the macro.
-    localparam int COPIES = 8;
+    localparam int COPIES = 12;
 
     logic [COPIES-1:0]       copy_valid;
     logic [COPIES-1:0][9:0]  copy_handle;
@@ -373,7 +373,7 @@ module cob_pool_manager (
     logic [COPIES-1:0]       copy_take;
     logic [COPIES-1:0]       copy_free;
     logic [COPIES-1:0]       refill_copy_match;
-    logic [2:0]              copy_victim;
+    logic [3:0]              copy_victim;
     logic                    capture_valid;
     logic [9:0]              capture_handle;
     logic [63:0]             capture_data;
@@ -381,7 +381,8 @@ module cob_pool_manager (
 
     // The order's row of the lowest macro that drains is taken into a copy a
     // cycle after its drain, which keeps the late drain grant to one flop.
-    // An entry that enters a buffer in either cycle is not taken.
+    // An entry that enters a buffer in either cycle, or is freed in the
+    // drain's cycle, is not taken.
     logic       capture_macro_valid;
     logic [1:0] capture_macro;
     logic       capture_held;
@@ -427,7 +428,8 @@ module cob_pool_manager (
     end
 
     assign capture_held_blocked = (write_pending && (write_pending_handle == capture_held_handle)) ||
-                                  (refill_pending && (refill_handle == capture_held_handle));
+                                  (refill_pending && (refill_handle == capture_held_handle)) ||
+                                  (free_held && (free_held_handle == capture_held_handle));
 
     for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy_drop
         assign copy_drop[copy] = copy_valid[copy] &&
@@ -461,7 +463,7 @@ module cob_pool_manager (
                 copy_valid[copy] <= copy_take[copy] || (copy_valid[copy] && !copy_drop[copy]);
             end
             if (capture_held && !capture_held_blocked && !(|copy_free)) begin
-                copy_victim <= copy_victim + 3'd1;
+                copy_victim <= (copy_victim == 4'(COPIES - 1)) ? 4'd0 : copy_victim + 4'd1;
             end
         end
     end
