@@ -331,3 +331,51 @@ subtrees may still change with the thread count, the specification's rule
 that the reduced outline holds at most 10% more hold cells than the base
 stays, and a spare grid of 50 um gave fewer spares than the plan stated,
 so the grid is now about 35 um.
+
+8. Review of the pool's row copies and the cancel key
+=====================================================
+
+The mend of two faults found at the ports changes the pool and the cancel
+check. The pool keeps copies of the rows that orders last wrote, and a
+link patch reads such a copy instead of its macro; the write buffers hold
+five rows. A pool entry stores its client tag XOR a key of its level, and
+a cancel of a one-order level must name that order's handle. The change
+was reviewed from the requirements, specification sections 4.3, 4.4, 7
+and 8, and the RTL, with the testbench and a copy of the RTL that checks
+every copy against its macro row in each cycle. The copies matched their
+rows in every run, and no refill, patch or order read was lost or doubled.
+
+====== ============================================ ======== ========================================== ============================================
+ID     Failing case                                 Severity Fix                                        Covered by
+====== ============================================ ======== ========================================== ============================================
+P1     A filled order's handle is taken by an order Serious  None in the RTL, since no 24-bit key can   Model test of the exception (contract
+       of another level whose tag equals the                 separate freely chosen tags. The case is   error), and the directed run's late
+       cancel's tag XOR the two levels' keys, and            outside the contract (specification        cancels, which the key and the one-order
+       the cancel's level holds two orders. The              section 4.3), and the model raises a       rule reject
+       late cancel is acknowledged, the level's              contract error on it
+       aggregate wraps and the entry is freed
+       while the other level names it
+P2     The specification gave the key without its   Minor    Section 4.3 gives the key with its         Model test of tags 1 and 4 at prices 90
+       rotations and had no one-order rule, so               rotations and the three conditions of a    and 95, rejected with reason 10
+       tags 1 and 4 at prices 90 and 95 of one               cancel
+       book matched by the plan and not by the RTL
+P3     The same tag given again at the same level:  Minor    Section 4.3 states that such a cancel      Review's case, model and RTL agree
+       the late cancel is the new order's cancel             removes the new order
+       bit for bit, and is acknowledged, where the
+       plan said every late cancel is rejected
+P4     Appends to seven or eight levels, every free Minor    Twelve copies. Appends to ten levels in    ``pool_rate`` windows 1 to 4, and probe
+       entry in one macro, ran at 2.08 to 2.21               turn run at 1.995, and section 7.3 names   runs of six to ten levels
+       cycles per order, since about two of the              more than ten as a case that can stall
+       eight copies are rows on their way out
+P5     The plan tied the remaining stalls to the    Minor    Sections 7.3 and 8 name levels whose       Review's probe: middle cancels on one
+       free entries lying in one macro. A level              entries lie in one macro                   such level, 3.2 cycles per order
+       placed in one macro keeps its entries there
+       after other macros free up, and middle
+       cancels on it still ran at 3.2 cycles per
+       order
+P6     A row that drains in the cycle in which a    Minor    A capture is dropped when its entry was    Checking copy of the RTL: no copy of a
+       cancel frees its entry was still copied, and          freed in the drain's cycle                 free entry in the directed, fills,
+       the copy stayed until the entry was written                                                      pool_rate, workload, random1 and
+       again (124,812 copy-cycles in the directed                                                       cancel_only runs
+       run). It was never read, but took a copy
+====== ============================================ ======== ========================================== ============================================

@@ -43,8 +43,8 @@ Quantity                          Value
 ================================= ===========================================
 Order words accepted              One every two cycles, on any signature mix,
                                   but for the two cases of specification
-                                  section 7.3 in which the free pool entries
-                                  lie in one macro
+                                  section 7.3 on levels whose pool entries
+                                  all lie in one macro
 Cycles added by fills             One for each fill beyond the first
 Report words transferred          One on every edge while words wait
 First report after acceptance     At most 15 cycles on an idle slice (every

@@ -360,9 +360,10 @@ quantity.
 The pool holds 1,024 entries in four macros of 256. A handle is
 ``{macro[1:0], address[7:0]}``. An entry holds quantity (20 bits), stored
 tag (24), previous handle (10) and next handle (10). The stored tag is the
-client tag XOR the key of the entry's level, where the key is the level's
-canonical price XOR ``{signature, 16'h0000}``. Reports give the client tag
-again. The level's first and last handles are authoritative, so the first
+client tag XOR the key of the entry's level. With f the level's canonical
+price XOR ``{signature, 16'h0000}``, the key is f XOR f rotated left by 9
+bits XOR f rotated left by 17 bits, all 24 bits wide. Reports give the
+client tag again. The level's first and last handles are authoritative, so the first
 entry's previous link and the last entry's next link are never used. Free
 entries are kept in a 1,024-bit register, one bit an entry.
 
@@ -381,18 +382,26 @@ The client tag must be unique among the live orders of the slice, and a
 cancel must repeat its order's legs and price. The sequencer guarantees
 both. A tag may be given again once its order is no longer live.
 
-A cancel removes its order only when the level at its signature, side and
-price exists, its handle is live, and the entry's stored tag equals the
-cancel's client tag XOR the key of that level. Otherwise a live handle is
-rejected with reason 10, and a missing level or a free handle with
-reason 9. A cancel of a filled order whose handle has been taken by
-another order is therefore rejected with reason 10, also when the new order
-carries the same tag. Within one signature the key tells every level
-apart, because a bid and an ask level never share a price. Across
-signatures two levels share a key only when their prices agree in bits
-15:0 and differ in bits 23:16 by the XOR of the two signatures. A late
-cancel whose handle has been taken by an order of the same tag at such a
-level is outside the contract, and the sequencer must not send it.
+A cancel removes an order only when all of the following hold. Otherwise
+it is rejected with reason 9 when the level is missing or the handle is
+free, and with reason 10 when the handle is live.
+
+1. A level stands at the cancel's signature, side and price.
+2. The handle is live, and its entry's stored tag equals the cancel's
+   client tag XOR the key of that level.
+3. If that level holds one order (its first and last handles are equal),
+   the handle is that order's.
+
+A late cancel of a filled or cancelled order whose handle another order has
+taken is therefore rejected with reason 10, whatever tag the new order
+carries, with one exception. The entry cannot tell the exception apart, so
+it is outside the contract and the sequencer must not send it: the new
+order rests at another level, the cancel's level holds two or more orders,
+and the new order's tag equals the cancel's tag XOR the keys of the two
+levels. Because the key's rotations are invertible, two levels of one
+signature never share a key, so for one signature this needs a tag other
+than the cancel's. If the new order rests at the cancel's own level with
+the cancel's tag, the cancel names it exactly and removes it.
 
 4.4 Details
 -----------
@@ -665,12 +674,12 @@ Each path below makes a later order see every earlier one, with no stall.
   read of that entry, and retired once the entry has been read and its
   rewritten row has entered the write buffer. A patch of an entry that is
   freed first is dropped.
-- Row copies. The pool keeps copies of the last eight rows that order
-  words wrote to the macros, and drops a copy when its entry enters a
-  write buffer again, so each copy equals its macro row. A patch of an
-  entry with a copy reads the copy and takes no macro cycle. A level's
-  last entry is such a row, so an append costs its macro two writes and
-  no read.
+- Row copies. The pool keeps copies of the last twelve rows that order
+  words wrote to the macros, taken a cycle after each row drains. A copy is
+  dropped when its entry enters a write buffer again or is freed, so each
+  copy equals its macro row. A patch of an entry with a copy reads the copy
+  and takes no macro cycle. A level's last entry is such a row, so an
+  append costs its macro two writes and no read.
 - Free register. A complete fill frees its entry in the free register and
   writes no pool row.
 
@@ -684,13 +693,14 @@ A pool macro has one access a cycle, two in the time of one order. The
 buffers hold the engine at one order every two cycles as long as the
 orders ask no macro for more than that on average. The allocation of
 section 4.3 puts consecutive entries of a level in different macros, so an
-order's accesses spread over the macros. When the free entries lie in one
-macro, the rows that orders write there meet in it, and the write buffer
-of that macro is full in the following cases.
+order's accesses spread over the macros. A level's entries lie in one
+macro only when they were placed while every free entry lay in that
+macro, and they stay there while they rest. On such levels the write
+buffer of that macro fills in the following cases.
 
-- Appends to more levels than the copies hold, whose last entries all lie
-  in that macro. Each append then reads its old last entry as well, three
-  accesses of one macro.
+- Appends that go to more than ten levels in turn, whose last entries all
+  lie in that macro. The copies then miss, and each append reads its old
+  last entry as well, three accesses of one macro.
 - Cancels of middle orders whose entry and both neighbours lie in that
   macro. Each needs a read of the entry and a read and a write of each
   neighbour.
@@ -736,7 +746,7 @@ With ``rpt_ready`` high, each credit returned in the cycle after its word
 and ``ENABLE`` set, the slice accepts one order word every two cycles, also
 when every order goes to one signature. Each fill beyond the first of an
 order adds one cycle. The pool can hold the rate lower only in the two
-cases of section 7.3, when the free entries lie in one macro. On an idle slice (every report and top-of-book word of
+cases of section 7.3, on levels whose entries all lie in one macro. On an idle slice (every report and top-of-book word of
 earlier order words sent, and ``rpt_ready`` high until the first report) the
 first report of an order is transferred at most 15 cycles after the order
 word. Both figures also hold with ``CANCEL_ONLY`` set, because a reason-11
