@@ -1642,14 +1642,16 @@ def patch_runs(run, rng, strategies, count, depth):
 
 # Link patches that meet entries in a write buffer while the patch queue is
 # deep. Each pass starts from a core reset, so its timing does not depend on
-# the blocks before it. The seeds were chosen because their passes apply
-# patches from queue entries 4 and 5 to slots 1 and 3 of the buffers of
-# macros 1, 2 and 3, and return a refill in the cycle in which a new patch of
-# the same entry arrives.
+# the blocks before it. The seeds were chosen by running mutated builds of
+# the RTL, so that the passes apply patches from queue entries 4 and 5 to
+# slots of the buffers of macros 1, 2 and 3, and return a refill in the
+# cycle in which a new patch of the same entry arrives.
 def block_buffered_patches(run):
     filler = Strategy([(0x04600, 1, 0)])
     strategies = [Strategy([(0x04900 + index, 1, 0)]) for index in range(8)]
-    for seed, episode in ((166, patch_bursts), (120, patch_bursts), (34, patch_steps)):
+    passes = ((166, patch_bursts), (120, patch_bursts), (34, patch_steps),
+              (6, patch_bursts), (73, patch_steps))
+    for seed, episode in passes:
         run.core_reset(8)
         rng = random.Random(seed)
         for macro in (1, 2, 3):
@@ -2736,8 +2738,9 @@ def run_cancel_only(run):
 
 # Appends at full rate while every free entry lies in one pool macro. The
 # pool is filled by eight books that do not trade, and most entries of the
-# macro are then cancelled, never the last order of a level.
-def rate_one_macro(run, macro, seed):
+# macro are then cancelled, never the last order of a level. The appends go
+# to six or ten levels of one book.
+def rate_one_macro(run, macro, seed, inner=3):
     rng = random.Random(seed)
     strategies = [Strategy([(0x0C400 + 0x20 * macro + index, 1, 0)]) for index in range(8)]
     mids = [rng.randrange(-3000, 3000) for _ in strategies]
@@ -2766,15 +2769,23 @@ def rate_one_macro(run, macro, seed):
             freed += 1
     run.drain()
 
-    # Appends to the six inner levels of one book
+    # Appends to the inner levels of one book, three or five a side
     index = rng.randrange(len(strategies))
+    def inner_levels_stand(index):
+        book = run.book(strategies[index])
+        return all(book.level(BID, mids[index] - step) is not None
+                   and book.level(ASK, mids[index] + 1 + step) is not None
+                   for step in range(inner))
+
+    while not inner_levels_stand(index):
+        index = (index + 1) % len(strategies)
     strategy = strategies[index]
     run.rate_window(True)
     for _ in range(190):
         if rng.randrange(2):
-            side, price = BID, mids[index] - rng.randrange(3)
+            side, price = BID, mids[index] - rng.randrange(inner)
         else:
-            side, price = ASK, mids[index] + 1 + rng.randrange(3)
+            side, price = ASK, mids[index] + 1 + rng.randrange(inner)
         assert run.book(strategy).level(side, price) is not None
         ack = run.expect(run.new(strategy, side, price, 1), model.ACK_REST, fills=0)
         assert ack["handle"] >> 8 == macro
@@ -2812,6 +2823,11 @@ def run_pool_rate(run):
         rate_one_macro(run, macro, 700 + macro)
     run.core_reset(8)
     rate_partial_fills(run, 710)
+
+    # Ten levels, as many as the row copies hold
+    for macro in range(model.POOL_MACROS):
+        run.core_reset(8)
+        rate_one_macro(run, macro, 720 + macro, inner=5)
 
 
 # ----------------------------------------------------------------------------
