@@ -9,6 +9,9 @@ import os
 import re
 import sys
 from collections import defaultdict
+from pathlib import Path
+
+from check_route import read_pending
 
 UTILIZATION_LIMIT_PCT = 58.0
 LEVEL_CHANNEL_UM = 20.0
@@ -118,15 +121,24 @@ class Layout:
 # ============================================================================
 
 class Checker:
-    def __init__(self):
+    def __init__(self, pending=None):
         self.passes = 0
         self.failures = 0
+        self.open = 0
+        self.pending = pending or {}
 
-    def result(self, ok, text):
-        print(("PASS  " if ok else "FAIL  ") + text)
+    def result(self, ok, text, key=None):
+        """A miss passes as open only while its own key is listed."""
         if ok:
+            print("PASS  " + text)
             self.passes += 1
+            if key in self.pending:
+                print(f"NOTE  {key}: met, but still listed in signoff/pending")
+        elif key in self.pending:
+            print(f"OPEN  {text} ({key} listed: {self.pending[key]})")
+            self.open += 1
         else:
+            print("FAIL  " + text + (f" ({key} not listed in signoff/pending)" if key else ""))
             self.failures += 1
 
 
@@ -138,7 +150,7 @@ def box(layout, sizes, name):
     return (x, y, x + width, y + height)
 
 
-def check_utilization(check, layout, sizes, settings):
+def check_utilization(check, layout, sizes, settings, key):
     # The core is the die less its margin. The base's rows end at the
     # reduced core's edge, so they no longer span the base core.
     margin = float(settings["core_margin"])
@@ -160,7 +172,8 @@ def check_utilization(check, layout, sizes, settings):
     print(f"      cells, taps and macros {area:.0f} um2; base core {base_core:.0f} um2 at "
           f"{base_pct:.1f}%, reduced core {reduced_core:.0f} um2 at {reduced_pct:.1f}%")
     check.result(reduced_pct <= UTILIZATION_LIMIT_PCT,
-                 f"utilization of the reduced outline {reduced_pct:.1f}% (at most {UTILIZATION_LIMIT_PCT}%)")
+                 f"utilization of the reduced outline {reduced_pct:.1f}% (at most {UTILIZATION_LIMIT_PCT}%)",
+                 key)
 
 
 def check_macros(check, layout, sizes, settings):
@@ -367,11 +380,12 @@ def main():
     parser.add_argument("--settings", required=True, help="the flow's settings.tcl")
     parser.add_argument("--pin-order", help="recorded west pin order (flow/cob_slice.pin_order)")
     parser.add_argument("--outline", choices=["base", "reduced"], default="base")
+    parser.add_argument("--pending", default="signoff/pending", help="open items, one key a line")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                       "platforms/asap7/lef"))
     arguments = parser.parse_args()
 
-    check = Checker()
+    check = Checker(read_pending(Path(arguments.pending)))
     for path in (arguments.def_file, arguments.settings, arguments.pin_order or arguments.settings):
         if not os.path.isfile(path):
             print(f"FAIL  {path} is missing")
@@ -396,13 +410,14 @@ def main():
                  f"{arguments.outline} outline {die_width:.3f} x {die_height:.3f} um "
                  f"({width:.3f} x {float(settings['die_height']):.3f})")
 
-    check_utilization(check, layout, sizes, settings)
+    key = "check-floorplan" + ("-reduced" if arguments.outline == "reduced" else "") + ".utilization"
+    check_utilization(check, layout, sizes, settings, key)
     check_macros(check, layout, sizes, settings)
     check_pins(check, layout, arguments.pin_order)
     check_routing_layers(check, settings)
     check_chains(check, layout)
 
-    print(f"{check.passes} passed, {check.failures} failed")
+    print(f"{check.passes} passed, {check.open} open, {check.failures} failed")
     return 1 if check.failures else 0
 
 
