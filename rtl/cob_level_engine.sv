@@ -1099,7 +1099,6 @@ module cob_level_engine
     cob_pool_manager u_pool (
         .clk                   (clk),
         .rst_n                 (rst_n),
-        .scan_en               (scan_en),
         .init_active           (init_active),
         .hold_prefetch         (lu_active),
         .read_valid            (pool_read_valid),

@@ -5,7 +5,6 @@
 module cob_pool_manager (
     input  logic            clk,
     input  logic            rst_n,
-    input  logic            scan_en,
     input  logic            init_active,
     input  logic            hold_prefetch,
     input  logic            read_valid,
@@ -420,21 +419,11 @@ module cob_pool_manager (
         end
     end
 
-    logic capture_clk;
-
-    cob_clock_gate u_capture_gate (
-        .clk         (clk),
-        .enable      (capture_macro_valid),
-        .test_enable (scan_en),
-        .gated_clk   (capture_clk)
-    );
-
-    always_ff @(posedge capture_clk) begin
-        capture_held_handle <= capture_handle;
-        capture_held_data   <= capture_data;
-    end
-
     always_ff @(posedge clk) begin
+        if (capture_macro_valid) begin
+            capture_held_handle <= capture_handle;
+            capture_held_data   <= capture_data;
+        end
         free_held_handle <= free_handle;
     end
 
@@ -479,27 +468,13 @@ module cob_pool_manager (
         end
     end
 
-    // Each copy and the held capture have a clock gate of their own, since
-    // they load in few cycles.
-    for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
-        logic        copy_clk;
-        logic [9:0]  handle;
-        logic [63:0] data;
-
-        cob_clock_gate u_gate (
-            .clk         (clk),
-            .enable      (copy_take[copy]),
-            .test_enable (scan_en),
-            .gated_clk   (copy_clk)
-        );
-
-        always_ff @(posedge copy_clk) begin
-            handle <= capture_held_handle;
-            data   <= capture_held_data;
+    always_ff @(posedge clk) begin
+        for (int copy = 0; copy < COPIES; copy++) begin
+            if (copy_take[copy]) begin
+                copy_handle[copy] <= capture_held_handle;
+                copy_data[copy]   <= capture_held_data;
+            end
         end
-
-        assign copy_handle[copy] = handle;
-        assign copy_data[copy]   = data;
     end
 
     always_comb begin
