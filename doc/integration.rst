@@ -251,6 +251,24 @@ orders accepted before a later write are not refused. Every order word
 accepted after ``ctl_ack`` rises for the write sees the new value
 (specification, section 4.5).
 
+4.2 Changes at the ports in revision B
+--------------------------------------
+
+Revision B keeps the register map of release 1.2. Two changes are seen at
+the order and report links.
+
+- A late cancel of a filled or cancelled order whose handle a new order
+  has taken is rejected with reason 10, also when the new order carries
+  the same client tag. Release 1.2 acknowledged such a cancel when the
+  tags matched and removed the new order from its level. The sequencer
+  must still not send the one case that specification section 4.3 leaves
+  outside the contract.
+- The rate of one order word every two cycles also holds when the free
+  pool entries lie in one macro, for appends to up to ten levels in turn
+  and for partial fills amid middle cancels. Release 1.2 fell to 2.9
+  cycles per order in the first case and 2.1 in the second. Specification
+  section 7.3 names the two cases that can still hold it lower.
+
 5. Power
 ========
 

@@ -209,7 +209,9 @@ and figure lines were::
 
 The base run read ``signoff/pending`` before its power row was written,
 and the clock power goal was added after it started, so its line names
-only ``power_mw``. With the row the verdict of both is SIGNOFF OPEN. The
+only ``power_mw``. The row was keyed ``goals``, which is not how the
+sign-off keys a miss of its goals check, so it listed nothing, and no run
+printed another verdict than the SIGNOFF FAIL above. The
 project's own scripts in the same ``make signoff`` passed 19 of 19. The
 SLVT share is 19.5% against 1.3% in release 1.2, taken by the repairs on
 the routes and the threshold evening, and the power was not traded back.
