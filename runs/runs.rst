@@ -27,7 +27,10 @@ even runs of the reduced outline, and run 077 is of the reduced outline. Runs 07
 layouts, and the others the ECO layouts of release 1.2 (record 019). Runs 078 to 102 are
 revision B's, all of the base but runs 089 and 101, with the router's setup and hold figures after its
 last repair. Runs 078 to 087, 090 and 094 to 096 are trials of a working tree on top of the
-commit named, and run 102 is the rehearsal of the continuous integration (record 020). The RTL was frozen at commit c3a3be7 before run 013, and the base outline with it.
+commit named, and run 102 is the rehearsal of the continuous integration (record 020). Runs 103
+to 108 lay out the mended RTL of record 021. Runs 105 and 108 built both outlines, runs 106 and
+107 are the sign-off of run 105's base and reduced layouts, and the figures of runs 104, 105 and
+108 are the base's. The RTL was frozen at commit c3a3be7 before run 013, and the base outline with it.
 
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================
 Run  Commit  Stage        WNS      TNS      Hold     Overflow DRC   Area     Record
@@ -134,4 +137,10 @@ Run  Commit  Stage        WNS      TNS      Hold     Overflow DRC   Area     Rec
 100  2449d2e Sign-off     48.4     0        12.2     -        0     12881    020-revision-b.rst
 101  2449d2e Sign-off     48.4     0        12.2     -        0     12881    020-revision-b.rst
 102  88336f4 Route        41.1     0        15.8     -        0     -        020-revision-b.rst
+103  f3d2cc9 Place        -120.7   -43162   -        -        -     -        021-pool-and-cancel.rst
+104  7a05a14 Route        37.1     0        16.0     -        0     -        021-pool-and-cancel.rst
+105  1853135 Route        38.5     0        16.0     -        0     -        021-pool-and-cancel.rst
+106  7e177c4 Sign-off     45.9     0        12.8     -        0     14316    021-pool-and-cancel.rst
+107  7e177c4 Sign-off     45.9     0        12.8     -        0     14316    021-pool-and-cancel.rst
+108  c985a9d Route        5.6      0        16.0     -        0     -        021-pool-and-cancel.rst
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================
