@@ -7,7 +7,7 @@ its book through a hashed directory of 256 signatures, and matches it by price
 and time against the opposite side of that book. Fills and acknowledgements
 leave on a 128-bit report link, and changes of each book's best level on a
 64-bit top-of-book link. The block is built flat in ASAP7 at 1.175 GHz
-(0.851 ns), with about 72,000 logic cells and 23 SRAM macros, and is taken from RTL
+(0.851 ns), with about 79,000 logic cells and 23 SRAM macros, and is taken from RTL
 to GDS in two outlines: the base, and one reduced by an 8% east strip.
 
 ![Routed layout of the base outline, release 1.2](runs/019-release-1.2-base.png)
@@ -22,31 +22,49 @@ planned structure, a trunk and H-tree to 16 taps with the tree builder's
 subtrees below them (specification section 10.1), 46 islands of spare
 cells are placed for metal-only changes (section 9.5), the base keeps the
 east strip free of cells, and the reduced outline is the base's routed
-layout with the strip cut off (section 9.6). The table gives the targets of
-revision B against release 1.2. The flow's figures come from `make test`
-on a fresh clone of commit 88336f4 (run 102), whose layouts are identical
-to those that sign-off judged (runs 100 and 101, one configuration at a
-time), as run record `runs/020-revision-b.rst` gives them. Both
-configurations passed every check but their goals on power, so neither is
-at SIGNOFF PASS, and the misses stand in `signoff/pending`. Revision B is
-not released yet.
+layout with the strip cut off (section 9.6).
+
+Against release 1.2 the head also mends two faults seen at the ports. The
+pool keeps copies of the rows that orders last wrote, so a link patch needs
+no read of a busy macro, and its write buffers hold five rows, so the
+engine keeps one order every two cycles when the free entries lie in one
+macro (section 7.3 names the two cases that can still stall it). A pool
+entry stores its client tag mixed with a key of its level, so a late cancel
+of an order whose handle a new order took is rejected with reason 10
+(section 4.3 names the one case outside the contract).
+
+The table gives the targets of revision B against release 1.2. The
+sign-off figures come from one `make signoff SIGNOFF_FLAGS=--record` of
+commit 7e177c4 (runs 106 and 107, one configuration after the other), and
+the flow's figures from the same layouts (run 105), whose files the later
+commits rebuild unchanged, as run record `runs/021-pool-and-cancel.rst`
+gives them. Both configurations ended in SIGNOFF OPEN: every check passed
+but the goals on power, which stand in `signoff/pending` with the other
+misses. Revision B is not signed off and not released.
 
 | Target of revision B | Bound | Release 1.2, base / reduced | Revision B, base / reduced |
 |---|---|---|---|
-| Mean insertion at registers, SS | at most 340 ps, within 10 ps of the specification's figure | 407 / 382 ps | 347.1 / 347.1 ps (missed, pending) |
+| Throughput, sign-off's bench | at most 2.0 cycles per order | 1.998 | 1.998, and 1.989 to 1.998 in the nine windows of `pool_rate` |
+| First report on an idle slice | at most 15 cycles | 15 | 15 |
+| Late cancel of a reused handle | rejected with reason 10 | acknowledged | rejected (`directed` run) |
+| Setup slack at SS, sign-off | at least +36.8 / +40.6 ps | +36.8 / +40.6 ps | +45.9 / +45.9 ps |
+| Hold slack at FF, sign-off | at least 0 | +13.6 / +14.4 ps | +12.8 / +12.8 ps |
+| Size | about 80,000 cells (160,000 at most) | 83,854 / 84,974 placed | 79,461 synthesized, 96,303 placed with taps and spares |
+| SLVT share | at most 28% of cells | 1.3% / 3.1% | 14.8% / 14.8% |
+| Static IR drop | at most 3% a rail | 2.20% / 2.18% | 2.43% / 2.43% |
+| Utilization of the reduced outline | 58% | 57.1% | 59.5% (missed, pending) |
+| Mean insertion at registers, SS | at most 340 ps, within 10 ps of the specification's figure | 407 / 382 ps | 349.6 / 349.6 ps (missed, pending) |
 | The two outlines' means | within 10 ps at SS and FF | 25 ps apart | 0.0 ps at SS and FF |
-| Skew over registers, SS | at most 30 ps | 30.4 / 40.2 ps | 11.1 / 11.1 ps |
-| Levels from root to register | the same, give or take one | 10 to 15 / 8 to 11 | 8 to 11, 886 registers two off (missed, pending) |
-| Buffers of `clk` | at most 1,000 | 1,298 / 1,010 | 1,115 (missed, pending) |
-| Memories ahead of their capture registers | 30 to 90 ps at SS, at least 30 ps at FF | 38 to 74 / 36 to 76 ps at SS | 55.7 to 74.3 ps at SS, 25.7 ps least at FF (missed, pending) |
-| Repeatability | structure and figures at 4 and 8 threads | moves | routed layout identical at 6 and 8 threads (runs 099 and 102), and at 4 and 8 for an earlier flow (run 091) |
-| Setup slack at SS, sign-off | at least +36.8 / +40.6 ps | +36.8 / +40.6 ps | +48.4 / +48.4 ps |
-| Hold slack at FF, sign-off | at least 0 | +13.6 / +14.4 ps | +12.2 / +12.2 ps |
-| Hold cells | at most 4,677, reduced at most 10% over the base | 4,677 / 5,268 | 4,359 / 4,359 |
-| Clock power, sign-off | at most 10.85 / 9.86 mW | 10.85 / 9.86 mW | 11.60 / 11.60 mW (missed, pending) |
-| Power over the workload, sign-off | at most 219.4 / 218.5 mW | 219.4 / 218.5 mW | 222.3 / 222.3 mW (missed, pending) |
-| Utilization of the reduced outline | 58% | 57.1% | 57.6% |
-| Spare cells | about 40 islands on a 35 um grid | none | 46 islands, 828 cells, checked on both layouts |
+| Skew over registers, SS | at most 30 ps | 30.4 / 40.2 ps | 18.6 / 18.6 ps |
+| Levels from root to register | the same, give or take one | 10 to 15 / 8 to 11 | 19 registers more than one off the usual 10 (missed, pending) |
+| Buffers of `clk` | at most 1,000 | 1,298 / 1,010 | 1,428 (missed, pending) |
+| Memories ahead of their capture registers | 30 to 90 ps at SS, at least 30 ps at FF | 38 to 74 / 36 to 76 ps at SS | 48.0 to 77.3 ps at SS, 20.8 ps least at FF (missed, pending) |
+| Hold cells | at most 4,677, reduced at most 10% over the base | 4,677 / 5,268 | 4,382 / 4,382 |
+| Clock power, sign-off | at most 10.85 / 9.86 mW | 10.85 / 9.86 mW | 14.41 / 14.41 mW (missed, pending) |
+| Power over the workload, sign-off | at most 219.4 / 218.5 mW | 219.4 / 218.5 mW | 227.5 / 227.5 mW, estimate (missed, pending) |
+| Spare cells | about 40 islands on a 35 um grid | none | 46 islands, checked on both layouts |
+| Repeatability | structure and figures at 4 and 8 threads | moves | not run on these layouts; before the mend the routed layout was identical at 6 and 8 threads (runs 099 and 102) |
+| Mutants and coverage | 85% of 30, 70% of 20; 90% of lines and branches | 96.7%, 95%; 100%, 99.6% | 96.7%, 95%; 100%, 99.7% |
 
 ## Release 1.2
 
