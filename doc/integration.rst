@@ -28,8 +28,10 @@ The latest release handed over is release 1.2, and the measured figures
 in these notes are of released layouts. The head of the repository is
 revision B, to be release 1.3. It carries the cancel-only mode of release
 1.2 in its mainline RTL, and synthesizes, places and routes that RTL in
-both outlines. Its layouts are new, and none of them has been signed off
-or handed over.
+both outlines, with the mends of section 4.2. Its layouts are new. Both
+outlines passed every sign-off check but the goals on power, ending in
+SIGNOFF OPEN (runs 106 and 107 of run record 021), and none has been
+handed over.
 
 2. Ports
 ========

@@ -1021,8 +1021,10 @@ The delay of each level is given below. The figures are the arrivals that
 the timer gave on the extracted routes of run 099 of run record 020,
 averaged over the nodes of a level, not a derivation made before the first
 tree run. The branch-to-register figure is that of the branches after the
-threshold evening. The mean at SS is 7 ps over the 340 ps that the plan
-aimed at, and the miss is listed among the open items.
+threshold evening. The mean at SS was 7 ps over the 340 ps that the plan
+aimed at. The present layouts, whose tree also clocks the pool's row
+copies, give 349.6 ps at SS and 243.2 ps at FF (run 105 of run record
+021), and the miss is listed among the open items.
 
 ============================== ========== ==========
 Level                          SS (ps)    FF (ps)
