@@ -161,6 +161,7 @@ commit 1907272, as the section on building says.
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `doc/` | Specification, interface, integration notes, design review, verification |
 | `runs/` | Table of runs and a record of each run that decided something |
+| `eco/` | Release 1.2's ECO scripts, patch and configurations, outside the build and CI; they run at commit 0000116 (`eco/README.rst`) |
 
 ## Building and testing
 
