@@ -86,6 +86,9 @@ Run   Commit  Result
 107   7e177c4 Sign-off of run 105's reduced outline: SIGNOFF OPEN, goals on
               power open
 108   c985a9d Both outlines with a clock gate on each copy. Dropped (below)
+109   23d211c ``make repeatability``: the base of run 105 built again at 4
+              threads; its routed DEF is byte for byte the one at 8 threads
+              (sha256 feda3c4a...), and the six figures of the check agree
 ===== ======= ================================================================
 
 Runs 106 and 107 were one ``make signoff SIGNOFF_FLAGS=--record`` of commit

@@ -63,7 +63,7 @@ misses. Revision B is not signed off and not released.
 | Clock power, sign-off | at most 10.85 / 9.86 mW | 10.85 / 9.86 mW | 14.41 / 14.41 mW (missed, pending) |
 | Power over the workload, sign-off | at most 219.4 / 218.5 mW | 219.4 / 218.5 mW | 227.5 / 227.5 mW, estimate (missed, pending) |
 | Spare cells | about 40 islands on a 35 um grid | none | 46 islands, checked on both layouts |
-| Repeatability | structure and figures at 4 and 8 threads | moves | not run on these layouts; before the mend the routed layout was identical at 6 and 8 threads (runs 099 and 102) |
+| Repeatability | structure and figures at 4 and 8 threads | moves | routed base identical at 4 and 8 threads (`make repeatability`, run 109) |
 | Mutants and coverage | 85% of 30, 70% of 20; 90% of lines and branches | 96.7%, 95%; 100%, 99.6% | 96.7%, 95%; 100%, 99.7% |
 
 ## Release 1.2
