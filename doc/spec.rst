@@ -559,7 +559,7 @@ A core reset alone does the following.
   ``STATUS.initializing`` high until the sweep ends. Credits returned in
   reset or during the sweep are ignored.
 - A control request that is pending when the core reset ends is performed
-  then, once. A request that the core had performed before the reset is not
+  once, after the first 32 cycles of the sweep. A request that the core had performed before the reset is not
   performed again unless ``ctl_req`` was still high with no acknowledge
   delivered. Its write is then repeated into the reset registers.
 
