@@ -89,6 +89,10 @@ Run   Commit  Result
 109   23d211c ``make repeatability``: the base of run 105 built again at 4
               threads; its routed DEF is byte for byte the one at 8 threads
               (sha256 feda3c4a...), and the six figures of the check agree
+110   4974257 Rehearsal of the continuous integration: ``.ci/run`` on a
+              fresh clone with an empty HOME and a bare PATH, 26 of 26 checks
+              passed in 21 min 46 s, and the base's final DEF is byte for
+              byte run 105's
 ===== ======= ================================================================
 
 Runs 106 and 107 were one ``make signoff SIGNOFF_FLAGS=--record`` of commit

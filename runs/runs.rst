@@ -28,7 +28,8 @@ layouts, and the others the ECO layouts of release 1.2 (record 019). Runs 078 to
 revision B's, all of the base but runs 089 and 101, with the router's setup and hold figures after its
 last repair. Runs 078 to 087, 090 and 094 to 096 are trials of a working tree on top of the
 commit named, and run 102 is the rehearsal of the continuous integration (record 020). Runs 103
-to 109 lay out the mended RTL of record 021, run 109 at 4 threads. Runs 105 and 108 built both outlines, runs 106 and
+to 110 lay out the mended RTL of record 021, run 109 at 4 threads, and run 110 is the
+rehearsal of the continuous integration. Runs 105 and 108 built both outlines, runs 106 and
 107 are the sign-off of run 105's base and reduced layouts, and the figures of runs 104, 105 and
 108 are the base's. The RTL was frozen at commit c3a3be7 before run 013, and the base outline with it.
 
@@ -144,4 +145,5 @@ Run  Commit  Stage        WNS      TNS      Hold     Overflow DRC   Area     Rec
 107  7e177c4 Sign-off     45.9     0        12.8     -        0     14316    021-pool-and-cancel.rst
 108  c985a9d Route        5.6      0        16.0     -        0     -        021-pool-and-cancel.rst
 109  23d211c Route        38.5     0        16.0     -        0     -        021-pool-and-cancel.rst
+110  4974257 Route        38.5     0        16.0     -        0     -        021-pool-and-cancel.rst
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================
