@@ -55,3 +55,34 @@ scan-shift-cut:
 	    | tee $(SCAN_DIR)/cut/check.log; \
 	test $${PIPESTATUS[0]} -eq 1 && \
 	test "$$(tail -1 $(SCAN_DIR)/cut/check.log)" = "scan shift: 15 chains passed, 1 failed (chain $(firstword $(subst :, ,$(SCAN_CUT))))"
+
+# ============================================================================
+#  Open faults
+# ============================================================================
+
+OPEN_FAULTS_DIR     := $(BUILD)/open-faults
+OPEN_FAULTS_RUNS    := fault_late_cancel fault_rate_appends fault_rate_cancels
+OPEN_FAULTS_TIMEOUT ?= 300
+
+.PHONY: open-faults
+
+# Each fault run at 16 and 8 levels. The simulator's exit and the logs are
+# judged by the script alone, against the rows of signoff/pending.
+open-faults:
+	rm -rf $(OPEN_FAULTS_DIR)
+	mkdir -p $(OPEN_FAULTS_DIR)
+	$(PYTHON) model/gen_cases.py --levels 8 --out $(OPEN_FAULTS_DIR)/cases8 --runs $(OPEN_FAULTS_RUNS)
+	printf '%s\n' $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(OPEN_FAULTS_DIR)/files16.f
+	printf '%s\n' $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) tb/cob_slice_tb_levels8.sv > $(OPEN_FAULTS_DIR)/files8.f
+	for run in $(OPEN_FAULTS_RUNS); do \
+	    timeout $(OPEN_FAULTS_TIMEOUT) $(SIM_TOOL) sim -f $(OPEN_FAULTS_DIR)/files16.f --top cob_slice_tb \
+	        --timescale 1ns/1ps --build-threads 4 +test=$$run +period_ns=0.851 \
+	        > $(OPEN_FAULTS_DIR)/$$run.16.log 2>&1; \
+	    echo $$? > $(OPEN_FAULTS_DIR)/$$run.16.status; \
+	    timeout $(OPEN_FAULTS_TIMEOUT) $(SIM_TOOL) sim -f $(OPEN_FAULTS_DIR)/files8.f --top cob_slice_tb --top cob_slice_tb_levels8 \
+	        --timescale 1ns/1ps --build-threads 4 +test=$$run +cases=$(OPEN_FAULTS_DIR)/cases8 +period_ns=0.851 \
+	        > $(OPEN_FAULTS_DIR)/$$run.8.log 2>&1; \
+	    echo $$? > $(OPEN_FAULTS_DIR)/$$run.8.status; \
+	done
+	$(PYTHON) scripts/check_open_faults.py --logs $(OPEN_FAULTS_DIR) --cases 16=tests/cases \
+	    --cases 8=$(OPEN_FAULTS_DIR)/cases8 --pending signoff/pending
