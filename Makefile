@@ -72,7 +72,7 @@ check-vt: $(PNR_DIR)/final.gds
 #  Continuous integration
 # ----------------------------------------------------------------------------
 
-CHECKS := model-test cases-check bench mutants xcheck final check-floorplan check-vt early route-check \
+CHECKS := model-test cases-check bench mutants xcheck open-faults final check-floorplan check-vt early route-check \
           scan-shift scan-shift-cut equiv reduced check-outline check-floorplan-reduced route-check-reduced \
           equiv-reduced views views-reduced clock-report clock-report-reduced hold-report hold-report-reduced \
           check-spares check-spares-reduced
@@ -87,7 +87,7 @@ test:
 # Rebuilds both outlines from the committed files, runs the sign-off command
 # on both and then the project's own scripts; each miss stands in
 # signoff/pending. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-OWN_CHECKS         := check-floorplan check-vt route-check scan-shift scan-shift-cut xcheck equiv \
+OWN_CHECKS         := check-floorplan check-vt route-check scan-shift scan-shift-cut xcheck open-faults equiv \
                       clock-report hold-report check-spares
 OWN_CHECKS_REDUCED := check-outline check-floorplan-reduced check-vt-reduced route-check-reduced \
                       scan-shift-reduced equiv-reduced clock-report-reduced hold-report-reduced check-spares-reduced

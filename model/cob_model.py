@@ -323,10 +323,6 @@ def level_key(signature, price):
     return folded ^ rotate_left(folded, 9) ^ rotate_left(folded, 17)
 
 
-class ContractError(Exception):
-    """The order stream broke a rule that the sequencer guarantees."""
-
-
 # ----------------------------------------------------------------------------
 #  Slice
 # ----------------------------------------------------------------------------
@@ -521,18 +517,9 @@ class Slice:
         if level is None or handle not in self.pool:
             return signature, None, UNKNOWN_HANDLE
 
-        # The entry keeps its tag folded with the key of its own level. A
-        # reused entry of another level then fails the compare, unless the
-        # two tags differ in exactly the bits in which the two keys differ.
-        # A level of one order takes only that order's handle.
-        entry = self.pool[handle]
-        stored = entry.tag ^ level_key(entry.signature, entry.price)
-        if stored != order.tag ^ level_key(signature, order.price):
+        # A live handle of another level is rejected whatever its tag
+        if handle not in level.handles or self.pool[handle].tag != order.tag:
             return signature, None, TAG_MISMATCH
-        if len(level.handles) == 1 and level.handles[0] != handle:
-            return signature, None, TAG_MISMATCH
-        if handle not in level.handles:
-            raise ContractError("cancel of handle %03x matches the key of another level" % handle)
         return signature, level, 0
 
     def top_of_book(self, signature, before):

@@ -284,15 +284,23 @@ class Run:
         word = cancel_of(resting.word, handle, quantity)
         return self.order(word, gap, resting.strategy, detached)
 
+    # The slice takes the order of the other level in this case, which the
+    # fault_late_cancel run shows, so random traffic keeps clear of it.
     def meets_other_level(self, word):
         """A cancel whose folded tag equals that of an entry in another level."""
         order = model.Canonical(word)
         if order.reason or order.opcode != CANCEL:
             return False
         for slice_model in self.models():
-            try:
-                slice_model.cancel_target(order)
-            except model.ContractError:
+            signature = slice_model.lookup(order)
+            if signature is None:
+                continue
+            level = slice_model.books[signature].level(order.side, order.price)
+            entry = slice_model.pool.get(order.handle)
+            if level is None or entry is None or len(level.handles) < 2 or order.handle in level.handles:
+                continue
+            stored = entry.tag ^ model.level_key(entry.signature, entry.price)
+            if stored == order.tag ^ model.level_key(signature, order.price):
                 return True
         return False
 
@@ -2736,16 +2744,14 @@ def run_cancel_only(run):
 #  Pool rate run
 # ----------------------------------------------------------------------------
 
-# Appends at full rate while every free entry lies in one pool macro. The
-# pool is filled by eight books that do not trade, and most entries of the
-# macro are then cancelled, never the last order of a level. The appends go
-# to six or ten levels of one book.
-def rate_one_macro(run, macro, seed, inner=3):
-    rng = random.Random(seed)
-    strategies = [Strategy([(0x0C400 + 0x20 * macro + index, 1, 0)]) for index in range(8)]
-    mids = [rng.randrange(-3000, 3000) for _ in strategies]
+def pool_books(run, rng, first_instrument):
+    """The pool filled by eight books that do not trade, one unit an order.
 
-    # Full pool
+    Bids rest at the book's mid and below and asks above it, at random
+    depths within the row.
+    """
+    strategies = [Strategy([(first_instrument + index, 1, 0)]) for index in range(8)]
+    mids = [rng.randrange(-3000, 3000) for _ in strategies]
     owners = [index for index in range(len(strategies))
               for _ in range(model.POOL_ENTRIES // len(strategies))]
     rng.shuffle(owners)
@@ -2756,29 +2762,51 @@ def rate_one_macro(run, macro, seed, inner=3):
         else:
             run.expect(run.new(strategies[index], ASK, mids[index] + 1 + depth, 1), model.ACK_REST)
     assert run.model.free_entries() == 0
+    return strategies, mids
 
-    # Free entries in one macro
+
+def free_in_macro(run, rng, macro, count):
+    """Cancels entries of one macro, never the last order of a level."""
     victims = [handle for handle in run.live if handle >> 8 == macro]
     rng.shuffle(victims)
     freed = 0
     for handle in victims:
         resting = run.live[handle]
         level = run.model.books[resting.signature].level(resting.side, resting.price)
-        if freed < model.POOL_DEPTH * 4 // 5 and len(level.handles) > 1:
+        if freed < count and len(level.handles) > 1:
             run.expect(run.cancel(handle), model.ACK_CANCEL)
             freed += 1
+    assert freed == count
     run.drain()
 
-    # Appends to the inner levels of one book, three or five a side
-    index = rng.randrange(len(strategies))
-    def inner_levels_stand(index):
+
+def book_with_levels(run, rng, strategies, mids, depth):
+    """A book whose levels stand to the given depth on both sides of its mid."""
+    def levels_stand(index):
         book = run.book(strategies[index])
         return all(book.level(BID, mids[index] - step) is not None
                    and book.level(ASK, mids[index] + 1 + step) is not None
-                   for step in range(inner))
+                   for step in range(depth))
 
-    while not inner_levels_stand(index):
+    index = rng.randrange(len(strategies))
+    for _ in strategies:
+        if levels_stand(index):
+            return index
         index = (index + 1) % len(strategies)
+    raise AssertionError("no book has %d levels a side" % depth)
+
+
+# Appends at full rate while every free entry lies in one pool macro. The
+# pool is filled by eight books that do not trade, and most entries of the
+# macro are then cancelled, never the last order of a level. The appends go
+# to six or ten levels of one book.
+def rate_one_macro(run, macro, seed, inner=3):
+    rng = random.Random(seed)
+    strategies, mids = pool_books(run, rng, 0x0C400 + 0x20 * macro)
+    free_in_macro(run, rng, macro, model.POOL_DEPTH * 4 // 5)
+
+    # Appends to the inner levels of one book, three or five a side
+    index = book_with_levels(run, rng, strategies, mids, inner)
     strategy = strategies[index]
     run.rate_window(True)
     for _ in range(190):
@@ -2831,22 +2859,187 @@ def run_pool_rate(run):
 
 
 # ----------------------------------------------------------------------------
+#  Open faults
+# ----------------------------------------------------------------------------
+
+# The three runs below hold the expected words of the specification, and the
+# RTL fails them. They are kept out of the sign-off's bench and run by make
+# open-faults, whose script lists each miss.
+
+LATE_CANCEL_CASES = ("bid one tick below", "ask six ticks above", "bid in another book")
+APPEND_WINDOWS    = ("12 levels in turn", "16 levels in turn", "16 levels at random")
+CANCEL_WINDOWS    = ("inner cancels", "inner cancel and append", "second order cancel and append")
+
+
+def fault_windows(name):
+    """Labels of a fault run's rate windows, in the order that the bench numbers them."""
+    patterns = {"fault_rate_appends": APPEND_WINDOWS, "fault_rate_cancels": CANCEL_WINDOWS}[name]
+    return ["macro %d, %s" % (macro, pattern)
+            for macro in range(model.POOL_MACROS) for pattern in patterns]
+
+
+def signature_taken(run, strategy):
+    """Signature of a strategy, or the one that its first new order will take."""
+    signature = run.signature(strategy)
+    if signature is None:
+        signature = 4 * strategy.set + run.model.directory[strategy.set].index(None)
+    return signature
+
+
+# A filled order's handle is taken by a new order at another level whose tag
+# is the filled order's tag XOR the keys of the two levels, so both entries
+# hold one stored tag. The cancel's level keeps two orders. A late cancel of
+# the filled order must then be rejected with reason 10, and the new order
+# and the level must stand. Each case starts on an empty slice, and every
+# word waits for the answer to the one before it.
+def run_fault_late_cancel(run):
+    # Sets 35 and 61 give signatures 140 and 244 on an empty directory, both
+    # of pool macro 0.
+    first = find_strategies(35, 1, 0x0D000)[0]
+    other = find_strategies(61, 1, 0x0D000)[0]
+    price = -2047
+    tag = 0x3A2DFB
+    places = ((first, BID, price - 1), (first, ASK, price + 6), (other, BID, -1005))
+    assert len(places) == len(LATE_CANCEL_CASES)
+    for strategy, side, reused_price in places:
+        if run.index:
+            run.core_reset(8)
+        run.isolated = True
+        original = first.word(BID, price, 5, tag)
+        placed = run.expect(run.order(original, strategy=first), model.ACK_REST)
+        signature, handle = placed["signature"], placed["handle"]
+        tags = [tag]
+        for quantity in (2, 3):
+            tags.append(run.expect(run.new(first, BID, price, quantity), model.ACK_REST)["tag"])
+        fill = run.new(first, ASK, price, 5)
+        run.expect(fill, model.ACK_DONE, fills=1)
+        assert fill[0]["handle"] == handle and fill[0]["filled"]
+        tags.append(fill[-1]["tag"])
+
+        reused_signature = signature_taken(run, strategy)
+        assert reused_signature % 4 == signature % 4
+        reused_tag = (tag ^ model.level_key(signature, price)
+                      ^ model.level_key(reused_signature, reused_price))
+        assert reused_tag not in tags
+        reused = strategy.word(side, reused_price, 7, reused_tag)
+        ack = run.expect(run.order(reused, strategy=strategy), model.ACK_REST)
+        assert (ack["signature"], ack["handle"]) == (reused_signature, handle)
+        assert reused_tag ^ model.level_key(reused_signature, reused_price) \
+            == tag ^ model.level_key(signature, price)
+
+        reject = run.expect(run.order(cancel_of(original, handle)), model.REJECT,
+                            model.TAG_MISMATCH)
+        assert (reject["signature"], reject["side"], reject["price"], reject["handle"]) \
+            == (signature, BID, price, handle)
+
+        # A cancel of the new order with another tag finds its handle live.
+        # It sends no top-of-book word, so the drain ends whatever the slice
+        # answers. The cancel's level is the best bid, so any change to it
+        # would send one.
+        probe = with_tag(cancel_of(reused, handle), run.tag())
+        run.expect(run.order(probe, strategy=strategy), model.REJECT, model.TAG_MISMATCH)
+        assert run.book(first).rows[BID][0].price == price
+        run.isolated = False
+        run.drain()
+
+
+def fault_pool(run, macro, seed, freed):
+    """Eight books fill the pool, and then every free entry lies in one macro."""
+    rng = random.Random(seed)
+    strategies, mids = pool_books(run, rng, 0x0D400 + 0x20 * macro)
+    free_in_macro(run, rng, macro, freed)
+    return rng, strategies, mids
+
+
+# Appends of one unit at full rate to the existing levels of one book, while
+# every free entry lies in one macro. The levels alternate between the
+# sides, outward from the mid, and are taken in turn or at random. Each
+# window has a pool of its own.
+def run_fault_rate_appends(run):
+    levels = min(16, 2 * run.levels)
+    seed = 740
+    for macro in range(model.POOL_MACROS):
+        for pattern in APPEND_WINDOWS:
+            if run.index:
+                run.core_reset(8)
+            rng, strategies, mids = fault_pool(run, macro, seed, model.POOL_DEPTH * 4 // 5)
+            seed += 1
+            index = book_with_levels(run, rng, strategies, mids, levels // 2)
+            strategy = strategies[index]
+            places = [place for depth in range(levels // 2)
+                      for place in ((BID, mids[index] - depth), (ASK, mids[index] + 1 + depth))]
+            places = places[:12 if pattern.startswith("12") else levels]
+
+            run.rate_window(True)
+            for number in range(192):
+                if pattern.endswith("random"):
+                    side, price = rng.choice(places)
+                else:
+                    side, price = places[number % len(places)]
+                ack = run.expect(run.new(strategy, side, price, 1), model.ACK_REST, fills=0)
+                assert ack["handle"] >> 8 == macro
+            run.rate_window(False)
+            run.drain()
+
+
+# Cancels inside two long levels whose entries all lie in one macro, so that
+# each cancel reads its entry and rewrites both neighbours there. The levels
+# are taken in turn. The cancels come alone, each followed by an append to
+# its level, or as cancels of a level's second order with the append.
+def run_fault_rate_cancels(run):
+    seed = 760
+    for macro in range(model.POOL_MACROS):
+        if macro:
+            run.core_reset(8)
+        rng, _, _ = fault_pool(run, macro, seed + macro, 200)
+        strategy = Strategy([(0x0D480 + 0x20 * macro, 1, 0)])
+        mid = rng.randrange(-3000, 3000)
+        levels = ((ASK, mid + 1), (BID, mid - 1))
+        for _ in range(95):
+            for side, price in levels:
+                ack = run.expect(run.new(strategy, side, price, 1), model.ACK_REST)
+                assert ack["handle"] >> 8 == macro
+        run.drain()
+
+        for pattern in CANCEL_WINDOWS:
+            pairs = 40 if pattern == "inner cancels" else 100
+            run.rate_window(True)
+            for _ in range(pairs):
+                for side, price in levels:
+                    handles = run.book(strategy).level(side, price).handles
+                    if pattern.startswith("second"):
+                        handle = handles[1]
+                    else:
+                        handle = rng.choice(handles[1:-1])
+                    assert handle >> 8 == macro
+                    run.expect(run.cancel(handle), model.ACK_CANCEL)
+                    if pattern != "inner cancels":
+                        ack = run.expect(run.new(strategy, side, price, 1), model.ACK_REST)
+                        assert ack["handle"] >> 8 == macro
+            run.rate_window(False)
+            run.drain()
+
+
+# ----------------------------------------------------------------------------
 #  Main
 # ----------------------------------------------------------------------------
 
 RUNS = (
-    ("workload",     run_workload),
-    ("latency",      run_latency),
-    ("directed",     run_directed),
-    ("fills",        run_fills),
-    ("backpressure", run_backpressure),
-    ("core_reset",   run_core_reset),
-    ("ctl_reset",    run_ctl_reset),
-    ("control",      run_control),
-    ("random1",      lambda run: run_random(run, 1)),
-    ("random2",      lambda run: run_random(run, 2)),
-    ("cancel_only",  run_cancel_only),
-    ("pool_rate",    run_pool_rate),
+    ("workload",           run_workload),
+    ("latency",            run_latency),
+    ("directed",           run_directed),
+    ("fills",              run_fills),
+    ("backpressure",       run_backpressure),
+    ("core_reset",         run_core_reset),
+    ("ctl_reset",          run_ctl_reset),
+    ("control",            run_control),
+    ("random1",            lambda run: run_random(run, 1)),
+    ("random2",            lambda run: run_random(run, 2)),
+    ("cancel_only",        run_cancel_only),
+    ("pool_rate",          run_pool_rate),
+    ("fault_late_cancel",  run_fault_late_cancel),
+    ("fault_rate_appends", run_fault_rate_appends),
+    ("fault_rate_cancels", run_fault_rate_cancels),
 )
 
 
@@ -2854,15 +3047,20 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench case files.")
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--levels", type=int, default=model.LEVELS, choices=(8, 16))
+    parser.add_argument("--runs", nargs="+", choices=[name for name, _ in RUNS],
+                        help="write these runs only")
     arguments = parser.parse_args()
 
     os.makedirs(arguments.out, exist_ok=True)
+    width = max(len(name) for name, _ in RUNS)
     for name, build in RUNS:
+        if arguments.runs and name not in arguments.runs:
+            continue
         run = Run(name, arguments.levels)
         build(run)
         run.write(arguments.out)
-        print("%-12s %6d orders %6d reports %6d top-of-book %8d cycles"
-              % (name, len(run.index), len(run.reports), len(run.tobs), run.cycles))
+        print("%-*s %6d orders %6d reports %6d top-of-book %8d cycles"
+              % (width, name, len(run.index), len(run.reports), len(run.tobs), run.cycles))
 
 
 if __name__ == "__main__":

@@ -2,8 +2,6 @@
 #  test_model.py  Hand-worked cases for the reference model
 # ============================================================================
 
-import pytest
-
 import cob_model as model
 
 BUY  = 0
@@ -276,14 +274,19 @@ def test_late_cancel_rejected_by_the_key():
 
 # Signatures 4 and 5 differ in bit 16 of the folded key, so a price 0x10000
 # apart gives the same key in another book. The cancel's level holds two
-# orders, so the row cannot tell the handle apart either.
-def test_key_collision_is_outside_the_contract():
+# orders, so neither the key nor the row tells the handle apart.
+def test_key_collision_in_another_book_rejected():
     core = model.Slice()
     core.order(bid(SET_ONE[0], 100, 1, 0x40))
     core.order(bid(SET_ONE[1], 100 + 0x10000, 1, 0x41))
     core.order(bid(SET_ONE[1], 100 + 0x10000, 1, 0x42))
-    with pytest.raises(model.ContractError):
-        core.order(cancel(SET_ONE[1], BUY, 100 + 0x10000, 0x000, 0x40))
+    assert model.level_key(4, 100) == model.level_key(5, 100 + 0x10000)
+    assert core.order(cancel(SET_ONE[1], BUY, 100 + 0x10000, 0x000, 0x40)) == ([
+        model.report_word(model.REJECT, 3, model.TAG_MISMATCH, signature=5, price=100 + 0x10000,
+                          handle=0x000, tag=0x40)], [])
+    assert core.order(cancel(SET_ONE[0], BUY, 100, 0x000, 0x40))[0] == [
+        model.report_word(model.ACK_CANCEL, 4, signature=4, price=100, quantity=1,
+                          handle=0x000, tag=0x40)]
 
 
 # Tags 1 and 4 differ by the same bits as prices 90 and 95, which the plain
@@ -300,7 +303,9 @@ def test_tag_difference_equal_to_price_difference():
     assert (fields["kind"], fields["reason"]) == (model.REJECT, model.TAG_MISMATCH)
 
 
-# Tags that differ by exactly the two levels' key difference still match.
+# Tags that differ by exactly the two levels' key difference give equal
+# stored tags, and the cancel is still rejected. The level at 90 keeps its
+# two orders.
 def test_tag_difference_equal_to_key_difference():
     core = model.Slice()
     core.order(ask(0x5, 90, 4, 1))
@@ -309,9 +314,13 @@ def test_tag_difference_equal_to_key_difference():
     core.order(bid(0x5, 90, 4, 3))
     signature = 4
     reused_tag = 1 ^ model.level_key(signature, 90) ^ model.level_key(signature, 95)
-    core.order(ask(0x5, 95, 7, reused_tag))
-    with pytest.raises(model.ContractError):
-        core.order(cancel(0x5, SELL, 90, 0x000, 1))
+    assert core.order(ask(0x5, 95, 7, reused_tag))[0][-1] >> 70 & 0x3FF == 0x000
+    assert core.order(cancel(0x5, SELL, 90, 0x000, 1)) == ([
+        model.report_word(model.REJECT, 5, model.TAG_MISMATCH, signature=4, side=SELL, price=90,
+                          handle=0x000, tag=1)], [])
+    assert core.order(cancel(0x5, SELL, 95, 0x000, reused_tag))[0][0] >> 50 & 0xFFFFF == 7
+    assert core.order(bid(0x5, 90, 9, 7))[0][-1] == model.report_word(
+        model.ACK_DONE, 7, signature=4, price=90, quantity=9, tag=7)
 
 
 def test_level_key_rotations():
