@@ -348,13 +348,13 @@ rows in every run, and no refill, patch or order read was lost or doubled.
 ====== ============================================ ======== ========================================== ============================================
 ID     Failing case                                 Severity Fix                                        Covered by
 ====== ============================================ ======== ========================================== ============================================
-P1     A filled order's handle is taken by an order Serious  None in the RTL, since no 24-bit key can   Model test of the exception (contract
-       of another level whose tag equals the                 separate freely chosen tags. The case is   error), and the directed run's late
-       cancel's tag XOR the two levels' keys, and            outside the contract (specification        cancels, which the key and the one-order
-       the cancel's level holds two orders. The              section 4.3), and the model raises a       rule reject
-       late cancel is acknowledged, the level's              contract error on it
-       aggregate wraps and the entry is freed
-       while the other level names it
+P1     A filled order's handle is taken by an order Serious  None in the RTL, since no 24-bit value can Run ``fault_late_cancel`` of ``make open-
+       of another level whose tag equals the                 hold both a free tag and the level. It     faults``, which fails on the RTL and is
+       cancel's tag XOR the two levels' keys, and            stands as an open fault (integration notes listed in ``signoff/pending``. The directed
+       the cancel's level holds two orders. The              section 4.3), and the model rejects the    run's late cancels, which the key and the
+       late cancel is acknowledged, the level's              cancel with reason 10                      one-order rule reject
+       aggregate wraps and the entry is freed while
+       the other level names it
 P2     The specification gave the key without its   Minor    Section 4.3 gives the key with its         Model test of tags 1 and 4 at prices 90
        rotations and had no one-order rule, so               rotations and the three conditions of a    and 95, rejected with reason 10
        tags 1 and 4 at prices 90 and 95 of one               cancel
@@ -363,13 +363,13 @@ P3     The same tag given again at the same level:  Minor    Section 4.3 states 
        the late cancel is the new order's cancel             removes the new order
        bit for bit, and is acknowledged, where the
        plan said every late cancel is rejected
-P4     Appends to seven or eight levels, every free Minor    Twelve copies. Appends to ten levels in    ``pool_rate`` windows 1 to 4, and probe
-       entry in one macro, ran at 2.08 to 2.21               turn run at 1.995, and section 7.3 names   runs of six to ten levels
-       cycles per order, since about two of the              more than ten as a case that can stall
-       eight copies are rows on their way out
-P5     The plan tied the remaining stalls to the    Minor    Sections 7.3 and 8 name levels whose       Review's probe: middle cancels on one
-       free entries lying in one macro. A level              entries lie in one macro                   such level, 3.2 cycles per order
-       placed in one macro keeps its entries there
+P4     Appends to seven or eight levels, every free Minor    Twelve copies. Appends to ten levels in    ``pool_rate`` windows 1 to 4 and 6 to 9, and
+       entry in one macro, ran at 2.08 to 2.21               turn run at 1.995. More levels in turn     run ``fault_rate_appends`` of ``make open-
+       cycles per order, since about two of the              stand as an open fault (integration notes  faults`` for 12 and 16 levels
+       eight copies are rows on their way out                section 4.3)
+P5     The plan tied the remaining stalls to the    Minor    None in the RTL. Middle cancels on levels  Run ``fault_rate_cancels`` of ``make open-
+       free entries lying in one macro. A level              whose entries lie in one macro stand as an faults``
+       placed in one macro keeps its entries there           open fault (integration notes section 4.3)
        after other macros free up, and middle
        cancels on it still ran at 3.2 cycles per
        order

@@ -262,14 +262,61 @@ the order and report links.
 - A late cancel of a filled or cancelled order whose handle a new order
   has taken is rejected with reason 10, also when the new order carries
   the same client tag. Release 1.2 acknowledged such a cancel when the
-  tags matched and removed the new order from its level. The sequencer
-  must still not send the one case that specification section 4.3 leaves
-  outside the contract.
+  tags matched and removed the new order from its level. The one case
+  that the slice still acknowledges is an open fault (section 4.3).
 - The rate of one order word every two cycles also holds when the free
   pool entries lie in one macro, for appends to up to ten levels in turn
   and for partial fills amid middle cancels. Release 1.2 fell to 2.9
-  cycles per order in the first case and 2.1 in the second. Specification
-  section 7.3 names the two cases that can still hold it lower.
+  cycles per order in the first case and 2.1 in the second. The mixes
+  that still fall below the rate are open faults (section 4.3).
+
+4.3 Open faults
+---------------
+
+The slice misses the specification in the three cases below. Each is
+shown by a run of the testbench that fails on the RTL at 16 and 8 levels,
+``make open-faults`` runs them, and ``signoff/pending`` lists them with
+their figures. No rule of the sequencer avoids the first in every case,
+because the new order's tag need not repeat any earlier tag and the
+sequencer does not see which handle the slice gives it before the late
+cancel is sent.
+
+=================== ================================================ ==========================
+Run                 Case and what is seen                            Specification
+=================== ================================================ ==========================
+fault_late_cancel   A filled order's handle is taken by a new order  Reason 10, and both levels
+                    at another level of two or more orders whose     unchanged (section 4.3)
+                    tag equals the late cancel's tag XOR the keys
+                    of the two levels. The cancel is acknowledged
+                    with the new order's quantity, the new order's
+                    entry is freed while its level still names it,
+                    and the cancel's level is lowered by that
+                    quantity (aggregate 1,048,574 in place of 5)
+fault_rate_appends  Appends of one unit to 12 or 16 levels of one    At most 2.0 cycles per
+                    book whose entries lie in the one macro with     order (section 8)
+                    free entries: 2.20 to 2.85 cycles per order
+fault_rate_cancels  Cancels of middle orders of two levels whose     At most 2.0 cycles per
+                    entries lie in one macro: 4.10 to 4.33 cycles    order (section 8)
+                    per order back to back, 3.24 to 3.31 with an
+                    append after each
+=================== ================================================ ==========================
+
+The causes lie in the pool that the requirements fix, four single-port
+256x64 macros without a write mask. The first needs the entry to name its
+level. The 64-bit entry holds quantity (20 bits), stored tag (24) and both
+links (20), so no bit is left, and no 24-bit value can hold both a free
+client tag and the level. An exact check needs the level's signature, side
+and price (33 bits) beside each of the 1,024 entries, or a level number
+in both the entry and the level's row, whose 64 bits are full as well.
+The other two need more accesses of one macro than the two that it gives
+in the time of one order. A middle cancel reads its entry and rewrites
+both neighbours, three accesses even when both neighbours' rows are held
+in registers, and a middle cancel with an append takes five against four.
+Appends stay within two accesses only while the old last entry's row is
+held in a copy, which needs a copy for each level that takes appends in
+turn. Pool memories with a second port (a read and a write each cycle)
+would serve the rate, and a wider entry the cancel, but each changes the
+memories that the requirements list.
 
 5. Power
 ========

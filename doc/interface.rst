@@ -41,10 +41,10 @@ the cycle after its word and intake enabled, whether ``MODE.CANCEL_ONLY`` is
 ================================= ===========================================
 Quantity                          Value
 ================================= ===========================================
-Order words accepted              One every two cycles, on any signature mix,
-                                  but for the two cases of specification
-                                  section 7.3 on levels whose pool entries
-                                  all lie in one macro
+Order words accepted              One every two cycles, on any signature mix
+                                  (open fault on levels whose pool entries
+                                  lie in one macro, integration notes
+                                  section 4.3)
 Cycles added by fills             One for each fill beyond the first
 Report words transferred          One on every edge while words wait
 First report after acceptance     At most 15 cycles on an idle slice (every

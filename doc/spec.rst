@@ -382,9 +382,17 @@ The client tag must be unique among the live orders of the slice, and a
 cancel must repeat its order's legs and price. The sequencer guarantees
 both. A tag may be given again once its order is no longer live.
 
-A cancel removes an order only when all of the following hold. Otherwise
-it is rejected with reason 9 when the level is missing or the handle is
-free, and with reason 10 when the handle is live.
+A cancel removes an order only when the order that its handle names rests
+at the cancel's signature, side and price and carries the cancel's client
+tag. Otherwise it is rejected with reason 9 when the level is missing or
+the handle is free, and with reason 10 when the handle is live. A late
+cancel of a filled or cancelled order whose handle another order has
+taken is therefore rejected with reason 10, unless the new order rests at
+the cancel's own level with the cancel's tag, which the cancel then names
+exactly and removes.
+
+The slice decides this from the level's row and the entry alone, and
+removes the order when all of the following hold.
 
 1. A level stands at the cancel's signature, side and price.
 2. The handle is live, and its entry's stored tag equals the cancel's
@@ -392,16 +400,8 @@ free, and with reason 10 when the handle is live.
 3. If that level holds one order (its first and last handles are equal),
    the handle is that order's.
 
-A late cancel of a filled or cancelled order whose handle another order has
-taken is therefore rejected with reason 10, whatever tag the new order
-carries, with one exception. The entry cannot tell the exception apart, so
-it is outside the contract and the sequencer must not send it: the new
-order rests at another level, the cancel's level holds two or more orders,
-and the new order's tag equals the cancel's tag XOR the keys of the two
-levels. Because the key's rotations are invertible, two levels of one
-signature never share a key, so for one signature this needs a tag other
-than the cancel's. If the new order rests at the cancel's own level with
-the cancel's tag, the cancel names it exactly and removes it.
+These conditions follow the rule in every case but one, which is an open
+fault of the design (integration notes, section 4.3).
 
 4.4 Details
 -----------
@@ -695,15 +695,10 @@ orders ask no macro for more than that on average. The allocation of
 section 4.3 puts consecutive entries of a level in different macros, so an
 order's accesses spread over the macros. A level's entries lie in one
 macro only when they were placed while every free entry lay in that
-macro, and they stay there while they rest. On such levels the write
-buffer of that macro fills in the following cases.
-
-- Appends that go to more than ten levels in turn, whose last entries all
-  lie in that macro. The copies then miss, and each append reads its old
-  last entry as well, three accesses of one macro.
-- Cancels of middle orders whose entry and both neighbours lie in that
-  macro. Each needs a read of the entry and a read and a write of each
-  neighbour.
+macro, and they stay there while they rest. Appends to many such levels
+and cancels of their middle orders ask that macro for more than two
+accesses an order, and the engine is then held below the rate of section
+8. This is an open fault of the design (integration notes, section 4.3).
 
 An order starts only while the top-of-book queue has room for two words
 beyond those already on their way to it, whatever the order itself sends.
@@ -745,8 +740,8 @@ For IR analysis each 256x128 macro draws 5 mW and every other macro 3 mW.
 With ``rpt_ready`` high, each credit returned in the cycle after its word
 and ``ENABLE`` set, the slice accepts one order word every two cycles, also
 when every order goes to one signature. Each fill beyond the first of an
-order adds one cycle. The pool can hold the rate lower only in the two
-cases of section 7.3, on levels whose entries all lie in one macro. On an idle slice (every report and top-of-book word of
+order adds one cycle. Pool mixes that miss this rate are an open fault
+of the design (section 7.3). On an idle slice (every report and top-of-book word of
 earlier order words sent, and ``rpt_ready`` high until the first report) the
 first report of an order is transferred at most 15 cycles after the order
 word. Both figures also hold with ``CANCEL_ONLY`` set, because a reason-11

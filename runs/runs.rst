@@ -31,7 +31,9 @@ commit named, and run 102 is the rehearsal of the continuous integration (record
 to 110 lay out the mended RTL of record 021, run 109 at 4 threads, and run 110 is the
 rehearsal of the continuous integration. Runs 105 and 108 built both outlines, runs 106 and
 107 are the sign-off of run 105's base and reduced layouts, and the figures of runs 104, 105 and
-108 are the base's. The RTL was frozen at commit c3a3be7 before run 013, and the base outline with it.
+108 are the base's. Runs 111 to 113 are trials of the base in working trees on top of commit
+d8aae73, on synthesis and repair settings against the reduced outline's utilization, with the
+area of standard cells and taps (record 022). The RTL was frozen at commit c3a3be7 before run 013, and the base outline with it.
 
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================
 Run  Commit  Stage        WNS      TNS      Hold     Overflow DRC   Area     Record
@@ -146,4 +148,7 @@ Run  Commit  Stage        WNS      TNS      Hold     Overflow DRC   Area     Rec
 108  c985a9d Route        5.6      0        16.0     -        0     -        021-pool-and-cancel.rst
 109  23d211c Route        38.5     0        16.0     -        0     -        021-pool-and-cancel.rst
 110  4974257 Route        38.5     0        16.0     -        0     -        021-pool-and-cancel.rst
+111  d8aae73 Clock tree   -71.5    -372     -65.0    -        -     -        022-open-faults.rst
+112  d8aae73 Route        38.0     0        16.0     -        0     14099    022-open-faults.rst
+113  d8aae73 Route        37.7     0        16.0     -        0     14139    022-open-faults.rst
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================

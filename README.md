@@ -28,10 +28,21 @@ Against release 1.2 the head also mends two faults seen at the ports. The
 pool keeps copies of the rows that orders last wrote, so a link patch needs
 no read of a busy macro, and its write buffers hold five rows, so the
 engine keeps one order every two cycles when the free entries lie in one
-macro (section 7.3 names the two cases that can still stall it). A pool
-entry stores its client tag mixed with a key of its level, so a late cancel
-of an order whose handle a new order took is rejected with reason 10
-(section 4.3 names the one case outside the contract).
+macro, for appends to up to ten levels in turn and for partial fills amid
+middle cancels. A pool entry stores its client tag mixed with a key of its
+level, so a late cancel of an order whose handle a new order took is
+rejected with reason 10. Both mends are partial. A late cancel whose tag
+pairs with the new order's tag through the two levels' keys is still
+acknowledged, and appends to more levels, or middle cancels, on levels
+whose entries lie in one macro still hold the engine below the rate.
+These three cases are open faults of the design, each shown by a run of
+`make open-faults` that fails on the RTL and listed in `signoff/pending`.
+They stand because the pool that the requirements fix, four single-port
+256x64 macros with a 64-bit entry, has no bit left to name an entry's
+level and too few accesses for those mixes (integration notes, section
+4.3, and run record `runs/022-open-faults.rst`). The copies also take the
+reduced outline's utilization to 59.5%, against 58%, and three tries on
+synthesis and repair (runs 111 to 113) did not bring it back.
 
 The table gives the targets of revision B against release 1.2. The
 sign-off figures come from one `make signoff SIGNOFF_FLAGS=--record` of
@@ -45,14 +56,15 @@ misses. Revision B is not signed off and not released.
 | Target of revision B | Bound | Release 1.2, base / reduced | Revision B, base / reduced |
 |---|---|---|---|
 | Throughput, sign-off's bench | at most 2.0 cycles per order | 1.998 | 1.998, and 1.989 to 1.998 in the nine windows of `pool_rate` |
+| Throughput, one-macro levels | at most 2.0 cycles per order | - | up to 2.853 for appends and 4.329 for middle cancels (`make open-faults`, open fault) |
 | First report on an idle slice | at most 15 cycles | 15 | 15 |
-| Late cancel of a reused handle | rejected with reason 10 | acknowledged | rejected (`directed` run) |
+| Late cancel of a reused handle | rejected with reason 10 | acknowledged | rejected (`directed` run), but acknowledged when the new order's tag pairs with the cancel's through the two levels' keys (`make open-faults`, open fault) |
 | Setup slack at SS, sign-off | at least +36.8 / +40.6 ps | +36.8 / +40.6 ps | +45.9 / +45.9 ps |
 | Hold slack at FF, sign-off | at least 0 | +13.6 / +14.4 ps | +12.8 / +12.8 ps |
 | Size | about 80,000 cells (160,000 at most) | 83,854 / 84,974 placed | 79,461 synthesized, 96,303 placed with taps and spares |
 | SLVT share | at most 28% of cells | 1.3% / 3.1% | 14.8% / 14.8% |
 | Static IR drop | at most 3% a rail | 2.20% / 2.18% | 2.43% / 2.43% |
-| Utilization of the reduced outline | 58% | 57.1% | 59.5% (missed, pending) |
+| Utilization of the reduced outline | 58% | 57.1% | 59.5% (missed, pending; 58.8% at best in trials 111 to 113) |
 | Mean insertion at registers, SS | at most 340 ps, within 10 ps of the specification's figure | 407 / 382 ps | 349.6 / 349.6 ps (missed, pending) |
 | The two outlines' means | within 10 ps at SS and FF | 25 ps apart | 0.0 ps at SS and FF |
 | Skew over registers, SS | at most 30 ps | 30.4 / 40.2 ps | 18.6 / 18.6 ps |
@@ -174,6 +186,7 @@ pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 |---|---|
 | `make test` | The checks that CI runs, each counted, ending on a passed and failed line |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
+| `make open-faults` | The runs of the open faults at 16 and 8 levels, each held to its row in `signoff/pending` (in CI) |
 | `make final` | Synthesis, floorplan, scan, placement, clock tree, routing and GDS of the base outline |
 | `make reduced` | The reduced outline, cut from the base's routed database with the east pins' nets routed again |
 | `make views`, `make views-reduced` | Hand-off views of each outline, written from its routed database and checked |
