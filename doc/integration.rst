@@ -276,10 +276,10 @@ the order and report links.
 The slice misses the specification in the three cases below. Each is
 shown by a run of the testbench that fails on the RTL at 16 and 8 levels,
 ``make open-faults`` runs them, and ``signoff/pending`` lists them with
-their figures. No rule of the sequencer avoids the first in every case,
-because the new order's tag need not repeat any earlier tag and the
-sequencer does not see which handle the slice gives it before the late
-cancel is sent.
+their figures. No rule of the sequencer avoids the first in every case.
+The new order's tag need not repeat any earlier tag, and a late cancel
+can be sent before the fill of its order and the new order's handle are
+reported.
 
 =================== ================================================ ==========================
 Run                 Case and what is seen                            Specification
