@@ -314,9 +314,10 @@ both neighbours, three accesses even when both neighbours' rows are held
 in registers, and a middle cancel with an append takes five against four.
 Appends stay within two accesses only while the old last entry's row is
 held in a copy, which needs a copy for each level that takes appends in
-turn. Pool memories with a second port (a read and a write each cycle)
-would serve the rate, and a wider entry the cancel, but each changes the
-memories that the requirements list.
+turn. Pool memories with a write port beside the read port and a write
+mask, so that a link is rewritten without a read of its row, would serve
+the rate, and a wider entry the cancel, but each changes the memories
+that the requirements list.
 
 5. Power
 ========

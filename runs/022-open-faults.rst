@@ -69,9 +69,13 @@ engine is held, as the last round's eight and twelve copies did. The
 allocation cannot avoid the case, since once every free entry lies in one
 macro every new entry goes there.
 
-A pool with a second port on each macro (a read and a write each cycle)
-would give four accesses an order, enough for each case above, and a
-wider entry would hold the level. Both change the memories of the
+A second port alone would not do, since a middle cancel without copies
+reads three rows and writes two, five accesses. Macros with a read port,
+a write port and a write mask would rewrite a link without reading its
+row: a middle cancel then takes one read and two writes, an append two
+writes, and a middle cancel with an append one read and four writes in
+two orders' time, each within a read and a write a cycle. A wider entry
+would hold the level. Both change the memories of the
 requirements, so neither was made. The specification now states the rules
 without exception, the integration notes (section 4.3) list the three
 cases as open faults, and ``signoff/pending`` lists them with the figures
