@@ -141,6 +141,11 @@ takes that much back. The miss stays listed with run 105's figure.
 4. Not done
 ===========
 
+Run 114 rehearsed the continuous integration at commit 7d7989d: ``.ci/run``
+on a fresh clone with an empty HOME and a bare PATH passed 27 of 27
+checks, ``open-faults`` among them, in 19 min 18 s, and the base's final
+DEF is byte for byte run 105's (sha256 feda3c4a...).
+
 No new layout was made: the RTL, synthesis and flow scripts are those of
 runs 105 to 110, whose sign-off (runs 106 and 107) stands, and the pictures
 are those of record 021. The open-fault runs ran in the four-state

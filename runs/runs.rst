@@ -33,7 +33,8 @@ rehearsal of the continuous integration. Runs 105 and 108 built both outlines, r
 107 are the sign-off of run 105's base and reduced layouts, and the figures of runs 104, 105 and
 108 are the base's. Runs 111 to 113 are trials of the base in working trees on top of commit
 d8aae73, on synthesis and repair settings against the reduced outline's utilization, with the
-area of standard cells and taps (record 022). The RTL was frozen at commit c3a3be7 before run 013, and the base outline with it.
+area of standard cells and taps, and run 114 is the rehearsal of the continuous integration
+(record 022). The RTL was frozen at commit c3a3be7 before run 013, and the base outline with it.
 
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================
 Run  Commit  Stage        WNS      TNS      Hold     Overflow DRC   Area     Record
@@ -151,4 +152,5 @@ Run  Commit  Stage        WNS      TNS      Hold     Overflow DRC   Area     Rec
 111  d8aae73 Clock tree   -71.5    -372     -65.0    -        -     -        022-open-faults.rst
 112  d8aae73 Route        38.0     0        16.0     -        0     14099    022-open-faults.rst
 113  d8aae73 Route        37.7     0        16.0     -        0     14139    022-open-faults.rst
+114  7d7989d Route        38.5     0        16.0     -        0     -        022-open-faults.rst
 ==== ======= ============ ======== ======== ======== ======== ===== ======== =====================
