@@ -363,10 +363,10 @@ P3     The same tag given again at the same level:  Minor    Section 4.3 states 
        the late cancel is the new order's cancel             removes the new order
        bit for bit, and is acknowledged, where the
        plan said every late cancel is rejected
-P4     Appends to seven or eight levels, every free Minor    Twelve copies. Appends to ten levels in    ``pool_rate`` windows 1 to 4 and 6 to 9, and
-       entry in one macro, ran at 2.08 to 2.21               turn run at 1.995. More levels in turn     run ``fault_rate_appends`` of ``make open-
-       cycles per order, since about two of the              stand as an open fault (integration notes  faults`` for 12 and 16 levels
-       eight copies are rows on their way out                section 4.3)
+P4     Appends to seven or eight levels, every free Minor    Twelve copies. Appends to ten or more      ``pool_rate`` windows 1 to 4 and 6 to 9, and
+       entry in one macro, ran at 2.08 to 2.21               levels in turn can still miss the copies   run ``fault_rate_appends`` of ``make open-
+       cycles per order, since about two of the              and stand as an open fault (integration    faults`` for 12 and 16 levels
+       eight copies are rows on their way out                notes section 4.3)
 P5     The plan tied the remaining stalls to the    Minor    None in the RTL. Middle cancels on levels  Run ``fault_rate_cancels`` of ``make open-
        free entries lying in one macro. A level              whose entries lie in one macro stand as an faults``
        placed in one macro keeps its entries there           open fault (integration notes section 4.3)

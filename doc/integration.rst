@@ -264,11 +264,13 @@ the order and report links.
   the same client tag. Release 1.2 acknowledged such a cancel when the
   tags matched and removed the new order from its level. The one case
   that the slice still acknowledges is an open fault (section 4.3).
-- The rate of one order word every two cycles also holds when the free
-  pool entries lie in one macro, for appends to up to ten levels in turn
-  and for partial fills amid middle cancels. Release 1.2 fell to 2.9
-  cycles per order in the first case and 2.1 in the second. The mixes
-  that still fall below the rate are open faults (section 4.3).
+- When the free pool entries lie in one macro, the rate of one order word
+  every two cycles also holds in the two cases that release 1.2 failed,
+  appends to six levels in turn and partial fills amid middle cancels.
+  Release 1.2 fell to 2.9 cycles per order in the first case and 2.1 in
+  the second. Appends to ten or more levels in turn and middle cancels on
+  levels whose entries lie in that macro still fall below the rate, as
+  open faults (section 4.3).
 
 4.3 Open faults
 ---------------
@@ -285,16 +287,19 @@ reported.
 Run                 Case and what is seen                            Specification
 =================== ================================================ ==========================
 fault_late_cancel   A filled order's handle is taken by a new order  Reason 10, and both levels
-                    at another level of two or more orders whose     unchanged (section 4.3)
+                    at another level, while the cancel's level       unchanged (section 4.3)
+                    holds two or more orders, and the new order's
                     tag equals the late cancel's tag XOR the keys
                     of the two levels. The cancel is acknowledged
                     with the new order's quantity, the new order's
                     entry is freed while its level still names it,
                     and the cancel's level is lowered by that
                     quantity (aggregate 1,048,574 in place of 5)
-fault_rate_appends  Appends of one unit to 12 or 16 levels of one    At most 2.0 cycles per
-                    book whose entries lie in the one macro with     order (section 8)
-                    free entries: 2.20 to 2.85 cycles per order
+fault_rate_appends  Appends of one unit to ten or more levels of     At most 2.0 cycles per
+                    one book in turn, whose entries lie in the one   order (section 8)
+                    macro with free entries. The run's appends to
+                    12 or 16 levels take 2.20 to 2.85 cycles per
+                    order in 23 of its 24 windows
 fault_rate_cancels  Cancels of middle orders of two levels whose     At most 2.0 cycles per
                     entries lie in one macro: 4.10 to 4.33 cycles    order (section 8)
                     per order back to back, 3.24 to 3.31 with an

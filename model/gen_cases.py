@@ -2852,7 +2852,7 @@ def run_pool_rate(run):
     run.core_reset(8)
     rate_partial_fills(run, 710)
 
-    # Ten levels, as many as the row copies hold
+    # Ten levels in turn
     for macro in range(model.POOL_MACROS):
         run.core_reset(8)
         rate_one_macro(run, macro, 720 + macro, inner=5)

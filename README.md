@@ -26,15 +26,17 @@ layout with the strip cut off (section 9.6).
 
 Against release 1.2 the head also mends two faults seen at the ports. The
 pool keeps copies of the rows that orders last wrote, so a link patch needs
-no read of a busy macro, and its write buffers hold five rows, so the
-engine keeps one order every two cycles when the free entries lie in one
-macro, for appends to up to ten levels in turn and for partial fills amid
-middle cancels. A pool entry stores its client tag mixed with a key of its
-level, so a late cancel of an order whose handle a new order took is
-rejected with reason 10. Both mends are partial. A late cancel whose tag
-pairs with the new order's tag through the two levels' keys is still
-acknowledged, and appends to more levels, or middle cancels, on levels
-whose entries lie in one macro still hold the engine below the rate.
+no read of a busy macro, and its write buffers hold five rows. With the
+free entries in one macro, the engine now keeps one order every two cycles
+in the two cases that release 1.2 failed, appends to six levels in turn
+and partial fills amid middle cancels. A pool entry stores its client
+tag mixed with a key of its level, so a late cancel of an order whose
+handle a new order took is rejected with reason 10. Both mends are
+partial. A late cancel is still acknowledged when its level holds two or
+more orders and the new order, at another level, has a tag that pairs
+with the cancel's tag through the two levels' keys. Appends to ten or more levels in turn, and middle cancels,
+on levels whose entries lie in one macro still hold the engine below the
+rate.
 These three cases are open faults of the design, each shown by a run of
 `make open-faults` that fails on the RTL and listed in `signoff/pending`.
 They stand because the pool that the requirements fix, four single-port
